@@ -7,22 +7,37 @@ foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
 read_db $::env(SLICE_ODB)
+
+# Propagate the slice's clock
+# The model's checks and clock-to-output arcs then include the insertion
+# delay to each register, as the tree builder at the top assumes when it
+# balances the slice's clk pin by the model's clock tree path. With an ideal
+# clock the arcs left it out, and the top read its slice registers some
+# 250 ps early.
+set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 puts "Slice database $::env(SLICE_ODB)"
 
-# Estimate wires where the database is placed
+# Drive the clock port ideally
+# The SDC puts a port driver on clk, which the model would count into every
+# arc and into the clock insertion.
+set_input_transition 10 [get_ports clk]
+
+# Read the extracted wires of a routed slice, else estimate them
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
     incr placed
   }
 }
-# Drive the clock port ideally
-# The SDC puts a port driver on clk, which the model would count into every
-# arc and into the clock insertion.
-set_input_transition 10 [get_ports clk]
-if {$placed > 0} {
+set spef [file rootname $::env(SLICE_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "Slice parasitics from $spef"
+} elseif {$placed > 0} {
   estimate_parasitics -placement
 }
 puts "Standard cells placed: $placed"
