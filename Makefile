@@ -9,8 +9,11 @@ JOBS ?= 8
 -include model/model.mk
 -include flow/slice/slice.mk
 -include flow/top/top.mk
+-include scripts/flat_timing.mk
+-include scripts/checks.mk
+-include tests/scan/scan.mk
 
-.PHONY: help ci function-top function-slice early-slice early-top xcheck unit scan-slice signoff signoff-slice signoff-top
+.PHONY: help ci function-top function-slice early-slice early-top xcheck unit signoff signoff-slice signoff-top
 
 help:
 	@echo "make ci        lock, design and bench at both levels, slice to placement, early checks"
@@ -52,9 +55,5 @@ signoff-slice: slice-check-floorplan slice-views
 
 signoff-top: signoff-slice top-check-floorplan
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
-
-# Shift both chains of the routed slice (about 10 minutes in Icarus)
-scan-slice: slice-eco
-	bash tests/scan/scan_shift.sh
 
 signoff: unit xcheck signoff-slice scan-slice signoff-top

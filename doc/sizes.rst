@@ -34,21 +34,30 @@ Outline
 ~~~~~~~
 
 The die is W wide and 2W tall. Each of the eight slices spans the die's
-width less 2 um on each side for the top's pins, and the die's height holds
-the eight slices of height h, the band (h_b = 45 um) and eight channels of
-6 um:
+width less a strip of 6 um on each side for the lane port buffers, and the
+die's height holds the eight slices of height h, the band (h_b), six
+channels of 6 um and 2 um at the north and south edges:
 
 .. code-block:: text
 
-   2 W = 8 h + h_b + 48
-   h   = A / (W - 4 - 2 m) + 2 m
+   W   = w + 12
+   2 W = 8 h + h_b + 40
+   h   = A / (w - 2 m) + 2 m
 
-where A is the slice core area and m = 1.08 um is the core margin on each
-side (four rows). With A = 18,629 um2 this gives W = 304.7 um.
-The slice height is then rounded to an even number of 0.27 um rows, so that
-a slice mirrored about the x axis keeps its rails on the same nets, and the
-slice width to a multiple of 0.432 um, a whole number of placement sites
-(0.054 um) and M5 tracks (0.048 um). The band takes the remainder.
+where w is the slice width, A the slice core area and m = 1.08 um the core
+margin on each side (four rows). The slice height is rounded to an even
+number of 0.27 um rows, so that a slice mirrored about the x axis keeps its
+rails on the same nets, and the slice width to a multiple of 0.432 um, a
+whole number of placement sites (0.054 um) and M5 tracks (0.048 um). With
+A = 18,629 um2 the first estimate gave a slice of 301.536 x 64.8 um. The
+band takes the remainder.
+
+The strips were 2 um wide in the first top placements, and the band then
+52.66 um tall. The PLL's halo takes 42 um of the band's height, so the
+band's east-west wires had two corridors of 5.3 um past it, and global
+routing overflowed there and over the strips (run record *Top clock tree
+and routing*). Strips of 6 um give the band 68.6 um and corridors of
+13.3 um.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -59,9 +68,9 @@ slice width to a multiple of 0.432 um, a whole number of placement sites
      - Height (um)
      - Area (um2)
    * - Die
-     - 305.536
-     - 611.072
-     - 186,704
+     - 313.536
+     - 627.072
+     - 196,612
    * - Slice
      - 301.536
      - 64.8 (240 rows)
@@ -71,21 +80,22 @@ slice width to a multiple of 0.432 um, a whole number of placement sites
      - 62.64
      - 18,753
    * - Band
-     - 305.536
-     - 44.672
+     - 313.536
+     - 68.616
      -
-   * - Channel (eight)
-     - 305.536
+   * - Channel (six)
+     - 313.536
      - 6
      -
+   * - Strip beside a slice (sixteen)
+     - 6
+     - 64.8
+     -
 
-On this core the placed slice has a utilization of 51.7%.
-
-The top's floorplan spends the same height slightly differently. It keeps
-2 um of margin at the north and south edges for its pins and repeaters,
-six 6 um channels between neighbouring slices, and a band of 52.66 um that
-takes the two channels beside it. Slices 0 to 3 and 4 to 7 then sit exactly
-where the equation puts them.
+On this core the placed slice has a utilization of 51.7%. The mirrored
+slices sit half an M4 pitch (24 nm) lower than the equation puts them, so
+that their M4 pins land on the top's tracks, and the band is that much
+shorter.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

@@ -69,3 +69,16 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Scan chains stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every top flop for a scan flop after the floorplan and stitches sixteen chains by location, each ahead of its slice's chain"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a latch on the ring clock carries each chain from the ring flops into the fusion flops or the slice in shift mode, where the ring tree is much shorter than the fusion tree"

@@ -19,6 +19,9 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/lib
 export SYNTH_BLACKBOXES     = cvf_slice cvf_pll
 export SDC_FILE             = $(TOP_FLOW)/cvf_top.sdc
 
+# The constraints leave scan_en free in the flow, so its tree is buffered.
+export CVF_SCAN_FREE = 1
+
 # Hardened slice
 # top.mk writes the abstract and the slow timing model from the slice's
 # newest database into build/top/slice.
@@ -34,15 +37,25 @@ export ADDITIONAL_LIBS = $(SLICE_LIB) $(PLL_VIEWS)/cvf_pll_ss.lib
 include $(COMMON_FLOW)/synthesis.mk
 
 # Floorplan
-# The die is W wide and 2W tall, with W the slice width plus 4 um, so the
-# die follows whatever abstract the slice build last wrote.
+# The die is W wide and 2W tall, with W the slice width plus two strips of
+# 6 um for the lane port buffers, so the die follows whatever abstract the
+# slice build last wrote. The height that this leaves over the slices and
+# channels goes to the band, whose corridors beside the PLL halo carry the
+# east-west traffic of the top.
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_LEF) 2>/dev/null)
-DIE_WIDTH   := $(shell echo "$(SLICE_WIDTH) + 4" | bc)
+DIE_WIDTH   := $(shell echo "$(SLICE_WIDTH) + 12" | bc)
 DIE_HEIGHT  := $(shell echo "2 * $(DIE_WIDTH)" | bc)
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/band_blockages.tcl
+
+# Scan
+# Every plain flop becomes a scan flop after the floorplan, and the chains
+# are stitched by location after global placement, each ahead of its slice.
+export POST_FLOORPLAN_TCL    = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
 export TOP_BUMPS     = $(WORK_HOME)/cvf_top.bumps.toml
 

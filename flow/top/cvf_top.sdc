@@ -31,9 +31,15 @@ if {[llength $typical_only]} {
 
 # Functional mode
 # Hold test_mode low, so both clock muxes pass the functional clocks and the
-# reset synchronizers are in the path. scan_en stays free, so the flow also
-# repairs the shift paths in this mode.
+# reset synchronizers are in the path.
 set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_en low unless the flow leaves it free
+# The flow sets CVF_SCAN_FREE, so that the scan enable tree is buffered and
+# the shift paths get hold repair in this mode as well.
+if {![info exists ::env(CVF_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

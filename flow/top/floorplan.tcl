@@ -40,18 +40,28 @@ if {$pll eq ""} {
 # Slice 0 is at the north. Slices 0 to 3 are mirrored about the x axis, so
 # every slice has its broadcast and clock pins on the edge that faces the band.
 # Origins sit on the 0.192 um grid common to the M5 and M7 tracks in x. The
-# outer slices sit on the 0.048 um M4 track grid in y and the others follow
-# at exactly 6 um channels, placed as given, because the placer's own track
-# snapping moved mirrored slices by up to 24 nm.
+# outer slices are placed from the 0.048 um M4 track grid in y and the others
+# follow at exactly 6 um channels, placed as given, because the placer's own
+# track snapping moved mirrored slices by up to 24 nm. The strips beside the
+# slices take what the die's width leaves, and the north and south edges keep
+# 2 um for the port buffers of the north pins.
 set slice_master [[lindex $slices 0 1] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set channel 6.0
-set margin [expr {($die_width - $slice_width) / 2.0}]
-set slice_x [snap $margin 0.192]
-set north_y [snap [expr {$die_height - $margin - $slice_height}] 0.048]
-set south_y [snap $margin 0.048]
+set strip [expr {($die_width - $slice_width) / 2.0}]
+set edge_margin 2.0
+set slice_x [snap $strip 0.192]
+set north_y [snap [expr {$die_height - $edge_margin - $slice_height}] 0.048]
+set south_y [snap $edge_margin 0.048]
 set pitch [expr {$slice_height + $channel}]
+
+# Offset the mirrored slices by half an M4 pitch
+# The slice's M4 pins sit on its own tracks, a quarter pitch above a multiple
+# of 0.048 um, and mirroring about the x axis puts them a quarter pitch below,
+# off the top's tracks. There the first pin of each mirrored slice had no
+# access point in routing (DRT-0073).
+set north_y [expr {$north_y - 0.024}]
 
 foreach pair $slices {
   lassign $pair index inst

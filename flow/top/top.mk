@@ -31,8 +31,11 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/lib
                    $(TOP_STAMPS)/views.sha256
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 \
                        $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_ROOT)/flow/top/pdn.tcl \
+                       $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_ROOT)/flow/top/band_blockages.tcl \
                        $(TOP_ROOT)/views/pll/cvf_pll.lef
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_ROOT)/flow/top/report_place.tcl $(TOP_ROOT)/flow/top/top.mk
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 $(TOP_ROOT)/flow/top/post_global_place.tcl \
+                   $(TOP_ROOT)/flow/top/scan_stitch.tcl \
+                   $(TOP_ROOT)/flow/top/report_place.tcl $(TOP_ROOT)/flow/top/top.mk
 
 # Write a stage's input hashes, and touch the file only when they change
 # make then reruns a stage when the content of an input changes, and never
