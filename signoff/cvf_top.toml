@@ -1,4 +1,4 @@
-include = "signoff/cvf_top.limits.toml"
+include = ["signoff/cvf_top.limits.toml", "signoff/cvf_top.bumps.toml"]
 design = "design.json"
 
 [files]

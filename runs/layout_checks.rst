@@ -1,0 +1,231 @@
+Layout checks of the top
+========================
+
+Two scripts hold the assembled top to the layout targets that the sign-off
+command does not measure. ``scripts/check_top_layout.tcl`` reads the routed
+top and the routed slice in one OpenROAD session, and
+``scripts/check_pll_ir.py`` reads the per-pin voltages that the sign-off
+``ir`` check writes. Both print one ``pass:`` or ``FAIL:`` line per item with
+its figures and exit non-zero on any failure or on anything they cannot
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make top-check-layout``
+     - ``check_top_layout.tcl`` on ``TOP_LAYOUT_ODB`` (the routed top,
+       ``build/top/results/asap7/cvf_top/base/6_final.odb``) and
+       ``SLICE_LAYOUT_ODB`` (the slice after its ECO,
+       ``build/slice/results/asap7/cvf_slice/eco/6_final.odb``)
+   * - ``make top-check-pll-ir``
+     - ``check_pll_ir.py`` on ``TOP_IR_RUN`` (``build/signoff/cvf_top.full``)
+   * - ``make top-check-bumps``
+     - compares ``signoff/cvf_top.bumps.toml`` with the bump list that the
+       power grid script writes
+   * - ``make top-bumps``
+     - copies that bump list into ``signoff/``
+
+The targets build nothing, so you run them after ``make top-final`` and the
+top's sign-off run.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Rule
+     - Limit
+   * - Slice identity
+     - ``u_slice_0`` to ``u_slice_7`` exist, are the only instances of
+       ``cvf_slice``, and the abstract in the top has the routed slice's
+       outline. The slice figures below then hold for all eight.
+     - exactly 8, same outline
+   * - Slice utilization
+     - Cells, taps and macros over the slice core, as the specification
+       counts it (Sizes and margins). Also printed without taps and with
+       fill.
+     - 45 to 60%
+   * - SLVT share
+     - Cells of the ``_SL`` flavour over all standard cells except fill
+       (``CORE_SPACER``) and taps (``CORE_WELLTAP``), by count, for the
+       slice and for the top's own cells
+     - at most 32% each
+   * - PLL halo
+     - No instance overlaps the PLL grown by 6 um on each side
+     - none
+   * - Routing over the PLL
+     - No shape of a signal net on M1 to M6 or on a cut layer up to V6
+       (segments, vias, router patches and special wires) overlaps the same
+       box. Shapes of the PLL's own nets are counted on a line of their own.
+     - none
+   * - Clock-tree slew
+     - Applies only if an SDC in ``flow/top`` or ``flow/slice`` (or a file
+       that it sources) holds ``set_max_transition -clock_path``
+     - fails if one does, since no per-corner measurement is written yet
+   * - PLL supply pins
+     - Worst node of ``u_pll/VDD`` (supply minus voltage) and ``u_pll/VSS``
+       (voltage) over the supply that the ``ir`` check was given
+     - 1.5%
+
+The specification gives the slice's 52% without a tolerance, so the band of
+45 to 60% is the check's own. Note that the slice floorplan check holds the
+placed slice to 52 +- 2%.
+
+Runs on the development databases
+---------------------------------
+
+The top was being rebuilt, so the placed top
+(``3_6_place_repair_timing.odb``, written by ``make top-place``) and the
+earlier clock-tree database (``4_cts.odb``) were copied into
+``build/checks/db`` and checked there. The routed slice was read in place.
+No routed top existed, so the routing item could not be judged on a real
+top and fails on both databases, as it must.
+
+.. list-table:: ``make top-check-layout TOP_LAYOUT_ODB=build/checks/db/3_6_place_repair_timing.odb``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - Result
+   * - Slices
+     - 8 x ``cvf_slice``, 301.536 x 64.800 um
+     - pass
+   * - Slice utilization
+     - 53.98% (53.61% without taps, 92.62% with fill)
+     - pass
+   * - SLVT, slice
+     - 17.3% of 32,076 cells
+     - pass
+   * - SLVT, top
+     - 18.0% of 15,371 cells
+     - pass
+   * - Cells in the PLL halo
+     - 0 of 25,920
+     - pass
+   * - Routing over the PLL
+     - 0 of 17,016 signal nets routed
+     - FAIL (not routed)
+   * - Clock-tree slew
+     - no ``-clock_path`` limit in 5 files read
+     - does not apply
+
+The slice utilization agrees with the ``placement`` figure of the slice's own
+sign-off run (``utilisation_pct`` 53.98). On ``4_cts.odb`` the top's SLVT
+share is 21.0% of 18,784 cells, and every other item reads the same.
+
+The IR-drop script was developed on scratch sign-off runs,
+``signoff run build/checks/ir/cvf_top_ir_place.toml --only ir``. The scratch
+configuration is ``signoff/cvf_top.toml`` with the placed top as
+``files.odb`` and the bump list added as a second include. Extraction stops
+on a database without routed nets, so 20 two-pin nets were given straight
+M1 wires. The copied databases also hold instances whose supply pins are on
+no net (2,084 in the placed top and 5,508 in the clock-tree database,
+among them ``u_addr_gen/rebuffer2472``), which the ``ir`` check refuses, so
+``global_connect`` was run first. Only those 20 nets carry parasitics, so
+the power is an estimate, but 422 of its 430 mW are the eight slices' power
+from the slice's own sign-off run.
+
+::
+
+   FAIL  ir           0 of 2 items passed, 183 s
+           fail drop/VDD: 7.7334 % (at most 2), 54.1 mV at u_slice_6 (152.688, 104.493)
+           error drop/VSS: VSS is not in one piece; see the check grid
+
+   pass: u_pll/VDD on VDD: 0.698092 V at (149.800, 305.544) M1, drop 1.908 mV = 0.273% of 0.7 V over 1 nodes, at most 1.5%
+   FAIL: u_pll/VSS is in no voltage file of build/checks/ir/run_place/ir
+
+The VSS net does not pass the grid check, because the M1 and M2 rails at
+y = 0 of the bottom row are not joined to the grid (``PSM-0038``, 14 taps
+and end caps on them, ``PSM-0069``). The check therefore has no VSS voltages
+and fails on the PLL's VSS pin. The VDD drop of 7.7% at the slices is over
+the top's 2.0% share. Both are open for the power grid. The solver reports
+one node for each supply pin of a macro, at the centre of the pin's shapes,
+so the PLL figure is for that node.
+
+Failing inputs
+--------------
+
+Each check was run once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Input
+     - Fault
+     - Lines printed
+   * - ``build/checks/bad/top_faults.odb``
+     - A ``BUFx12f`` moved 3 um west of the PLL, an M3 wire with a V2 via
+       across the PLL, an M2 patch 0.1 um into the halo, a special M4 wire
+       in the halo, an M5 wire on the PLL's ``LOCK`` net, and as controls an
+       M7 wire over the PLL and an M3 wire 6.1 um west of it
+     - ``FAIL: 1 instance(s) in the PLL halo``,
+       ``FAIL: 1 shape(s) of 1 PLL pin net(s) ...``,
+       ``FAIL: 6 shape(s) of 3 signal net(s) ...``. The controls were not
+       reported.
+   * - ``build/checks/bad/slice_faults.odb``
+     - 6,000 cells of the routed slice swapped from ``_R`` to ``_SL``, the
+       core 80 um narrower, the die 0.54 um taller
+     - ``FAIL: abstract cvf_slice is 301.536 x 64.800 um, the routed slice
+       301.536 x 65.340 um``, ``FAIL: slice utilization 73.66%``,
+       ``FAIL: slice cvf_slice: SLVT 36.0% of 32076 cells``
+   * - ``SDC_FILES`` with ``build/checks/bad/clock_slew.sdc``
+     - ``set_max_transition 60 -clock_path [all_clocks]``
+     - ``FAIL: clock-path slew is limited at clock_slew.sdc:2 ...``
+   * - ``build/checks/bad/ir_low``
+     - ``u_pll/VDD`` set to 0.688 V in a copy of the scratch run's file,
+       and a VSS file made from the VDD one
+     - ``FAIL: u_pll/VDD ... drop 12.000 mV = 1.714% of 0.7 V``,
+       VSS passes at 0.273%
+   * - ``build/checks/bad/ir_unparsed``
+     - one voltage replaced by ``nan``
+     - ``FAIL: ... line 1000: not a finite number``
+   * - ``--limit 0.2`` on the scratch run
+     - a tighter limit
+     - ``FAIL: u_pll/VDD ... 0.274% ... at most 0.2%``
+
+The fault databases are made by ``build/checks/make_bad_top.tcl`` and
+``build/checks/make_bad_slice.tcl``, which are scratch files outside the
+repository. The shape walk was also run on the routed slice over a 36 x 42
+um box. It read 562,812 shapes and 51,107 patches of 32,401 nets without a
+mismatch between the patch decoder and the raw wire.
+
+Bump list for the top's sign-off run
+------------------------------------
+
+The ``ir`` check needs the bumps as ``power.sources``, or it feeds the grid
+over every top strap. ``flow/top/pdn.tcl`` writes them to
+``build/top/cvf_top.bumps.toml`` as a ``[power]`` table whose first line
+names the script. The sign-off configuration accepts a list of includes, so
+the change is
+
+.. code-block:: toml
+
+   include = ["signoff/cvf_top.limits.toml", "signoff/cvf_top.bumps.toml"]
+
+with ``make top-bumps`` writing ``signoff/cvf_top.bumps.toml`` and
+``make top-check-bumps`` failing when it differs from the built list.
+``signoff validate`` accepts this form with the scratch configuration.
+
+Not checked
+-----------
+
+* The routing item has not run on a routed top. Its shape walk was only
+  exercised on planted wires and on the routed slice.
+* The PLL IR drop has no VSS figure yet, because the top's VSS grid is not
+  in one piece.
+* Whether the routed top connects the supply pins of its late buffers is
+  not known yet. On the copied databases it does not.
+* The slice's utilization and SLVT share are read from the routed slice.
+  The top's copies are checked only for name, master and outline, not for
+  the contents of the merged GDS.
+* Clock-tree slew per corner and mode is not measured, because no SDC
+  limits it. A limit added later makes the check fail until that
+  measurement is written.
