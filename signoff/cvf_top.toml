@@ -81,4 +81,4 @@ reason = "the flow swaps every top flop for a scan flop after the floorplan and 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a latch on the ring clock carries each chain from the ring flops into the fusion flops or the slice in shift mode, where the ring tree is much shorter than the fusion tree"
+reason = "a latch on the ring clock carries each chain from its ring flops into its slice in shift mode, where the ring tree is much shorter than the fusion tree"

@@ -35,9 +35,10 @@ if {[llength $typical_only]} {
 set_case_analysis 0 [get_ports test_mode]
 
 # Hold scan_en low unless the flow leaves it free
-# The flow sets CVF_SCAN_FREE, so that the scan enable tree is buffered and
-# the shift paths get hold repair in this mode as well.
-if {![info exists ::env(CVF_SCAN_FREE)]} {
+# The flow sets CVF_SCAN_FREE to 1, so that the scan enable tree is buffered
+# and the shift paths get hold repair in this mode as well.
+set scan_free [expr {[info exists ::env(CVF_SCAN_FREE)] && $::env(CVF_SCAN_FREE) eq "1"}]
+if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -82,8 +83,15 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # outside. The chain inputs run up to 500 um from the north edge to slices 6
 # and 7 across the slices, with repeaters only in the channels, so they keep
 # 10 ps outside.
-set_input_delay {*}$fuse -max 50 [get_ports scan_en]
 set_input_delay {*}$fuse -min 0 [get_ports scan_en]
+
+# Leave scan_en without a setup budget in the flow
+# With scan_en free it fans out to every top flop, clock gate and slice, and
+# setup repair spent itself on that static net (-527 ps into the ring's
+# clock gates after the tree). Its hold paths stay timed.
+if {!$scan_free} {
+  set_input_delay {*}$fuse -max 50 [get_ports scan_en]
+}
 set_input_delay {*}$fuse -max 10 [get_ports scan_in*]
 set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
 set_output_delay {*}$fuse -max 300 [get_ports scan_out*]

@@ -110,6 +110,15 @@ lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x1 keep_y1 keep
 odb::dbBlockage_create $block $keep_x1 $keep_y1 $keep_x2 $keep_y2
 puts "Placement blockage over the PLL halo: $keepout"
 
+# Remove the row on the south edge
+# Its VSS rail lies on the die's edge, where the power grid puts no via, so
+# the rail and the taps on it were left off the grid.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$die yMin]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Cut the rows under the halo
 # Tap and end cap insertion ignores placement blockages, so rows that cross
 # the halo are split and their parts inside it are removed.

@@ -72,9 +72,9 @@ if {$chains != 16 || [llength $ring] + [llength $fusion] == 0} {
 
 # Put a lockup latch after a ring flop
 # In shift mode the ring tree is much shorter than the fusion tree, so a
-# link from a ring flop into a fusion flop or a slice would miss hold by most
-# of the difference. A latch on the ring flop's clock, open while it is low,
-# holds the link for half a shift cycle.
+# link from a ring flop into a slice would miss hold by most of the
+# difference. A latch on the ring flop's clock, open while it is low, holds
+# the link for half a shift cycle.
 proc lockup {chain ring_flop source} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
@@ -87,21 +87,29 @@ proc lockup {chain ring_flop source} {
   return $output
 }
 
-# Order the chains with the ring flops first
-# Every chain then crosses from ring to fusion at most once, through a
-# lockup latch, and never back.
-set order [concat [snake $ring] [snake $fusion]]
-set ring_count [llength $ring]
-set length [expr {([llength $order] + $chains - 1) / $chains}]
+# Split each domain into one segment per chain
+proc segments {members chains} {
+  set length [expr {([llength $members] + $chains - 1) / $chains}]
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend result [lrange $members [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  }
+  return $result
+}
+set fusion_segments [segments [snake $fusion] $chains]
+set ring_segments [segments [snake $ring] $chains]
 set latches 0
 
 # Link each chain between the slice input's driver and the slice
-# The port's net, already buffered at the port, now feeds the first top
-# flop, and the last top flop drives the slice's chain input. SDFH has only
-# QN, so every top link inverts.
+# A chain runs from its scan_in port through fusion flops, then ring flops
+# and a lockup latch, into its slice. The ports, timed on the fusion clock,
+# then never feed a ring flop, and a link from fusion into ring is safe in
+# shift mode because the ring flops are clocked earlier. The port's net,
+# already buffered at the port, feeds the first top flop. SDFH has only QN,
+# so every top link inverts.
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $length}]
-  set members [lrange $order $first [expr {$first + $length - 1}]]
+  set fusion_members [lindex $fusion_segments $chain]
+  set ring_members [lindex $ring_segments $chain]
   set slice_input [lindex $slice_inputs $chain]
   set source [$slice_input getNet]
   if {$source eq "NULL"} {
@@ -109,12 +117,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $slice_input disconnect
 
-  set index $first
-  foreach inst $members {
-    if {$index == $ring_count && $index > $first} {
-      set source [lockup $chain [lindex $order [expr {$index - 1}]] $source]
-      incr latches
-    }
+  foreach inst [concat $fusion_members $ring_members] {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
       $scan_input disconnect
@@ -125,14 +128,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
       [$inst findITerm QN] connect $source
     }
-    incr index
   }
-  if {[llength $members] && $index <= $ring_count} {
-    set source [lockup $chain [lindex $members end] $source]
+  if {[llength $ring_members]} {
+    set source [lockup $chain [lindex $ring_members end] $source]
     incr latches
   }
 
   $slice_input connect $source
-  puts "Scan chain $chain: [llength $members] top flops into [[$slice_input getInst] getName]"
+  puts "Scan chain $chain: [llength $fusion_members] fusion and [llength $ring_members] ring flops into [[$slice_input getInst] getName]"
 }
 puts "Lockup latches: $latches"
