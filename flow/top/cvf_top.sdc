@@ -82,8 +82,14 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # every slice, whose band inputs expect it by 500 ps, so it keeps 50 ps
 # outside. The chain inputs run up to 500 um from the north edge to slices 6
 # and 7 across the slices, with repeaters only in the channels, so they keep
-# 10 ps outside.
+# 10 ps outside. The chain outputs come back the same way from the slices'
+# last flops, whose clock-to-output inside the slice is about 530 ps, so
+# they keep 200 ps outside.
 set_input_delay {*}$fuse -min 0 [get_ports scan_en]
+set_input_delay {*}$fuse -max 10 [get_ports scan_in*]
+set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
+set_output_delay {*}$fuse -max 200 [get_ports scan_out*]
+set_output_delay {*}$fuse -min 0 [get_ports scan_out*]
 
 # Leave scan_en without a setup budget in the flow
 # With scan_en free it fans out to every top flop, clock gate and slice, and
@@ -92,10 +98,6 @@ set_input_delay {*}$fuse -min 0 [get_ports scan_en]
 if {!$scan_free} {
   set_input_delay {*}$fuse -max 50 [get_ports scan_en]
 }
-set_input_delay {*}$fuse -max 10 [get_ports scan_in*]
-set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
-set_output_delay {*}$fuse -max 300 [get_ports scan_out*]
-set_output_delay {*}$fuse -min 0 [get_ports scan_out*]
 
 # Crossings between the fusion and ring domains
 # Every crossing passes a two-stage cvf_sync or is a shadow register that
