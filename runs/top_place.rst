@@ -14,48 +14,58 @@ that model, not on a routed slice.
 Result
 ------
 
+The figures are those of run 14, the placement that the top's clock tree
+and routing start from (`Runs on the widened die`_).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
      - Target
-     - Placed top
+     - Placed top, run 14
    * - Die
      - W x 2W
-     - 312.016 x 624.032 um
+     - 313.536 x 627.072 um
    * - Slices
      - 0 to 3 MX, 4 to 7 R0, 6 um channels
      - as targeted
    * - Band between slices 3 and 4
      - top logic, PLL, clock root
-     - 52.644 um tall
+     - 68.616 um tall
    * - Cells in the PLL halo
      - none
      - none
    * - Top cells (without taps and end caps)
      - about 16,000
-     - 15,777, of which 2,777 flops
+     - 15,572, of which 2,767 scan flops and 16 lockup latches
    * - SLVT share of the top's cells
      - at most 32%
-     - 19.0%
+     - 17.2%
    * - Band utilization outside the PLL halo
      -
-     - 10.3%
-   * - Worst setup slack, clk_fuse
+     - 10.7%
+   * - Worst setup slack, clk_fuse (ideal clocks)
      - no worse than -47 ps
-     - -37.6 ps (u_slice_7/scan_in[0])
+     - -87.8 ps (``scan_out[15]``)
    * - Total negative slack
      -
-     - -46.5 ps
+     - -148.4 ps
    * - Worst setup slack, ring_clk
      -
-     - +250.2 ps
+     - +601.6 ps
 
-``scripts/check_top_floorplan.tcl`` passes on the repaired placement::
+The slice models now carry the slice's clock insertion in every arc (see
+`Runs on the widened die`_), so with ideal clocks at the top every path out
+of a slice reads about 300 ps late and every path into it as much early.
+The placed slack is therefore no longer a good guide; the figures after the
+clock tree are (run record *Top clock tree and routing*).
 
-   pass: die 312.016 x 624.032 um
-   pass: band between slices 3 and 4 is 52.644 um tall
+``scripts/check_top_floorplan.tcl`` passes on the repaired placement of
+run 14::
+
+   pass: die 313.536 x 627.072 um
+   pass: band between slices 3 and 4 is 68.616 um tall
    pass: slice orientations, order and 6 um channels
    pass: no instance in the PLL halo
    pass: M1 routing blockage covers the PLL and its halo
@@ -278,29 +288,74 @@ The remaining misses are the history lane bits 12 and 13 of the slices,
 where the routed slice asks for the bit about 60 ps before the 560 ps that
 its own budget allows. The slice's next run has to meet its budget there.
 
+Runs on the widened die
+-----------------------
+
+Global routing of run 9 overflowed beside the PLL halo and in the 2 um
+strips beside the slices (run record *Top clock tree and routing*). The
+die then grew to 313.536 x 627.072 um, with strips of 6 um and a band of
+68.616 um (the specification, Sizes and margins), and these changes went in
+with it:
+
+* Placement blockages over everything north and south of the band hold the
+  top's logic in the band during global placement. The hook after global
+  placement (``flow/top/post_global_place.tcl``) removes them and moves the
+  1,709 port buffers back beside their ports, where detailed placement
+  legalizes them.
+* Every top flop is a scan flop (``flow/common/scan_swap.tcl`` after the
+  floorplan), and ``flow/top/scan_stitch.tcl`` stitches sixteen chains by
+  location after global placement, each ahead of its slice's chain.
+* The mirrored slices sit half an M4 pitch lower, so that their pins are on
+  the top's tracks.
+* The row on the die's south edge is removed, because its VSS rail on the
+  edge had no via to the grid.
+* The slice models are written with the slice's clock propagated and its
+  routed parasitics. Until then they were written with an ideal clock
+  inside the slice, so that their checks and clock-to-output arcs left out
+  the 250 to 330 ps of insertion that the tree builder counts from the same
+  model's clock tree path. For ``hist_data[13]`` the setup arc went from
+  +235 ps to -63 ps, and the clock-to-output of ``fused_data[0]`` from 190
+  to 445 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+   * - 13
+     - Widened die, band blockages, top scan chains with ring flops first,
+       propagated slice models
+     - -85.6
+     - -998.1
+   * - 14
+     - Every chain from fusion flops into ring flops, then a lockup latch
+       into its slice; south edge row removed
+     - -87.8
+     - -148.4
+
+Run 13 missed at ``scan_out[15]`` and at the static ``scan_en`` into slice 7
+and into the sideband registers (-56.9 to -65.8 ps). The first chains began
+on ring flops, and after the tree their scan_in ports, timed on the fusion
+clock, missed the 941 ps crossing bound into the ring domain by up to 94 ps,
+which run 14 removes. Both placements leave the top's logic in the band,
+west of the PLL, with repair buffers on the long nets to the north pins in
+the channels (``runs/top_place.png``, run 14).
+
 Open points
 -----------
 
-* The northern channels hold top logic: 2,180 cells in the channel between
-  slices 2 and 3, 820 between 1 and 2 and 189 between 0 and 1, about half
-  of them logic and most of them ring node cells drawn towards the ring
-  pins. The southern channels hold 29 buffers. The plan keeps the channels
-  for repeaters.
-* The placed setup slack of -21.9 ps (run 9) is inside the -47 ps target
-  and not closed. It follows the slice model of the day. The
-  clocks are ideal and there is no clock tree, hold repair,
-  routing or extraction yet. The slices' scan inputs from the north edge
-  need repeaters that the placement repair did not insert.
-* 83 pins break the 320 ps slew limit after repair. The largest are on the
-  clock and reset nets ahead of the tree (up to 919 ps), the others in the
-  address generator and at slice scan pins.
-* The top's flops are not scan flops and are on no chain. The scan ports
-  reach only the slices.
-* Static IR drop was not analysed. The bump list (120 VDD and 105 VSS
-  feed points, one pair over the PLL) is written to
-  ``build/top/cvf_top.bumps.toml`` for sign-off.
-* The slice abstract comes from a placed, unrouted slice, so it blocks
-  M1 to M5 and leaves M6 open between the slice's supply straps.
+* Of run 14's 15,572 cells, 13,493 are in the band, 1,536 in the strips
+  beside the slices (the port buffers and their repair buffers), 394 in the
+  channels and 151 along the north and south edges. The channel cells are
+  repair buffers on the long nets to and from the north pins, which the plan
+  allows there.
+* The placed slack reads the slices' clock insertion against ideal clocks
+  (see above), so the placement is judged after the clock tree.
+* Static IR drop of the top is analysed in the run record *Layout checks of
+  the top* and in the top's sign-off run.
 * ``signoff run --early`` was run twice on the placement with a scratch
   configuration outside the repository. The first run failed constrained
   in shift mode (1,092 inputs and 581 outputs without a delay) and sdc on

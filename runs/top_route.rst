@@ -230,6 +230,72 @@ blue, the PLL and its halo in red and orange):
 Detailed routing was not started, because global route neither ended
 without overflow nor came near timing.
 
+Clock tree and global route on the widened die
+----------------------------------------------
+
+The top was placed again on the widened die with its own scan chains (run
+record *Top placement*, runs 13 and 14) and on slice models that carry the
+slice's clock insertion. Three trees followed, each with setup repair at
+the slow corner and hold repair at the fast one in ``post_cts.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Figure (ps)
+     - Tree 5 (placement 13)
+     - Tree 6 (placement 14)
+     - Tree 7 (placement 14)
+   * - Change
+     - scan_en free with 50 ps outside
+     - scan_en timed for hold only in the flow
+     - scan_out given 200 ps outside
+   * - Setup WNS before / after repair
+     - -593.9 / -526.7
+     - -67.3 / -38.8
+     - -67.3 / +0.1
+   * - Setup TNS after repair
+     - -463,664
+     - -43.5
+     - 0
+   * - Hold worst after repair
+     - +5.7
+     - +9.1
+     - +9.1
+
+On tree 5 every miss but a few came from ``scan_en``: free in the flow, it
+reached every top flop, clock gate and slice through a buffer tree of about
+700 ps, and its paths into the ring's clock gates met the 941 ps crossing
+bound counted from the fusion tree's latency (-526.7 ps). Repair spent
+itself there. In sign-off's func mode ``scan_en`` is held low, so the flow
+now times only its hold paths. A session with ``scan_en`` held low on tree 5
+showed the rest: -104.2 ps in the address generator (a gated branch clocked
+100 ps before its launching register), scan_in ports into ring flops
+(-93.8 ps, fixed by the new chain order), and ``scan_out[15]``.
+
+Tree 7 is the tree that the routing starts from. The balancer inserted 79
+delay buffers on ``clk_fuse``, and hold repair 1,891 buffers (956
+endpoints). The slices' clock pins sit at 216 ps and the top's registers
+up to 681 ps, against the model's insertion of 235 to 330 ps inside the
+slice. Setup after repair is +0.1 ps at ``u_addr_gen/a1_ty_low[18]`` and
+no endpoint fails.
+
+Global route (run 3, on tree 7) ended without overflow after three extra
+iterations, in 25 seconds, against 3,234 after 25 iterations before the
+die grew::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1052891         69235            6.58%             0 /  0 /  0
+   M4             1015704         37457            3.69%             0 /  0 /  0
+   M6              695296         17607            2.53%             0 /  0 /  0
+   M7             1860947        146335            7.86%             0 /  0 /  0
+   Total          6894160        375731            5.45%             0 /  0 /  0
+
+Pin access found every slice and PLL pin. Repair on global-route
+parasitics then added 6 buffers for slew, and left setup at -23.7 ps on
+``u_slice_0/hist_data[12]`` (23 endpoints, TNS -116.1 ps) with 316 more
+hold buffers.
+
 Open points
 -----------
 

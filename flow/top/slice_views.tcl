@@ -20,10 +20,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 puts "Slice database $::env(SLICE_ODB)"
 
-# Drive the clock port ideally
-# The SDC puts a port driver on clk, which the model would count into every
-# arc and into the clock insertion.
-set_input_transition 10 [get_ports clk]
+# Drive every input port ideally
+# The SDC puts a port driver on every input, which the model would count
+# into every arc and into the clock insertion. The model's tables take the
+# transition from the top instead.
+set_input_transition 10 [all_inputs]
 
 # Read the extracted wires of a routed slice, else estimate them
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
