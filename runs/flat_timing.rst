@@ -1,0 +1,438 @@
+Flat timing
+===========
+
+.. note::
+
+   Every figure below comes from development runs on a copy of the top's
+   clock-tree database (``4_cts.odb``) with OpenROAD's placement estimate
+   as the top's parasitics. They are estimates and sign nothing off. The
+   record is to be rerun with ``make flat-timing`` on the routed top and
+   its extracted SPEF.
+
+Flat timing reads ``cvf_top`` with its eight ``cvf_slice`` instances as one
+design in OpenSTA, with the routed slice netlist under each instance and the
+slice's extracted SPEF read into each copy. It checks setup at SS and hold at
+FF in both modes across the slice edges, which the top's own sign-off sees
+only through the slice's timing model, and it checks the slice port budgets
+of the specification (*Sizes and margins*, *Slice port budgets*) in all eight
+placed contexts.
+
+Running it
+----------
+
+``make flat-timing`` runs four ``sta`` sessions one after another, each
+with two threads: func and shift at SS, then func and shift at FF. It needs
+these files and fails before the first session if one is missing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Default
+   * - Top netlist
+     - ``build/top/results/asap7/cvf_top/base/6_final.v``
+   * - Top SPEF, SS and FF
+     - ``build/signoff/cvf_top.full/parasitics/{SS,FF}.spef``
+   * - Slice netlist
+     - ``build/slice/results/asap7/cvf_slice/eco/6_final.v``
+   * - Slice SPEF, SS and FF
+     - ``build/signoff/cvf_slice.full/parasitics/{SS,FF}.spef``
+   * - Slice budgets
+     - ``signoff/cvf_slice.toml``
+
+The Liberty lists are the top flow's ``WC_NLDM_LIB_FILES`` and
+``BC_NLDM_LIB_FILES``, asked from the flow, with the SRAM view and the PLL's
+view of the corner. The constraints are ``flow/top/cvf_top.sdc`` and
+``flow/top/cvf_top_shift.sdc`` as committed. The reports go to
+``build/flat/signoff/MODE_CORNER/``: ``timing.rpt``, ``budgets.rpt`` (func
+only), ``annotation.rpt``, ``summary.txt``, ``session.log`` and
+``inputs.sha256``. Each session ends with one line such as::
+
+   FIGURE flat_timing mode=func corner=SS ... setup_wns_ps=... budget_worst_ps=... result=PASS
+
+The run passes only if all four sessions end in ``result=PASS``.
+
+For development, ``make flat-dev-copy`` copies the top's current
+``4_cts.odb`` into ``build/flat/dev``, and ``make flat-timing-dev`` writes a
+netlist and the placement estimate from that copy and runs the same sessions
+into ``build/flat/dev_runs``. Every result there is marked ``ESTIMATE`` (or
+``FAIL-ESTIMATE``) and the target exits non-zero. ``FLAT_DEV_SPEF=none``
+leaves the top nets without parasitics. ``FLAT_SESSIONS``,
+``FLAT_SKIP_SLICE_SPEF`` and ``FLAT_BUDGET_OVERRIDE`` select sessions, leave
+a slice unannotated and tighten a budget for a trial run.
+
+What a session checks
+---------------------
+
+#. It reads the corner's Liberty, both netlists and links ``cvf_top`` with
+   no black box allowed, and finds the slice instances by their cell.
+#. It reads the top SPEF first and then the slice SPEF under each instance
+   (``read_spef -path``). The order matters: OpenSTA joins a slice's nets
+   that cross its ports to the parent net's parasitic network only when that
+   network already exists, and a later top-level read replaces it. No timing
+   is queried in between.
+#. ``report_parasitic_annotation`` must list no driver without parasitics
+   and no driver with an unannotated load. Outputs that drive no net (the
+   clock tree's dummy loads, 3,551 of them) are counted apart.
+#. It reads the mode's SDC with ``clock_tree_built`` set, so that every clock
+   is propagated and the port delays refer to a register, as in sign-off.
+#. It reports WNS and TNS (setup at SS, hold at FF) and sorts every endpoint
+   by its worst path into three groups: inside one slice, inside the top, and
+   across (slice to top, top to slice or slice to slice). It writes the worst
+   path of each group and the ten worst endpoints.
+#. In func, it checks the slice port budgets (below).
+
+Port budgets
+~~~~~~~~~~~~
+
+M is the mean clock arrival over one slice instance's own registers, taken
+as the sign-off SDC helper takes it (midway between early and late latency
+of each register's active edge, SRAMs and clock gates left out). T is the
+period (941 ps), B the budget of the port from the slice configuration, and
+U the slice SDC's uncertainty (30 ps setup, 8 ps hold). A is an arrival and
+R a required time of ``clk_fuse`` data at a leaf pin on the net that crosses
+the slice's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Port
+     - Corner
+     - Margin, which must not be negative
+   * - input
+     - SS
+     - M + B_max - A_max, at the latest load inside the slice
+   * - input
+     - FF
+     - A_min - M - B_min, at the driver outside the slice
+   * - output
+     - SS
+     - R_max - (M + T - B_max - U_setup), at the driver inside the slice
+   * - output
+     - FF
+     - (M + U_hold - B_min) - R_min, at the driver inside the slice
+
+Each pin is read on the side that makes its check harder, so a margin is
+short by the wire between that pin and the slice's edge. A port with no timed
+path fails as unconstrained. An input with no load inside the slice passes
+only if the slice configuration allows it as unread (``bc_conf[5:0]``), and a
+port that the mode holds constant (``scan_en`` in func) is listed as fixed.
+
+Development runs
+----------------
+
+The runs used these inputs. Each file's SHA-256 is in ``inputs.sha256``
+beside each report, and its first 12 hex digits are given here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Version
+   * - Top
+     - copy of ``4_cts.odb`` (``bdaa1218a830``), clock tree built, not routed
+   * - Top parasitics
+     - ``estimate_parasitics -placement`` with the platform's layer RC
+       (``589d6523d6d6``)
+   * - Slice
+     - ECO netlist ``eco/6_final.v`` (``52bcb0d82e55``) and the SPEF of its
+       SIGNOFF PASS run (``5c556d273bca``)
+   * - Top SDC
+     - ``flow/top/cvf_top.sdc`` of commit 6d0695b (``a270ffda7562``), which
+       holds ``scan_en`` at 0 in func and gives ``scan_out`` 200 ps outside,
+       and ``flow/top/cvf_top_shift.sdc`` (``f5ed5daf03bb``)
+
+The results of ``make flat-timing-dev`` (``build/flat/dev_runs``). Slack is
+the worst of each group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 24
+
+   * - Session
+     - Check
+     - Slice (ps)
+     - Across (ps)
+     - Top (ps)
+     - TNS (ps)
+     - Result
+   * - func SS
+     - setup
+     - +4.6
+     - -97.3
+     - -318.0
+     - -10,152
+     - FAIL-ESTIMATE
+   * - shift SS
+     - setup
+     - +9,063.6
+     - +7,162.4
+     - +6,348.3
+     - 0
+     - ESTIMATE
+   * - func FF
+     - hold
+     - -13.2
+     - -85.5
+     - -4.4
+     - -25,631
+     - FAIL-ESTIMATE
+   * - shift FF
+     - hold
+     - +6.8
+     - -102.8
+     - -102.4
+     - -39,661
+     - FAIL-ESTIMATE
+
+Every slice driver was annotated in every session. One top driver was not
+(``u_pll/CLK_OUT``, whose net the placement estimate leaves out).
+
+The slice port budgets in func, over all eight slices (2,336 pins, none
+unconstrained, ``scan_en`` fixed at 0 in all eight):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 14 18
+
+   * - Ports
+     - Failing at SS
+     - Worst at SS (ps)
+     - Failing at FF
+     - Worst at FF (ps)
+   * - ``cur_data`` in
+     - 314 of 512
+     - -89.8 (slice 3)
+     - 320 of 512
+     - -90.0 (slice 4)
+   * - ``hist_data`` in
+     - 232 of 512
+     - -86.1 (slice 3)
+     - 320 of 512
+     - -93.1 (slice 4)
+   * - ``bc_*`` in
+     - 26 of 752
+     - -55.4 (slice 6)
+     - 148 of 752
+     - -110.7 (slice 4)
+   * - ``rst`` in
+     - 1 of 8
+     - -0.2 (slice 2)
+     - 1 of 8
+     - -22.6 (slice 4)
+   * - ``scan_in`` in
+     - 2 of 16
+     - -28.6 (slice 7)
+     - 4 of 16
+     - -26.1 (slice 0)
+   * - ``fused_data`` out
+     - 437 of 512
+     - -79.1 (slice 4)
+     - 0 of 512
+     - +20.0
+   * - ``scan_out`` out
+     - 8 of 16
+     - -290.6 (slice 7)
+     - 0 of 16
+     - +71.7
+
+The mean clock arrivals of ``clk_fuse`` on this tree spread by 142 ps
+between slices. The last two columns are the mean over the top's own
+registers and over every register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 9 9 9 9 9
+
+   * - Corner
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - top
+     - flat
+   * - SS (ps)
+     - 643
+     - 628
+     - 559
+     - 550
+     - 692
+     - 648
+     - 599
+     - 625
+     - 540
+     - 614
+   * - FF (ps)
+     - 446
+     - 423
+     - 352
+     - 358
+     - 489
+     - 450
+     - 390
+     - 421
+     - 347
+     - 413
+
+Findings
+~~~~~~~~
+
+The top's port delays refer to a slice register when the SDC is read flat.
+``at_mean_arrival`` picks the register nearest the mean of every register it
+sees. The top's own sign-off sees the slices as macros and takes the mean of
+the top's registers (540 ps at SS here), while a flat session takes the mean
+of all of them (614 ps) and picks a register in slice 1::
+
+   flat func SS: port delays of clk_fuse refer to u_slice_1/u_window/g_buffer[1].u_buffer/g_entry[6].data[0]$_DFF_P_/CLK, latency 614.4 ps
+
+Every path from or to a top port therefore moves by about 75 ps at SS and
+67 ps at FF against the top's own view. The worst top path shows it::
+
+   Startpoint: cur_valid (input port clocked by clk_fuse)
+   Endpoint: u_refill_seq/cur_ready$_SDFF_PP0_
+    658.67  658.67   clock network delay (propagated)
+    400.00 1058.67 v input external delay
+    520.01 1461.01   clock network delay (propagated)
+           -317.98   slack (VIOLATED)
+
+The worst hold misses in shift (``hist_data`` into slice 4, ``ring_out_*``
+at the top) come from the same choice, with the reference at 586 ps. The
+SDC is left as it is. It needs a reference that does not move with the
+slices' registers before the flat port paths mean what the top's sign-off
+means. In ``sta`` the helper also has no list of macros to leave out, which
+it takes from OpenROAD's database, so the SRAMs' clock pins join its mean.
+Both points are open for the constraint owner.
+
+The clock tree of this database reaches the slices 142 ps apart, and that
+skew is most of every lane and broadcast miss above. Slices 2 and 3, with
+the earliest clock, see the lanes late at SS, and slice 4, with the latest,
+sees them change too early at FF. The 60 ps top allowance of the budgets
+does not cover this skew, so the top's tree has to balance the slices more
+closely.
+
+``scan_out`` misses its 440 ps slice budget by up to 291 ps in slices 4 to
+7, and the top's own path from slice 7 to ``scan_out[15]`` at the north
+edge misses its 200 ps output delay by 97 ps (the worst path across at SS).
+Both budgets are func-only figures for a port that is sampled in shift, but
+as they stand they cannot both hold for the far slices.
+
+Inside a slice, setup at SS is the slice's own +4.6 ps, on the same path as
+in its sign-off. Hold at FF is -13.2 ps flat against +4.9 ps alone, on the
+same path (``fused_data[61]`` into ``u_blend/fused[61]``, here in slice 4).
+The launch-to-capture skew inside the slice is 90 ps flat and 46 ps alone,
+with 26 ps of reconvergence credit. That is more than the 4 to 6 ps that
+the sign-off tool's notes give for other blocks, and it should be read again
+on the routed top.
+
+Failing-input runs
+------------------
+
+Each check was run once on a bad input, on the same development inputs and
+with ``FLAT_SESSIONS=func:SS`` where one session shows it. The reports are in
+``build/flat/fail_annotation``, ``fail_budget``, ``no_top_spef`` and
+``no_top_spef_strict``, and the logs beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Bad input
+     - Command
+     - Outcome
+   * - No routed top
+     - ``make flat-timing``
+     - ``flat-timing: missing build/top/results/asap7/cvf_top/base/6_final.v``
+       and both top SPEFs, ``flat-timing: FAIL, inputs missing``, no session
+       started
+   * - Top SPEF missing in a session without the development option
+     - ``sta ... scripts/flat_timing.tcl`` with ``FLAT_TOP_SPEF`` at the
+       missing sign-off SPEF
+     - ``FAIL missing top SPEF``, ``result=FAIL``, exit 1
+   * - No top SPEF, development option
+     - ``make flat-timing-dev FLAT_DEV_SPEF=none``
+     - 18,385 unannotated and 1,757 partly annotated top drivers listed,
+       ``ESTIMATE, not a sign-off figure``, ``result=FAIL-ESTIMATE``
+   * - Slice 3 without its SPEF
+     - ``make flat-timing-dev FLAT_SKIP_SLICE_SPEF=u_slice_3``
+     - ``FAIL 32335 drivers inside the slices are not fully annotated``
+       (32,114 unannotated, 221 partly), exit 1
+   * - ``rst`` budget tightened from 500 to 250 ps
+     - ``make flat-timing-dev FLAT_BUDGET_OVERRIDE='rst=input:0.25'``
+     - 7 of 8 ``rst`` pins fail instead of 1, each margin 250 ps lower
+       (table below), exit 1
+
+``rst`` margins at SS, before and after the override:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Budget
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 500 ps (ps)
+     - +38.4
+     - +34.4
+     - -0.2
+     - +47.4
+     - +261.7
+     - +161.1
+     - +77.7
+     - +92.5
+   * - 250 ps (ps)
+     - -211.6
+     - -215.6
+     - -250.2
+     - -202.6
+     - +11.7
+     - -88.9
+     - -172.3
+     - -157.5
+
+Without the top's parasitics the same database met setup at SS (+39.4 ps in
+the top, +87.2 ps across, against -318.0 and -97.3 ps with the placement
+estimate), which is why such a run never counts.
+
+A session whose script file was rewritten while it ran
+(``build/flat/fail_annotation_crashed``) stopped with
+``Error 341: flat_timing.tcl line 1, incomplete command at end of file``. It
+wrote no summary, and make reported ``func SS wrote no summary (exit 1)`` and
+``flat-timing: FAIL``. Leave the scripts alone while a run is going.
+
+Not checked
+-----------
+
+* Nothing here is on the routed top or its extraction, so no figure is a
+  sign-off figure, and ``make flat-timing`` has not passed.
+* The top SDC is read as committed, and its port delays then refer to a
+  slice register (see Findings). Flat port paths differ from the top's own
+  sign-off by that reference until the constraint changes.
+* The port budgets are checked in func only. In shift, ``scan_en`` holds
+  every flop on its scan input, so the lanes have no timed path, and the
+  slice configuration's 4 ns shift budgets are not checked flat.
+* The budget margins are read at leaf pins, not at the slice's edge, so they
+  are short by the wire between those pins and the edge, and the slew that
+  the top delivers at the edge is not compared with the slice model's
+  ``BUFx4_ASAP7_75t_R`` driver.
+* Endpoints are grouped by their worst path only, so a slice endpoint whose
+  worst path comes from the top hides any failing path inside the slice.
+* A partly annotated driver inside a slice whose missing loads are all in the
+  top counts against the top, even where the slice's part is what is missing.
+  The slice's own drivers still fail such a run.
+* Recovery, removal, pulse width, slew, capacitance and fanout are not
+  reported here. They stay with each level's sign-off.
+* ASAP7 has one RC corner, so the SS and FF SPEFs of the slice are the same
+  extraction.

@@ -1,0 +1,365 @@
+# Slice port budgets in the flat design
+
+# Sourced by flat_timing.tcl after the timing, in the same session. Every
+# time is in seconds until it is written out in ps.
+#
+# With M the mean clock arrival over one slice's own registers (as in the
+# signoff SDC helper: midway between the early and late latency of each
+# register's active edge, SRAMs and clock gates left out, then the mean), T
+# the clock period, and the slice SDC's uncertainties U_setup and U_hold:
+#
+#   input, SS   margin = M + B_in_max  - A_max(latest load inside the slice)
+#   input, FF   margin = A_min(driver outside the slice) - M - B_in_min
+#   output, SS  margin = R_max(driver inside the slice) - (M + T - B_out_max - U_setup)
+#   output, FF  margin = (M + U_hold - B_out_min) - R_min(driver inside the slice)
+#
+# A is an arrival and R a required time of the mode's slice clock, at leaf
+# pins on the net that crosses the slice's edge. Every check reads the pin
+# on the side that makes it harder: the wire between that pin and the
+# slice's edge counts against the slice, so the margins are pessimistic by
+# that wire. A margin below zero fails, and so does a port with no timed
+# path. Unread inputs pass only where the slice configuration allows them,
+# and ports that the mode holds constant are listed apart.
+
+set budget_clock [expr {$mode eq "shift" ? "scan_clk" : "clk_fuse"}]
+set budget_period [[sta::find_clock $budget_clock] period]
+set slice_sdc $::env(FLAT_SLICE_SDC)
+
+# Read the slice's uncertainties from its own SDC
+set uncertainty(setup) ""
+set uncertainty(hold) ""
+set channel [open $slice_sdc]
+foreach text [split [read $channel] \n] {
+  if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+(\S+)} $text -> kind value]} {
+    set uncertainty($kind) [sta::time_ui_sta $value]
+  }
+}
+close $channel
+foreach kind {setup hold} {
+  if {$uncertainty($kind) eq ""} {
+    problem "no $kind uncertainty in $slice_sdc"
+    set uncertainty($kind) 0.0
+  }
+}
+
+# Read the budgets from the slice's sign-off configuration
+# Only [[timing.port]] and [[allow]] tables are read. A line inside them that
+# is not understood fails the run, so that a new key is never skipped silently.
+proc toml_value {text} {
+  set text [string trim $text]
+  if {[regexp {^"(.*)"$} $text -> inner]} {
+    return $inner
+  }
+  if {[regexp {^\[(.*)\]$} $text -> inner]} {
+    set values {}
+    foreach item [split $inner ,] {
+      set item [string trim $item]
+      if {$item eq ""} continue
+      lappend values [toml_value $item]
+    }
+    return $values
+  }
+  if {[string is double -strict $text] || $text in {true false}} {
+    return $text
+  }
+  error "unreadable value '$text'"
+}
+
+set budget_entries {}
+set allowed_unread {}
+set table ""
+set entry {}
+set channel [open $slice_config]
+set lines [split [read $channel] \n]
+close $channel
+lappend lines {[end]}
+foreach text $lines {
+  set text [string trim [regsub {\s+#.*$} $text ""]]
+  if {$text eq "" || [string index $text 0] eq "#"} continue
+  if {[string index $text 0] eq "\["} {
+    if {$table eq "timing.port"} {
+      lappend budget_entries $entry
+    } elseif {$table eq "allow" && [dict exists $entry what] && [dict get $entry what] eq "unread_input"} {
+      lappend allowed_unread {*}[dict get $entry names]
+    }
+    set table [string trim $text {[]}]
+    set entry {}
+    continue
+  }
+  if {$table ni {timing.port allow}} continue
+  if {![regexp {^(\w+)\s*=\s*(.+)$} $text -> key value]} {
+    problem "unparsed line in $slice_config: '$text'"
+    continue
+  }
+  if {$table eq "timing.port" && $key ni {name modes input_ns output_ns driver load_ff optional against both_edges}} {
+    problem "unknown key '$key' under \[\[timing.port\]\] in $slice_config"
+    continue
+  }
+  if {[catch {dict set entry $key [toml_value $value]} message]} {
+    problem "$slice_config: $message"
+  }
+}
+progress "[llength $budget_entries] port entries read from $slice_config"
+
+# Tighten budgets for a trial run
+# FLAT_BUDGET_OVERRIDE holds entries such as "cur_data*=input:0.30", which
+# go ahead of the configuration's.
+set overrides {}
+if {[info exists ::env(FLAT_BUDGET_OVERRIDE)]} {
+  foreach item $::env(FLAT_BUDGET_OVERRIDE) {
+    if {![regexp {^([^=]+)=(input|output):([0-9.]+)$} $item -> name direction value]} {
+      problem "unreadable FLAT_BUDGET_OVERRIDE entry '$item'"
+      continue
+    }
+    lappend overrides [dict create name $name ${direction}_ns [list 0.0 $value]]
+    note "budget override $name $direction max $value ns"
+  }
+}
+
+# Find the budget of one port, the first matching entry for each direction
+proc budget_of {port direction} {
+  global mode
+  foreach entry [concat $::overrides $::budget_entries] {
+    if {![string match [dict get $entry name] $port]} continue
+    if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} continue
+    if {![dict exists $entry ${direction}_ns]} continue
+    lassign [dict get $entry ${direction}_ns] low high
+    return [list [dict get $entry name] [expr {$low * 1e-9}] [expr {$high * 1e-9}]]
+  }
+  return {}
+}
+
+# Mean clock arrival of each slice
+set latencies [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^(u_slice_\d+)/} $name -> slice]} {
+    set slice top
+  }
+  if {[[[$pin instance] cell] name] eq "fakeram_256x64"} continue
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} continue
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found $budget_clock]} continue
+  dict lappend latencies $slice [lindex [dict get $found $budget_clock] 1]
+}
+set means {}
+foreach slice [concat $slices top] {
+  if {![dict exists $latencies $slice]} {
+    problem "$slice: no register clocked by $budget_clock"
+    continue
+  }
+  set values [dict get $latencies $slice]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $slice $mean
+  progress "$slice: mean arrival of $budget_clock [ps $mean] ps over [llength $values] registers"
+}
+
+# Compare with the mean that the top's SDC referred its ports to
+# In a flat session that mean runs over the slices' registers too, while the
+# top's own sign-off, with the slices as macros, takes the top's alone.
+set flat_mean [sta::time_ui_sta [mean_clock_arrival $budget_clock]]
+progress "mean arrival of $budget_clock over the flat design [ps $flat_mean] ps"
+
+# Worst arrival or required time of the budget clock at a leaf pin
+# Clock-network tags are skipped, so only data paths count.
+proc pin_time {pin side kind} {
+  set best ""
+  set vertex [lindex [$pin vertices] end]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\(clock (?:prop|ideal)\)} [$path tag]]} continue
+      if {![regexp {^\S+ \S+ \S+ (\S+) [v^]} [$path tag] -> clock]} continue
+      if {$clock ne $::budget_clock} continue
+      set time [expr {$kind eq "arrival" ? [$path arrival] : [$path required]}]
+      if {abs($time) > 1e-3} continue
+      set worse [expr {($kind eq "arrival") == ($side eq "max")}]
+      if {$best eq "" || ($worse ? $time > $best : $time < $best)} {
+        set best $time
+      }
+    }
+    $paths finish
+  }
+  return $best
+}
+
+# Check every port of every slice
+set check_side [expr {$corner eq "FF" ? "min" : "max"}]
+set rows {}
+set total_fails 0
+set total_open 0
+set worst_margin ""
+set worst_pin ""
+foreach slice $slices {
+  if {![dict exists $means $slice]} continue
+  set mean [dict get $means $slice]
+  foreach hpin [get_pins $slice/*] {
+    set port [get_name $hpin]
+    set direction [expr {[get_property $hpin direction] eq "output" ? "output" : "input"}]
+    set budget [budget_of $port $direction]
+    set bare [regsub {\[\d+\]$} $port ""]
+    if {![llength $budget]} {
+      dict lappend unbudgeted $bare $slice/$port
+      continue
+    }
+    lassign $budget group low high
+    set group "$group $direction"
+
+    # Find the leaf pins on each side of the edge
+    set inside {}
+    set outside {}
+    set net [$hpin net]
+    if {$net ne "NULL" && $net ne ""} {
+      set pins [$net connected_pin_iterator]
+      while {[$pins has_next]} {
+        set leaf [$pins next]
+        if {![$leaf is_leaf] && ![$leaf is_top_level_port]} continue
+        set here [string match "$slice/*" [get_full_name $leaf]]
+        if {$direction eq "input" && !$here && [$leaf is_driver]} {
+          lappend outside $leaf
+        } elseif {$direction eq "input" && $here && [$leaf is_load]} {
+          lappend inside $leaf
+        } elseif {$direction eq "output" && $here && [$leaf is_driver]} {
+          lappend inside $leaf
+        }
+      }
+      $pins finish
+    }
+
+    # Compute the margin
+    # A port that the mode's case analysis holds at 0 or 1 has no timing.
+    set margin ""
+    set state ""
+    set constant 0
+    foreach leaf [concat $inside $outside] {
+      if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
+        set constant 1
+      }
+    }
+    if {$constant} {
+      set state constant
+    } elseif {$direction eq "input" && ![llength $inside]} {
+      set state [expr {$bare in $allowed_unread ? "unread" : "unconstrained"}]
+    } elseif {$direction eq "input" && $check_side eq "max"} {
+      set times {}
+      foreach leaf $inside {
+        set time [pin_time $leaf max arrival]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[llength $times]} {
+        set margin [expr {$mean + $high - [tcl::mathfunc::max {*}$times]}]
+      }
+    } elseif {$direction eq "input"} {
+      set times {}
+      foreach leaf $outside {
+        set time [pin_time $leaf min arrival]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[llength $times]} {
+        set margin [expr {[tcl::mathfunc::min {*}$times] - $mean - $low}]
+      }
+    } elseif {$check_side eq "max"} {
+      set times {}
+      foreach leaf $inside {
+        set time [pin_time $leaf max required]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[llength $times]} {
+        set margin [expr {[tcl::mathfunc::min {*}$times] - ($mean + $budget_period - $high - $uncertainty(setup))}]
+      }
+    } else {
+      set times {}
+      foreach leaf $inside {
+        set time [pin_time $leaf min required]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[llength $times]} {
+        set margin [expr {($mean + $uncertainty(hold) - $low) - [tcl::mathfunc::max {*}$times]}]
+      }
+    }
+    if {$state eq ""} {
+      set state [expr {$margin eq "" ? "unconstrained" : ($margin < 0 ? "fail" : "pass")}]
+    }
+    lappend rows [list $slice $group $slice/$port $state $margin]
+    if {$state in {fail unconstrained}} {
+      incr total_fails [expr {$state eq "fail"}]
+      incr total_open [expr {$state eq "unconstrained"}]
+    }
+    if {$margin ne "" && ($worst_margin eq "" || $margin < $worst_margin)} {
+      set worst_margin $margin
+      set worst_pin $slice/$port
+    }
+  }
+}
+
+# Write the budget report
+set kind [expr {$check_side eq "max" ? "late (setup)" : "early (hold)"}]
+set report [open $out/budgets.rpt w]
+puts $report "Slice port budgets, $kind, mode $mode, corner $corner"
+puts $report ""
+puts $report "Clock $budget_clock, period [ps $budget_period] ps, slice uncertainty setup [ps $uncertainty(setup)] ps, hold [ps $uncertainty(hold)] ps"
+puts $report "Estimate: [expr {$estimate ? "yes, not a sign-off figure" : "no"}]"
+puts $report ""
+puts $report [format "%-10s %12s" slice "M (ps)"]
+dict for {slice mean} $means {
+  puts $report [format "%-10s %12s" $slice [ps $mean]]
+}
+puts $report [format "%-10s %12s" flat [ps $flat_mean]]
+puts $report ""
+puts $report "The top row is the mean over the top's own registers, and the flat row the"
+puts $report "mean over every register, to which the top's SDC refers its port delays here."
+puts $report ""
+puts $report [format "%-10s %-20s %6s %6s %6s %6s %6s %12s  %s" slice group pins fail open unread fixed "worst (ps)" "worst pin"]
+set groups [dict create]
+foreach row $rows {
+  lassign $row slice group pin state margin
+  set key [list $slice $group]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [dict create pins 0 fail 0 unconstrained 0 unread 0 constant 0 pass 0 worst "" at ""]
+  }
+  dict with groups $key {
+    incr pins
+    incr $state
+    if {$margin ne "" && ($worst eq "" || $margin < $worst)} {
+      set worst $margin
+      set at $pin
+    }
+  }
+}
+dict for {key values} $groups {
+  lassign $key slice group
+  dict with values {
+    puts $report [format "%-10s %-20s %6d %6d %6d %6d %6d %12s  %s" $slice $group $pins $fail $unconstrained $unread $constant \
+      [expr {$worst eq "" ? "-" : [ps $worst]}] $at]
+  }
+}
+puts $report ""
+if {[info exists unbudgeted]} {
+  dict for {bare names} $unbudgeted {
+    puts $report "No budget in mode $mode: $bare ([llength $names] pins)"
+  }
+}
+foreach row $rows {
+  lassign $row slice group pin state margin
+  if {$state in {fail unconstrained unread constant}} {
+    puts $report [format "%-14s %10s  %s" $state [expr {$margin eq "" ? "-" : [ps $margin]}] $pin]
+  }
+}
+set verdict [expr {$total_fails || $total_open || ![llength $rows] ? "FAIL" : "PASS"}]
+set line "BUDGETS $verdict mode=$mode corner=$corner pins=[llength $rows] failing=$total_fails unconstrained=$total_open worst_ps=[expr {$worst_margin eq "" ? "none" : [ps $worst_margin]}] at=$worst_pin"
+puts $report $line
+close $report
+progress $line
+lappend figures budget_worst_ps [expr {$worst_margin eq "" ? "none" : [ps $worst_margin]}] budget_failing_pins $total_fails budget_unconstrained_pins $total_open
+if {$total_fails} {
+  problem "$total_fails slice port pins miss their budget, worst [ps $worst_margin] ps at $worst_pin"
+}
+if {$total_open} {
+  problem "$total_open slice port pins have no timed path"
+}
+if {![llength $rows]} {
+  problem "no slice port was checked"
+}

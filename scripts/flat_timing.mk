@@ -1,0 +1,135 @@
+# Flat timing targets
+
+.PHONY: flat-timing flat-timing-dev flat-dev-copy
+
+FLAT_WORK    := build/flat
+FLAT_THREADS := 2
+FLAT_STA     ?= sta
+FLAT_OPENROAD ?= openroad
+FLAT_SESSIONS ?= func:SS shift:SS func:FF shift:FF
+
+# Routed databases
+FLAT_TOP_RESULTS    ?= build/top/results/asap7/cvf_top/base
+FLAT_TOP_NETLIST    ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF_SS    ?= build/signoff/cvf_top.full/parasitics/SS.spef
+FLAT_TOP_SPEF_FF    ?= build/signoff/cvf_top.full/parasitics/FF.spef
+FLAT_SLICE_NETLIST  ?= build/slice/results/asap7/cvf_slice/eco/6_final.v
+FLAT_SLICE_SPEF_SS  ?= build/signoff/cvf_slice.full/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF  ?= build/signoff/cvf_slice.full/parasitics/FF.spef
+FLAT_SLICE_CONFIG   ?= signoff/cvf_slice.toml
+
+# Liberty of each corner
+# The standard cell lists are the ones the top's flow repairs with, asked
+# from the flow itself so that they follow its threshold voltages.
+flat_flow_list = $(filter-out $(1):,$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk print-$(1) 2>/dev/null))
+FLAT_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+FLAT_LIBS_SS  = $(call flat_flow_list,WC_NLDM_LIB_FILES) $(FLAT_SRAM_LIB) views/pll/cvf_pll_ss.lib
+FLAT_LIBS_FF  = $(call flat_flow_list,BC_NLDM_LIB_FILES) $(FLAT_SRAM_LIB) views/pll/cvf_pll_ff.lib
+
+# Constraints of each mode
+FLAT_SDC_func        = flow/top/cvf_top.sdc
+FLAT_SDC_shift       = flow/top/cvf_top_shift.sdc
+FLAT_SLICE_SDC_func  = flow/slice/cvf_slice.sdc
+FLAT_SLICE_SDC_shift = flow/slice/cvf_slice_shift.sdc
+
+# One sta session for each mode and corner
+# $(1) run folder, $(2) top netlist, $(3) top SPEF of corner SS, $(4) of FF,
+# $(5) more settings for the sessions.
+# Each session writes its exit code beside its reports, and the run fails
+# afterwards if any session failed, so that every report is written.
+define flat_run
+	@set -o pipefail; status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; out=$(1)/$${mode}_$${corner}; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  if [ $$corner = SS ]; then libs='$(FLAT_LIBS_SS)'; slice_spef=$(FLAT_SLICE_SPEF_SS); top_spef=$(3); \
+	  else libs='$(FLAT_LIBS_FF)'; slice_spef=$(FLAT_SLICE_SPEF_FF); top_spef=$(4); fi; \
+	  if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); slice_sdc=$(FLAT_SLICE_SDC_func); \
+	  else sdc=$(FLAT_SDC_shift); slice_sdc=$(FLAT_SLICE_SDC_shift); fi; \
+	  echo "flat-timing: $$mode $$corner into $$out"; \
+	  sha256sum $(2) $$top_spef $(FLAT_SLICE_NETLIST) $$slice_spef $$sdc $$slice_sdc $(FLAT_SLICE_CONFIG) \
+	    scripts/flat_timing.tcl scripts/budgets.tcl > $$out/inputs.sha256 2>&1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_LIBS="$$libs" \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(2) \
+	  FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef FLAT_SDC=$$sdc FLAT_SLICE_SDC=$$slice_sdc \
+	  FLAT_SLICE_CONFIG=$(FLAT_SLICE_CONFIG) FLAT_SKIP_SLICE_SPEF='$(FLAT_SKIP_SLICE_SPEF)' \
+	  FLAT_BUDGET_OVERRIDE='$(FLAT_BUDGET_OVERRIDE)' $(5) \
+	  $(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+	    | tee $$out/session.log | grep --line-buffered -v '^Warning 1212'; \
+	  code=$${PIPESTATUS[0]}; echo $$code > $$out/exit_code; \
+	  if [ ! -s $$out/summary.txt ]; then echo "flat-timing: $$mode $$corner wrote no summary (exit $$code)"; code=1; fi; \
+	  if [ $$code -ne 0 ] && [ $$status -ne 1 ]; then status=$$code; fi; \
+	done; \
+	echo "flat-timing: summary of $(1)"; \
+	for session in $(FLAT_SESSIONS); do \
+	  out=$(1)/$${session%%:*}_$${session##*:}; head -n 1 $$out/summary.txt 2>/dev/null || echo "FIGURE flat_timing $$session result=FAIL (no summary)"; \
+	  grep '^BUDGETS' $$out/budgets.rpt 2>/dev/null; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; \
+	elif [ $$status -eq 3 ]; then echo "flat-timing: ESTIMATE, not a sign-off figure"; \
+	else echo "flat-timing: FAIL"; fi; \
+	exit $$status
+endef
+
+# Flat timing of the routed top
+flat-timing:
+	@missing=0; \
+	for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_SLICE_NETLIST) \
+	            $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) $(FLAT_SLICE_CONFIG); do \
+	  if [ ! -s $$file ]; then echo "flat-timing: missing $$file"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "flat-timing: FAIL, inputs missing"; exit 1; fi
+	$(call flat_run,$(FLAT_WORK)/signoff,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_SS),$(FLAT_TOP_SPEF_FF))
+
+# Development runs on a copy of the top's clock-tree database
+# The top has no routing there, so its parasitics are the placement estimate
+# of OpenROAD and every result is marked as an estimate. With
+# FLAT_DEV_SPEF=none the top nets get no parasitics at all.
+FLAT_DEV      := $(FLAT_WORK)/dev
+FLAT_DEV_DB   := $(FLAT_DEV)/4_cts.odb
+FLAT_DEV_SPEF ?= $(FLAT_DEV)/top_placement.spef
+FLAT_DEV_RUNS ?= $(FLAT_WORK)/dev_runs
+
+FLAT_DEV_TOP_SPEF = $(if $(filter none,$(FLAT_DEV_SPEF)),,$(FLAT_DEV_SPEF))
+
+flat-dev-copy:
+	mkdir -p $(FLAT_DEV)
+	cp $(FLAT_TOP_RESULTS)/4_cts.odb $(FLAT_DEV_DB)
+	sha256sum $(FLAT_DEV_DB) > $(FLAT_DEV)/4_cts.sha256
+
+# Write the netlist without physical cells, and the placement estimate
+define FLAT_DEV_TCL
+read_db $(FLAT_DEV_DB)
+foreach library {$(FLAT_LIBS_SS)} {
+  read_liberty $$library
+}
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$$library getMasters] {
+    set signals 0
+    foreach mterm [$$master getMTerms] {
+      if {[$$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$$signals} {
+      lappend physical [$$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $$physical $(FLAT_DEV)/4_cts.v
+source $(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement -spef_file $(FLAT_DEV)/top_placement.spef
+endef
+
+$(FLAT_DEV_DB):
+	@echo "flat-timing-dev: no $(FLAT_DEV_DB), run make flat-dev-copy first"; exit 1
+
+$(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef &: $(FLAT_DEV_DB)
+	$(file >$(FLAT_DEV)/write_views.tcl,$(FLAT_DEV_TCL))
+	$(FLAT_OPENROAD) -no_splash -no_init -threads $(FLAT_THREADS) -exit $(FLAT_DEV)/write_views.tcl \
+	  > $(FLAT_DEV)/write_views.log 2>&1 || (tail -n 20 $(FLAT_DEV)/write_views.log; exit 1)
+
+flat-timing-dev: $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef
+	$(call flat_run,$(FLAT_DEV_RUNS),$(FLAT_DEV)/4_cts.v,$(FLAT_DEV_TOP_SPEF),$(FLAT_DEV_TOP_SPEF),FLAT_ALLOW_NO_TOP_SPEF=1 FLAT_TOP_SPEF_ESTIMATED=1)
