@@ -20,7 +20,7 @@ help:
 	@echo "make rate      cycle model of the refill schedule"
 	@echo "make cases     bit-exact test case from the reference model"
 	@echo "make xcheck    four-state reset run"
-	@echo "make signoff   every level from a clean build, then the whole sign-off run"
+	@echo "make signoff   every level from a clean build to GDS, the sign-off runs and the own checks"
 
 # Sign-off groups that need only the sources
 # Mutants and coverage are drawn over the whole RTL at the top, whose bench
@@ -49,11 +49,16 @@ ci: unit xcheck function-top function-slice slice-check-floorplan early-slice ea
 	@echo "ci: 7 passed, 0 failed"
 
 # Every level from a clean build, then the whole sign-off run of each
-# The top is placed but not yet routed, so its run reports its open checks.
+# The top's stages after placement start from the placed database as it
+# stands, so the placement is made first. The own checks follow the top's
+# sign-off run, whose parasitics and voltages they read.
 signoff-slice: slice-check-floorplan slice-views
 	$(SIGNOFF) run signoff/cvf_slice.toml -j 6 --out build/signoff/cvf_slice.full
 
-signoff-top: signoff-slice top-check-floorplan
+signoff-top: signoff-slice
+	$(MAKE) top-place
+	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
-signoff: unit xcheck signoff-slice scan-slice signoff-top
+signoff: unit xcheck signoff-top
+	$(MAKE) top-check-layout top-check-pll-ir flat-timing scan
