@@ -85,7 +85,8 @@ First round
      - minor
      - ``test_mode`` bypasses the synchronizers and the fusion reset comes
        from ``rst_n`` alone.
-     - Scan shift simulation and capture cycle (not yet built).
+     - ``make scan-capture-top``: in test mode the fusion reset register
+       follows ``rst_n`` in every capture (run record *Scan simulation*).
    * - R9
      - A commit near a frame boundary applied to frame f+1 or f+2 by phase,
        and a registered ready could admit a pixel early.

@@ -167,7 +167,89 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 3,234
      - -
      - -
+   * - top 13
+     - placement, widened die, top scan chains
+     - -85.6
+     - -998.1
+     - -
+     - -
+     - -
+     - 2,295 (cells)
+   * - top 14
+     - placement, chains from fusion into ring flops
+     - -87.8
+     - -148.4
+     - -
+     - -
+     - -
+     - 2,296 (cells)
+   * - top tree 5
+     - clock tree on run 13, scan_en free
+     - -526.7
+     - -463,664
+     - +5.7
+     - -
+     - -
+     - -
+   * - top tree 6
+     - clock tree on run 14
+     - -38.8
+     - -43.5
+     - +9.1
+     - -
+     - -
+     - -
+   * - top tree 7
+     - clock tree on run 14, scan_out 200 ps outside
+     - +0.1
+     - 0
+     - +9.1
+     - -
+     - -
+     - 159,827 (design)
+   * - top grt 3
+     - global route on tree 7
+     - -23.7
+     - -116.1
+     - +10.0
+     - 0
+     - -
+     - -
+   * - top route 1
+     - detailed route on grt 3, database lost to a rerun
+     - -
+     - -
+     - -
+     - 0
+     - 24 (router)
+     - -
+   * - top 15
+     - placement, proposed power grid (own build folder)
+     - +0.6
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - top tree 8
+     - clock tree on run 15
+     - +1.4
+     - 0
+     - +9.9
+     - -
+     - -
+     - -
+   * - top grt 4
+     - global route on tree 8, failed
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
-runs 1 to 9 and 12), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
-routing* (top 10 and the tree runs) and *Weight precision trial*.
+runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
+routing* (top 10, the tree, global route and route runs), *Top power grid*
+(top 15, tree 8, global route 4), *Scan simulation*, *Flat timing*, *Layout
+checks of the top* and *Weight precision trial*.

@@ -296,39 +296,34 @@ parasitics then added 6 buffers for slew, and left setup at -23.7 ps on
 ``u_slice_0/hist_data[12]`` (23 endpoints, TNS -116.1 ps) with 316 more
 hold buffers.
 
+Detailed route
+--------------
+
+Route 1 ran on global route 3 with 8 threads. The router's first pass left
+8,699 violations (eolKeepOut, shorts and spacing on M2 and M3 mostly),
+1,937 after the second and 24 at the end, all M7 spacing::
+
+   [INFO DRT-0199]   Number of violations = 24.
+   Viol/Layer          M7
+   Metal Spacing       24
+
+It took 1 h 40 min beside other runs, and peaked at 15.7 GB. Its database
+did not survive. While it ran, the placed picture target found the
+placement's inputs changed (the SDC with the new scan_out budget is an input
+of synthesis) and made the placement again; the final stage then found the
+tree's inputs changed and rebuilt the tree and global route, which removes
+every routed result. The repeated placement (14b) and tree gave the same
+global route to within 0.1 ps (-23.8 ps, 23 endpoints, 318 hold buffers),
+and route 2 repeats the detailed route on it.
+
 Open points
 -----------
 
-* The top has no routed database, GDS or SPEF, so ``top-route``,
-  ``top-final`` and ``top-route-picture`` are written but have not run, and
-  ``signoff run signoff/cvf_top.toml --only timing,layout`` was not run.
-* The band cannot carry its east-west traffic past the PLL. Moving the PLL
-  to one end of the band, or turning it so that its halo is 36 um tall,
-  leaves wider corridors. Both change the floorplan of the specification
-  and the clock root, and neither was tried.
-* Top logic is placed in the strips beside the slices, which the
-  specification keeps for port buffers, and it overflows there. A
-  placement blockage over the strips, with the port buffers placed first,
-  was not tried.
-* Setup after the tree is -218.8 ps with 1,015 failing endpoints. The tree
-  has 240 ps of skew among the top's registers and puts the slices' clock
-  pins well ahead of the top's mean, which the port budgets count from.
-  The tree builder's balancing is not controlled from ``backend.mk``
-  beyond turning it on or off.
-* ``scan_en`` reaches the ring node's clock gates under the 941 ps bound of
-  the fusion to ring crossing, counted from a reference 600 ps into the
-  tree. The constraints give it no exception of its own.
-* Placement run 10 misses by -204.6 ps at ``u_refill_seq/cur_ready``, where
-  run 9 reached -21.9 ps. The netlist was synthesized again from the same
-  sources and views and the mirrored slices moved by 24 nm, so the result
-  of global placement is not stable on that path. Whether the netlists are
-  equal was not checked.
-* The merged GDS would hold the PLL as an empty cell of its LEF's name,
-  without the outline and pins of an abstract.
-* M8 is a routing layer of the top under a blockage over the whole die.
-  Whether the router reaches ``u_pll/FB_DIV[6]`` on M7 alone was not seen.
-  Pin access gave the macros 9,174 planar and 144 via access points, and
-  whether any of the via points climbs to M8 under the blockage was not
-  checked.
-* Every figure rests on the slice models and on estimated wires, and the
-  SRAMs inside the slices have a typical view only.
+* No routed top database at the time of this record, so no GDS, SPEF, flat
+  timing or sign-off run of the top.
+* 24 M7 spacing violations were left by route 1; their nets were not read.
+* Setup after global route is -23.8 ps on the history lane bit 12 into
+  slice 0, before detailed routing and extraction.
+* The merged GDS will hold the PLL as an empty cell of its LEF's name.
+* M8 is a routing layer of the top under a blockage over the whole die, for
+  the PLL's pin access.

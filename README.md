@@ -12,20 +12,26 @@ eight `fakeram_256x64` SRAMs.
 
 The design is **not signed off**. The slice `cvf_slice` is routed and gives
 `SIGNOFF PASS cvf_slice` in a whole sign-off run. The top `cvf_top` is placed
-on its designed floorplan at full size (8 slices, 64 SRAMs, the PLL); its
-clock tree is built, but its routing does not converge yet, so the top has no
-GDS and no sign-off run.
+at full size on its final outline with its own scan chains, its clock tree
+meets setup and hold on estimated wires, and its global route ends without
+overflow. Its first detailed route ended with 24 M7 spacing violations,
+and its database was overwritten before the final stage, so the top has no
+GDS and no sign-off run yet.
+
+**RTL freeze** is declared with the outline of 313.536 x 627.072 um
+(the specification, Sizes and margins). The RTL last changed in f2ad5eb;
+later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
-Figures come from the runs named and hold at commit 4fe8ab8: a CI run
-from a fresh clone of 78e5a76 repeated the bench, coverage, mutants and the
-slice's placement (+2.0 ps), the slice's sign-off run was made at f262354
-on sources unchanged since, and a clean top build at 4fe8ab8 repeated top
-run 9. Timing is setup at the slow corner with scan flops, clock gates, 5%
-OCV and 30 ps uncertainty; before routing it uses estimated wires and ideal
-clocks. It rests on the typical-only SRAM view and, at the top, on the
-slices' models, so it is an estimate.
+Slice figures come from the slice's sign-off run at f262354 (the slice's
+sources and flow are unchanged since). Top figures come from the runs named,
+made with the flow at 6d0695b (the power grid of fa8c5f0 is the same); the
+README's figures hold at that flow. Timing is setup at the slow corner with
+scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold at the fast
+corner; before routing it uses estimated wires. At the top it rests on the
+slices' timing models, and everything rests on the typical-only SRAM view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -34,15 +40,17 @@ slices' models, so it is an estimate.
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 (0.96 with one shift per frame) | `workload`, `residual` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis, 29,775 placed | Weight precision trial, Slice placement run 5 |
-| Top cells | about 16,000 | 15,371 placed | Top placement run 9 |
-| Slice utilization | 52% | 51.7% | Slice placement run 5 |
-| SLVT share | at most 32% | slice 17.7%, top 18.0% | Slice run 5, top run 9 |
-| Slice setup slack, placed | about -47 ps or better | +2.0 ps | Slice placement run 5 |
+| Top cells | about 16,000 | 15,572 placed (2,767 scan flops, 16 lockup latches) | Top placement run 14 |
+| Slice utilization | 52% | 51.7% placed, 54.0% routed with taps | Slice placement run 5, Layout checks of the top |
+| SLVT share | at most 32% | slice 17.3%, top 17.2% | Layout checks, Top placement run 14 |
+| Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um | Sizes and margins |
 | Slice sign-off, routed | SIGNOFF PASS | PASS: setup +4.6 ps, hold +4.9 ps at FF, IR drop within 1.0%, DRC and LVS clean, 52.8 mW | Slice sign-off |
-| Top setup slack, placed | about -47 ps or better | -21.9 ps | Top placement runs 9 and 12 |
-| No cell in the PLL halo | none | none | `make top-check-floorplan` |
-| Outline | 2:1 rectangle | 305.536 x 611.072 um | Sizes and margins |
-| Top: flat timing, both modes at SS and FF, PLL pin IR drop, DRC, LVS | met | not run: the top is not routed | Top clock tree and routing |
+| Top setup and hold after the clock tree | met | +0.1 ps, +9.1 ps (estimated wires) | Top tree 7 |
+| Top global route | no overflow | 0 overflow; -23.7 ps after repair on its parasitics | Top global route 3 |
+| No cell in the PLL halo | none | none | `make top-check-floorplan`, run 14 |
+| Scan chains, top and slices | every flop on a chain | 16 chains of 2,582 flops (2,565), shift and capture pass on the placed top | Scan simulation |
+| Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | 8.5% VDD and 14.4% VSS on a placed copy (development run), PLL 0.3% VDD / 2.4% VSS | Top power grid |
+| Top: routed timing, flat timing, DRC, LVS, sign-off | met | not run: no routed top database | Top clock tree and routing |
 
 ## Using it
 
@@ -69,10 +77,12 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages and hand-off views |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt` | the top's flow stages on the slice's models |
-| `make scan-slice` | shifts a pattern through both scan chains of the routed slice (Icarus, about 10 minutes) |
-| `make signoff` | every level from a clean build, then the whole sign-off run of each and the scan shift run |
-| `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan targets on the placed levels |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages on the slice's models; run `top-place` first, the later stages start from the placed database |
+| `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
+| `make flat-timing` | both netlists in `sta` with each slice's SPEF, setup at SS and hold at FF in both modes, and every slice port against its budget in all eight places; needs the routed top and both sign-off runs |
+| `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's |
+| `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan checks on the placed levels |
+| `make signoff` | every level from a clean build to GDS, the sign-off run of each, then every own check above |
 
 `build/` holds every result; each stage reruns when the content of its
 inputs changes.
@@ -89,32 +99,52 @@ inputs changes.
 ## Closed
 
 - Specification, interface, reference model and refill cycle model.
-- RTL of both levels at full size, `WEIGHT_BITS` 3 from the trial synthesis.
+- RTL of both levels at full size, `WEIGHT_BITS` 3 from the trial synthesis;
+  RTL freeze with the outline 313.536 x 627.072 um.
 - Testbench: 12 runs pass bit-exact in 28 s; `signoff` lock, design, bench,
-  coverage and mutants pass at the top, lock, design and bench at the slice.
-- Both levels placed on their designed floorplans; `signoff --early` passes
-  on the placed slice and on the top's netlist.
+  coverage and mutants pass at the top (coverage is in CI), lock, design
+  and bench at the slice.
 - The slice routed, with an ECO stage for its last hold and clock-slew
   misses: `SIGNOFF PASS cvf_slice` (27 checks pass, 7 have nothing to
-  judge), figures in `runs/signoff.csv`. Its two scan chains shift a
-  pattern end to end in simulation (`make scan-slice`), and the check
-  fails when told the wrong chain length.
+  judge), figures in `runs/signoff.csv`. Its views are written one corner
+  a session with its clock propagated and its routed parasitics.
+- The top placed on its final outline with its logic held in the band, its
+  2,767 flops on 16 chains joined to the slices' chains (lockup latches
+  where a chain leaves the ring domain), a clock tree that meets setup and
+  hold on estimated wires, and a global route without overflow.
+- Scan: every chain of the slice and of the placed top shifts end to end,
+  and capture cycles match the synthesized netlists (`make scan`); each
+  test was seen to fail on a planted fault.
+- Own scripts for flat timing with the slice budgets in all eight places,
+  the top's layout checks and the PLL pin IR drop, each seen to fail on a
+  bad input; they have run only on development databases so far.
 
 ## Open
 
-- The top's back end: after its clock tree setup misses by 167.5 ps, mostly
-  on lanes into the slices, and global routing overflows beside the PLL halo
-  and in the strips beside the slices. No top GDS, flat timing, PLL pin IR
-  drop, DRC or LVS yet, and no whole sign-off run of the top.
-- The mirrored slices' M4 pins sit a quarter pitch off the top's tracks;
-  a half-pitch offset that pin access needs was tried and not kept.
-- Top placement: -21.9 ps on history lane bits 12 and 13 into the slices;
-  ring node cells sit in the northern channels, which the plan keeps for
-  repeaters.
-- The top's own flops are not yet scan flops or on a chain; the scan shift
-  simulation through every chain is not written.
+- The top has no routed database to sign off: its first detailed route
+  (24 M7 spacing violations left) was overwritten when the placement was
+  made again with the scan_out budget, and the repeated route had not
+  finished at this commit. No top GDS, no flat timing, DRC, LVS or whole
+  sign-off run of the top.
+- Top static IR drop: 8.5% on VDD and 14.4% on VSS in a development run of
+  the sign-off ir check on a placed copy, against 2.0%; the PLL's VSS pins
+  read 2.4% against 1.5%. Part of it is the grid (VSS bumps far from VSS
+  M8, thin M8 and M9, a rail trimmed beside the PLL halo that leaves 16
+  cells unpowered) and part the check, which puts each slice's whole
+  current on its centre line. A stronger grid reads 5.45% and 4.14% in the
+  check, 0.95% and 1.74% with the slices' current spread, but its global
+  route overflowed at the PLL pin `FB_DIV[3]` and it is not in the flow
+  (run record *Top power grid*). No own IR check stands in for the lumped
+  model yet.
+- Flat timing on a development copy (older tree, placement parasitics)
+  read the slices' mean clock 142 ps apart, hold inside a slice 18 ps worse
+  than alone, and the slices' scan_out budget of 440 ps out of reach of the
+  top's path to the north edge; the routed top has not been timed flat.
+- The reset synchronizers' flops are scan flops on the chains, where
+  their RTL comment says they stay off; in test mode they are bypassed.
 - The neighbours receive no clock from the block, so the port budgets
   assume a clock that they share with the fusion clock (review row S1).
+  A clock output would add a port that the interface does not list.
 - Mutants that survive: in the top's draw, `occupancy` bit 1 of the refill
   sequencer stuck at 1 in the ready decision, which only makes `hist_ready`
   more cautious and changes no output in any run, not even with the first
@@ -125,6 +155,3 @@ inputs changes.
   buffer's entry enable without `push`, twice (it writes only a free slot).
   No test can tell these from the design as specified; both mutant checks
   pass their bars.
-- The scan shift run covers the slice's two chains (2,408 flops each) with
-  no capture cycle yet; the top's chains do not exist yet.
-- RTL freeze is not declared.
