@@ -436,3 +436,46 @@ Not checked
   reported here. They stay with each level's sign-off.
 * ASAP7 has one RC corner, so the SS and FF SPEFs of the slice are the same
   extraction.
+
+Port reference and the current tree
+------------------------------------
+
+``flat_timing.tcl`` now narrows the register list of the SDC's arrival
+helpers to the top's own registers each time the SDC sources them, so that
+the top's port delays count from the same registers as in the top's own
+sign-off, where the slices are blocks. On a copy of the clock tree that the
+top's routing starts from (tree 7, placement 14b), still with placement
+parasitics for the top and therefore an estimate, ``make flat-timing-dev
+FLAT_SESSIONS="func:SS func:FF"`` gave::
+
+   flat func SS: port delays of clk_fuse refer to line_sideband[236]$_DFF_P_/CLK, latency 626.0 ps
+   flat func SS: top: mean arrival of clk_fuse 626.0 ps over 1861 registers
+   flat func SS: u_slice_1: mean arrival of clk_fuse 550.3 ps over 4816 registers
+   flat func SS: u_slice_7: mean arrival of clk_fuse 651.7 ps over 4816 registers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +4.6
+     - -34.5
+     - -55.6 (TNS -307.6)
+     - 1,017 of 2,336 pins fail, worst -248.8 at ``u_slice_7/scan_out[0]``
+   * - func FF hold
+     - -16.0
+     - -71.4
+     - -56.5 (TNS -22,748)
+     - 496 pins fail, worst -86.0 at ``u_slice_7/hist_data[26]``
+
+The slices' mean clock arrivals spread over 101 ps (550 to 652 ps) around
+the top's 626 ps, against the 60 ps that the lane budgets allow for the
+skew between the top and a slice. Hold misses inside the slices (-16.0 ps,
+441 endpoints) and across their edges (-71.4 ps) did not show in the top's
+own timing on the slice models, which met hold by +9.1 ps. Shift mode was
+not run in this session.

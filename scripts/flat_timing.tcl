@@ -240,6 +240,36 @@ if {$top_missing && !$estimate} {
   note "$top_missing drivers of top nets are not fully annotated, accepted only in an estimate"
 }
 
+# Count the top's port budgets from the top's own registers
+# Read flat, at_mean_arrival would rank the slices' registers and SRAMs with
+# the top's and move every port's reference by some 70 ps against the top's
+# own sign-off, where the slices are blocks. Each time the SDC sources the
+# arrival helpers, their register list is narrowed to the top's registers.
+# The slices' own budgets are measured from their own registers below.
+rename source ::flat_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    if {[info commands ::clock_arrival::all_latencies] eq ""} {
+      rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    } else {
+      rename ::clock_arrival::latencies {}
+    }
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_slice_* [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
+
 # Read the mode's constraints
 # The SDC's at_mean_arrival propagates every clock once the tree is built.
 set ::clock_tree_built 1
@@ -258,8 +288,6 @@ set tns [ps [sta::total_negative_slack_cmd $side]]
 progress "$check WNS $wns ps, TNS $tns ps"
 
 # Note the registers that the SDC referred its port delays to
-# In a flat session at_mean_arrival ranks the slices' registers with the
-# top's, so the reference differs from the top's own sign-off.
 set references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set clock [string range $key 0 [expr {[string first , $key] - 1}]]
