@@ -13,6 +13,7 @@ JOBS ?= 8
 -include scripts/flat_timing.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk
+-include tests/exceptions/exceptions.mk
 
 .PHONY: help ci function-top function-slice early-slice early-top xcheck unit signoff signoff-slice signoff-top
 
@@ -63,4 +64,4 @@ signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 signoff: unit xcheck signoff-top
-	$(MAKE) top-check-layout top-check-pll-ir top-check-ir flat-timing scan
+	$(MAKE) top-check-layout top-check-pll-ir top-check-ir flat-timing scan exceptions
