@@ -9,7 +9,12 @@
 # miss hold in shift. This ECO delays scan_clk on its way into the ring
 # clock mux, which only test mode uses, until both domains' registers are
 # clocked together, repairs the remaining shift-mode hold misses, and
-# routes what changed.
+# routes what changed. On the way it mends what the first sign-off run
+# found in the routed top: it takes the reset synchronizers off the scan
+# chains, reorders chain 15 at LOCK's status synchronizer, brings far leaf
+# clock buffers to their registers, splits the PLL grid's tall via stacks,
+# buffers the test and reset nets, and routes the nets at the PLL halo
+# again.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb 5_eco_shift.sdc
@@ -25,14 +30,22 @@ if {[llength $clock_gates]} {
   set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 }
 puts "Clock gates timed as open: [llength $clock_gates]"
-set base_spef $::env(TOP_BASE_RESULTS)/6_final.spef
-read_spef -corner slow $base_spef
-read_spef -corner fast $base_spef
 source $::env(FASTROUTE_TCL)
 # The global route's own hook: signal routing up to M8 under the blockage
 # over the die, as the route was made
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The route's own extraction
+# The ECO times every net that the route has by its extraction. The new
+# nets (the delay chain's and the hold buffers', each cell placed beside the
+# pin that it drives) have no wires until they are routed. OpenROAD cannot
+# estimate them beside an extraction (EST-0104), and the global route's
+# estimate of every net was tried and left out: it put the fusion flops 41 ps
+# and the ring flops 12 ps later than the extraction at the fast corner
+# (488.3 and 252.5 ps against 446.8 and 240.9 on route 3).
+set base_spef $::env(TOP_BASE_RESULTS)/6_final.spef
+read_spef -corner slow $base_spef
+read_spef -corner fast $base_spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "Shift-mode ECO on $::env(TOP_BASE_RESULTS)/6_final.odb"
@@ -170,6 +183,275 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+
+# Cells by their names as the netlist writes them
+# The database escapes the brackets of bus registers; compare without.
+proc eco_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  utl::error FLW 940 "No cell $name in the database."
+}
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 941 "[$inst getName] has no connected pin $pin."
+  }
+  return $iterm
+}
+proc eco_reconnect {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+# The scan inputs that a scan flop's QN feeds: SI of a scan flop, or D of
+# a lockup latch
+proc scan_successors {inst} {
+  set result {}
+  foreach iterm [[[eco_iterm $inst QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match SDFH* $master] && $pin eq "SI")
+        || ([string match DLL* $master] && [string match scan_lockup_* [$load getName]] && $pin eq "D")} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# Take the reset synchronizers' flops off the scan chains
+# The specification keeps the reset synchronizers' two flops out of scan,
+# with test_mode taking the request around them, but the flow's scan swap
+# made them scan flops and the stitch put them on chains. Each is bridged:
+# its scan successor takes its scan predecessor's net, and its SI takes its
+# own D net, so that it captures its request whatever scan_en does.
+set reset_sync_flops {
+  {u_fuse_reset_sync/reset_meta$_DFF_P_}
+  {u_fuse_reset_sync/reset_stable$_DFF_P_}
+  {u_ring_reset_sync/reset_meta$_DFF_P_}
+  {u_ring_reset_sync/reset_stable$_DFF_P_}
+}
+foreach name $reset_sync_flops {
+  set inst [eco_inst $name]
+  set si [eco_iterm $inst SI]
+  set d [eco_iterm $inst D]
+  set successors [scan_successors $inst]
+  if {[llength $successors] != 1} {
+    utl::error FLW 942 "$name feeds [llength $successors] scan inputs, not one."
+  }
+  set predecessor [$si getNet]
+  if {[$predecessor getName] eq [[$d getNet] getName]} {
+    utl::error FLW 943 "$name already takes its D net on SI."
+  }
+  set successor [lindex $successors 0]
+  puts "Off the chain: $name; [[$successor getInst] getName]/[[$successor getMTerm] getName] takes [$predecessor getName]"
+  eco_reconnect $successor $predecessor
+  eco_reconnect $si [$d getNet]
+}
+
+# Reorder chain 15 at LOCK's status synchronizer
+# The stitch put the synchronizer's second stage ahead of its first, so
+# that the first stage (sync_meta[3]) ended the ring segment of chain 15 and
+# also fed the lockup latch. The two swap places: the first stage's QN then
+# feeds only its second stage, on D through an inverter and on SI, and the
+# second stage feeds the lockup latch.
+set sync_first [eco_inst {u_ring_node/u_fuse_sync/sync_meta[3]$_DFF_P_}]
+set sync_second [eco_inst {u_ring_node/u_fuse_sync/sync_stable[3]$_DFF_P_}]
+set second_qn [[eco_iterm $sync_second QN] getNet]
+set first_qn [[eco_iterm $sync_first QN] getNet]
+if {[[[eco_iterm $sync_first SI] getNet] getName] ne [$second_qn getName]} {
+  utl::error FLW 944 "The chain does not run from sync_stable\[3\] into sync_meta\[3\]."
+}
+set first_next [scan_successors $sync_first]
+if {[llength $first_next] != 1} {
+  utl::error FLW 945 "sync_meta\[3\] feeds [llength $first_next] scan inputs, not one."
+}
+set second_si [eco_iterm $sync_second SI]
+set before [$second_si getNet]
+eco_reconnect [eco_iterm $sync_first SI] $before
+eco_reconnect $second_si $first_qn
+eco_reconnect [lindex $first_next 0] $second_qn
+puts "Chain 15: [$before getName] -> sync_meta\[3\] -> sync_stable\[3\] -> [[[lindex $first_next 0] getInst] getName]"
+
+# Bring far leaf clock buffers to their registers
+# The tree builder left a few leaf buffers 70 to 85 um from the registers
+# that they clock (the ring domain's ring_out_data registers by the west
+# edge, its lock and divider registers by the PLL), and sign-off read up to
+# 96 ps of slew at those clock pins at the typical corner, against 60 ps.
+# Each buffer that drives only clock pins of registers and lockup latches
+# (and the tree's dummy loads), where one of them reads more than 50 ps at
+# the slow corner, moves to the middle of its registers with those dummy
+# loads. Its input wire grows by about as much as its output wire shrinks,
+# and the long wire is then driven by the stronger buffer above it.
+set clock_slew_ps 50.0
+set far_leaves [dict create]
+foreach pin [concat $ring_pins $fuse_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew] || $slew <= $clock_slew_ps} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $driver direction] ne "output"} continue
+    set cell [get_cells -of_objects $driver]
+    set buffer [sta::sta_to_db_inst $cell]
+    set leaf [string match BUF* [get_property $cell ref_name]]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {$load ne $buffer && ![string match clkload* [$load getName]]
+          && !([regexp {^(SDF|DFF|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      dict set far_leaves [get_full_name $cell] $buffer
+    } else {
+      puts [format "Clock pin %s reads %.1f ps behind %s, which drives more than registers' clock pins; left as it is" \
+        [get_full_name $pin] $slew [get_full_name $driver]]
+    }
+  }
+}
+dict for {name buffer} $far_leaves {
+  set out [$buffer findITerm Y]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set dummies {}
+  foreach iterm [[$out getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} continue
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 946 "Clock buffer $name drives no register."
+  }
+  set box [$buffer getBBox]
+  lassign [$buffer getLocation] old_x old_y
+  set new_x [expr {round($sum_x / $count - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set new_y [expr {round($sum_y / $count - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation $new_x $new_y
+  foreach dummy $dummies {
+    $dummy setPlacementStatus PLACED
+    $dummy setLocation $new_x $new_y
+  }
+  puts [format "Moved leaf buffer %s from (%.1f, %.1f) to (%.1f, %.1f), the middle of its %d registers, with %d dummy loads" \
+    $name [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] $count [llength $dummies]]
+}
+
+# Split the PLL grid's via stacks
+# pdngen joins each of the PLL's M5 supply pins to the M7 strap over it
+# with one via stack the height of the pin, whose M6 landing, 29.5 um tall,
+# breaks the deck's 640 nm limit on M6's vertical width (M6.W.2). Each
+# stack is replaced by short stacks of six cut rows at a 1.2 um pitch, each
+# with one M6 rectangle over both vias' M6 enclosures, so that M6 neither
+# bends nor grows taller than 454 nm there.
+set m6 [[ord::get_db_tech] findLayer M6]
+proc inside_pll {box} {
+  global pll_box
+  return [expr {[$box xMin] >= [$pll_box xMin] && [$box xMax] <= [$pll_box xMax]
+                && [$box yMin] >= [$pll_box yMin] && [$box yMax] <= [$pll_box yMax]}]
+}
+proc short_via {via rows} {
+  set block [ord::get_db_block]
+  set name "[$via getName]_r$rows"
+  set short [$block findVia $name]
+  if {$short ne "NULL"} {
+    return $short
+  }
+  set params [$via getViaParams]
+  $params setNumCutRows $rows
+  set short [odb::dbVia_create $block $name]
+  $short setViaParams $params
+  if {[$via getViaGenerateRule] ne "NULL"} {
+    $short setViaGenerateRule [$via getViaGenerateRule]
+  }
+  return $short
+}
+proc via_m6_box {via} {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  utl::error FLW 947 "Via [$via getName] has no M6 shape."
+}
+set stack_rows 6
+set stack_pitch [expr {round(1.2 * $dbu)}]
+set split_columns 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    set columns [dict create]
+    foreach box [$swire getWires] {
+      if {![inside_pll $box] || [$box yMax] - [$box yMin] <= round(0.64 * $dbu)} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        set params [$via getViaParams]
+        set layers "[[$params getBottomLayer] getName]/[[$params getTopLayer] getName]"
+        if {$layers ni {M5/M6 M6/M7}} continue
+        dict set columns $x $layers [list $box $via]
+      } elseif {[$box getTechLayer] eq $m6} {
+        dict set columns $x fill $box
+      }
+    }
+    dict for {x parts} $columns {
+      if {![dict exists $parts M5/M6] || ![dict exists $parts M6/M7]} {
+        utl::error FLW 948 "A tall $supply shape over the PLL at x = [expr {$x / double($dbu)}] um is not part of an M5-M7 stack."
+      }
+      lassign [dict get $parts M5/M6] low_box low_via
+      lassign [dict get $parts M6/M7] high_box high_via
+      set y_min [$low_box yMin]
+      set y_max [$low_box yMax]
+      set low_short [short_via $low_via $stack_rows]
+      set high_short [short_via $high_via $stack_rows]
+      lassign [via_m6_box $low_short] lx1 ly1 lx2 ly2
+      lassign [via_m6_box $high_short] hx1 hy1 hx2 hy2
+      set rx1 [expr {min($lx1, $hx1)}]
+      set rx2 [expr {max($lx2, $hx2)}]
+      set ry1 [expr {min($ly1, $hy1)}]
+      set ry2 [expr {max($ly2, $hy2)}]
+      odb::dbSBox_destroy $low_box
+      odb::dbSBox_destroy $high_box
+      if {[dict exists $parts fill]} {
+        odb::dbSBox_destroy [dict get $parts fill]
+      }
+      set stacks 0
+      for {set y [expr {$y_min + $stack_pitch / 2}]} {$y + $stack_pitch / 2 <= $y_max} {incr y $stack_pitch} {
+        odb::dbSBox_create $swire $low_short $x $y STRIPE
+        odb::dbSBox_create $swire $high_short $x $y STRIPE
+        odb::dbSBox_create $swire $m6 [expr {$x + $rx1}] [expr {$y + $ry1}] [expr {$x + $rx2}] [expr {$y + $ry2}] DRCFILL
+        incr stacks
+      }
+      puts [format "Split the %s stack over the PLL at x = %.3f um into %d stacks of %d cut rows" \
+        $supply [expr {$x / double($dbu)}] $stacks $stack_rows]
+      incr split_columns
+    }
+  }
+}
+if {$split_columns != 4} {
+  utl::error FLW 949 "Split $split_columns via stacks over the PLL, not its 4 supply columns."
+}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[inside_pll $box] && ![$box isVia] && [$box getTechLayer] eq $m6 && [$box yMax] - [$box yMin] > round(0.64 * $dbu)} {
+        utl::error FLW 950 "An M6 shape over the PLL is still taller than 640 nm."
+      }
+    }
+  }
+}
+
+
 # Delay scan_clk into the ring clock mux
 # The mux is an AND of scan_clk and test_mode into an AO21, so the delay
 # sits on the AND's scan_clk input and func mode never sees it. One buffer
@@ -235,8 +517,15 @@ while {$ring_mean + $step / 2.0 < $fuse_mean} {
 puts [format "Delayed scan_clk into the ring clock mux by %d %s of %.1f ps: ring flops at %.1f ps, fusion flops at %.1f ps" \
   $stages $delay_cell $step $ring_mean $fuse_mean]
 
-# Repair the remaining shift-mode hold misses at the fast corner
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair the remaining shift-mode hold misses
+# With the chain balanced at the fast corner, the ring flops are later than
+# the fusion flops at the slow one, where the chain's cells slow down more
+# than the trees' wires, so the fusion to ring hops need hold buffers there.
+# The margin is twice the flow's, for the wires that the new nets and the
+# moved clock buffers' nets get only in routing; the repair touches only
+# scan hops and ports, since D pins and clock gate enables are false in
+# shift.
+repair_timing -hold -hold_margin 20 -verbose
 
 # Buffer the static nets that the flow left slow
 # test_mode, and the reset paths behind its muxes, are held by case analysis
@@ -377,6 +666,16 @@ puts "After the ECO:"
 report_tns -min
 report_worst_slack -min
 report_checks -path_delay min -corner fast -group_path_count 20 -format end
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [concat $ring_pins $fuse_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "Worst register clock slew at the slow corner: %.1f ps at %s" $worst_slew $worst_slew_pin]
 
 # Fill and reconnect the supplies
 filler_placement $::env(FILL_CELLS)
