@@ -3,11 +3,10 @@ Flat timing
 
 .. note::
 
-   Every figure below comes from development runs on a copy of the top's
-   clock-tree database (``4_cts.odb``) with OpenROAD's placement estimate
-   as the top's parasitics. They are estimates and sign nothing off. The
-   record is to be rerun with ``make flat-timing`` on the routed top and
-   its extracted SPEF.
+   The *Routed runs* below read route 3 of the top with the parasitics of
+   *Top sign-off run 1*. The *Development runs* further down read a copy of
+   the top's clock-tree database with OpenROAD's placement estimate as the
+   top's parasitics; they are estimates and sign nothing off.
 
 Flat timing reads ``cvf_top`` with its eight ``cvf_slice`` instances as one
 design in OpenSTA, with the routed slice netlist under each instance and the
@@ -119,6 +118,127 @@ short by the wire between that pin and the slice's edge. A port with no timed
 path fails as unconstrained. An input with no load inside the slice passes
 only if the slice configuration allows it as unread (``bc_conf[5:0]``), and a
 port that the mode holds constant (``scan_en`` in func) is listed as fixed.
+
+Routed runs
+-----------
+
+*Flat run 1* read route 3 (``base/6_final.v``, ``ca9c6bd3e2e1``) with the
+SPEF that *Top sign-off run 1* extracted (SS ``7c4d00f08ea4``), the slice's
+ECO netlist (``52bcb0d82e55``) with the SPEF of its SIGNOFF PASS run
+(``5c556d273bca``), and the SDCs of commit 3191a0f (top ``a270ffda7562``).
+The command was::
+
+   make flat-timing FLAT_WORK=build/flat_base \
+     FLAT_TOP_RESULTS=build/top/results/asap7/cvf_top/base \
+     FLAT_TOP_SPEF_SS=build/signoff/cvf_top.base/parasitics/SS.spef \
+     FLAT_TOP_SPEF_FF=build/signoff/cvf_top.base/parasitics/FF.spef
+
+Every driver was annotated in every session (3,502 outputs drive no net).
+Each session took about 2.5 minutes with two threads. It ended in
+``flat-timing: FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 24
+
+   * - Session
+     - Check
+     - Slice (ps)
+     - Across (ps)
+     - Top (ps)
+     - TNS (ps)
+     - Result
+   * - func SS
+     - setup
+     - +4.6
+     - -9.9
+     - +41.6
+     - -37.3
+     - FAIL
+   * - shift SS
+     - setup
+     - +9,106.4
+     - +4,640.4
+     - +4,890.1
+     - 0
+     - PASS
+   * - func FF
+     - hold
+     - -3.1
+     - +9.9
+     - -7.2
+     - -177.6
+     - FAIL
+   * - shift FF
+     - hold
+     - -3.1
+     - +11.9
+     - -130.8
+     - -4,362.5
+     - FAIL
+
+* Setup across the slice edge misses on four endpoints, worst ``hist_data[12]``
+  into ``u_slice_0/history_west[12]`` (-9.9 ps). The port's input delay
+  refers to the flat mean clock arrival (614.9 ps at SS) where the top's own
+  sign-off refers to the mean of the top's registers; the slice puts seven
+  hold buffers on that input.
+* Hold inside a slice misses on ten endpoints by up to 3.1 ps, on the same
+  path as before (``u_slice_7/fused_data[61]`` into ``u_blend/fused[61]``);
+  the slice alone holds +4.9 ps. That is 8.0 ps worse flat, against 18.1 ps
+  on the tree's estimate.
+* Hold in the top misses as in *Top sign-off run 1*: scan hops in func
+  (-7.2 ps, ``u_frame_ctrl/rot[34]`` to ``u_addr_gen/stripe_x[17]`` SI) and
+  the ring domain's ports and hops in shift (-130.8 ps), which the routed
+  ECO is for.
+
+The slice port budgets in func, over all eight slices (2,336 pins; the 16
+``scan_in`` pins have no timed path in func and fail as unconstrained):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 14 18
+
+   * - Ports
+     - Failing at SS
+     - Worst at SS (ps)
+     - Failing at FF
+     - Worst at FF (ps)
+   * - ``cur_data`` in
+     - 512 of 512
+     - -128.5 (slice 7)
+     - 0 of 512
+     - -
+   * - ``hist_data`` in
+     - 512 of 512
+     - -128.9 (slice 7)
+     - 0 of 512
+     - -
+   * - ``bc_*`` in
+     - 1 of 752
+     - -14.1 (slice 0)
+     - 0 of 752
+     - -
+   * - ``rst`` in
+     - 2 of 8
+     - -30.0 (slice 6)
+     - 0 of 8
+     - -
+   * - ``fused_data`` out
+     - 0 of 512
+     - -
+     - 128 of 512
+     - -17.4 (slice 1)
+   * - ``scan_out`` out
+     - 0 of 16
+     - -
+     - 2 of 16
+     - -6.8 (slice 0)
+
+The slices' mean ``clk_fuse`` arrivals spread by 81.5 ps at SS (468.3 to
+549.8 ps) and 37 ps at FF (297.8 to 334.8 ps), against 142 ps on the tree's
+estimate. The lanes' inputs fail at SS in every slice because their port
+delays refer to the flat mean (574.7 ps), later than every slice's own
+mean; the finding of the development runs below stands.
 
 Development runs
 ----------------

@@ -521,11 +521,11 @@ puts [format "Delayed scan_clk into the ring clock mux by %d %s of %.1f ps: ring
 # With the chain balanced at the fast corner, the ring flops are later than
 # the fusion flops at the slow one, where the chain's cells slow down more
 # than the trees' wires, so the fusion to ring hops need hold buffers there.
-# The margin is twice the flow's, for the wires that the new nets and the
-# moved clock buffers' nets get only in routing; the repair touches only
-# scan hops and ports, since D pins and clock gate enables are false in
-# shift.
-repair_timing -hold -hold_margin 20 -verbose
+# The margin is the flow's: twice that took 1,637 buffers on route 3, where
+# 98 met 10 ps, since most scan hops hold between 10 and 20 ps. The repair
+# touches only scan hops and ports, since D pins and clock gate enables are
+# false in shift.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Buffer the static nets that the flow left slow
 # test_mode, and the reset paths behind its muxes, are held by case analysis
