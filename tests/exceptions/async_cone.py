@@ -25,10 +25,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scan"))
 import liberty_models  # noqa: E402
 import netlist  # noqa: E402
-
-MACRO_CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
-MACRO_PIN = re.compile(r"^\s*(pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)")
-DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)")
+from scan_fanout import read_macros  # noqa: E402
 
 
 class Expression:
@@ -146,26 +143,6 @@ class Expression:
             if self.value(values) != low:
                 return True
         return False
-
-
-def read_macros(paths):
-    macros = {}
-    for path in paths:
-        cell = None
-        pin = None
-        for line in liberty_models.open_text(Path(path)):
-            match = MACRO_CELL.match(line)
-            if match:
-                cell = macros.setdefault(match.group(1), {})
-                continue
-            match = MACRO_PIN.match(line)
-            if match and cell is not None:
-                pin = match.group(2)
-                continue
-            match = DIRECTION.match(line)
-            if match and cell is not None and pin is not None and pin not in cell:
-                cell[pin] = match.group(1)
-    return macros
 
 
 class Cone:
