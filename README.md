@@ -89,6 +89,7 @@ Other targets:
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's flow stages on the slice's models; run `top-place` first, the later stages start from the placed database; `top-eco` is the routed ECO for shift mode, whose final database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
+| `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
 | `make flat-timing` | both netlists in `sta` with each slice's SPEF, setup at SS and hold at FF in both modes, and every slice port against its budget in all eight places; needs the routed top and both sign-off runs |
 | `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps`, `top-check-ir` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's; the top's static IR drop with each slice's load spread along its supply straps |
 | `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan checks on the placed levels |
@@ -128,6 +129,12 @@ inputs changes.
   slices' lanes, backed by a shift test with random functional inputs and a
   fanout check (`make scan-slice-random`, `scan-top-random`,
   `scan-fanout-slice`, `scan-fanout-top`).
+- The hold exception on the PLL's `LOCK` is proved on the routed netlist:
+  in func mode `LOCK` reaches only the data pins of its two synchronizers'
+  first stages (`make exceptions`; `make exceptions-bad` drops
+  `test_mode`'s case value and fails, *Proof of the LOCK hold exception*).
+  The shift-mode exceptions rest on the random-input shift test and the
+  fanout check below.
 - Own scripts, each seen to fail on a bad input: flat timing, the top's
   layout checks, the PLL pin IR drop, and the top's static IR drop with each
   slice's load spread along its straps (`make top-check-ir`: passes on the
@@ -185,7 +192,4 @@ inputs changes.
   buffer's entry enable without `push`, twice (it writes only a free slot).
   No test can tell these from the design as specified; both mutant checks
   pass their bars.
-- The PLL's `LOCK` hold false path is reported by the tool as a false path
-  inside one clock that needs the project's proof or assertion; `LOCK` is
-  asynchronous and read only through synchronizers, and no assertion
-  covers it yet.
+
