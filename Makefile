@@ -10,6 +10,7 @@ JOBS ?= 8
 -include flow/slice/slice.mk
 -include flow/top/top.mk
 -include flow/top/eco.mk
+-include flow/top/eco_names.mk
 -include scripts/flat_timing.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk
@@ -60,7 +61,7 @@ signoff-slice: slice-check-floorplan slice-views
 
 signoff-top: signoff-slice
 	$(MAKE) top-place
-	$(MAKE) top-eco top-check-floorplan top-check-bumps
+	$(MAKE) top-eco top-eco-names top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 signoff: unit xcheck signoff-top
