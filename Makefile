@@ -11,6 +11,7 @@ JOBS ?= 8
 -include flow/top/top.mk
 -include flow/top/eco.mk
 -include flow/top/eco_names.mk
+-include flow/top/eco_fix.mk
 -include scripts/flat_timing.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk

@@ -86,7 +86,7 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages and hand-off views |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's flow stages on the slice's models; run `top-place` first, the later stages start from the placed database; `top-eco` is the routed ECO for shift mode, whose final database is the one signed off |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco-names` | the top's flow stages on the slice's models; run `top-place` first, the later stages start from the placed database; `top-eco` is the routed ECO (shift-mode clock and hold, scan and clock-tree repairs, the PLL grid's via stacks), and `top-eco-names` renames its nets that share a cell's name and writes the final views again; that database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
