@@ -121,3 +121,94 @@ The routed picture ``runs/top_routed.png`` was written from the same GDS
 with::
 
    $PYTHON_EXE flow/top/route_image.py build/top/results/asap7/cvf_top/base/6_final.gds runs/top_routed.png
+
+
+Top sign-off run 2
+==================
+
+The second whole sign-off run, on ECO 3 after its nets were renamed (*Top
+routed ECO*; database ``build/top/results/asap7/cvf_top/eco/6_final.odb``,
+flow of commit 9859c2f), with the configuration of commit 9859c2f, whose
+pending list still held the rows for the crossing and the clock slew::
+
+   signoff run signoff/cvf_top.toml -j 8 --record --out build/signoff/cvf_top.full
+
+It took 52 minutes (00:01 to 00:54), the DRC deck 52 of them. The verdict
+lines, as printed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 75 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        17 of 17 items passed, 126 s
+   FAIL  crossings    16 of 17 items passed, 127 s
+   PASS  coverage     3 of 3 items passed, 127 s
+   OPEN  equiv        5 of 6 items passed, 200 s
+   OPEN  gatesim      23 of 24 items passed, 405 s
+   PASS  placement    4 of 4 items passed, 443 s
+   PASS  power        4 of 4 items passed, 451 s
+   PASS  grid         7 of 7 items passed, 484 s
+   PASS  parasitics   3 of 3 items passed, 632 s
+   FAIL  electrical   1 of 13 items passed, 632 s
+   FAIL  slack        24 of 30 items passed, 634 s
+   PASS  corners      11 of 11 items passed, 644 s
+   PASS  mutants      2 of 2 items passed, 681 s
+   PASS  lvs          7 of 7 items passed, 832 s
+   FAIL  clocks       13 of 14 items passed, 865 s
+   PASS  constrained  19 of 19 items passed, 865 s
+   PASS  exceptions   3 of 3 items passed, 865 s
+   PASS  sdc          22 of 22 items passed, 866 s
+   PASS  macros       11 of 11 items passed, 947 s
+   OPEN  ir           0 of 2 items passed, 1005 s
+   PASS  routing      6 of 6 items passed, 1314 s
+   OPEN  rtl          4 of 6 items passed, 1329 s
+   PASS  drc          3 of 3 items passed, 3123 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cvf_top (not signed off): 21 passed; failed: crossings, slack, clocks, electrical; open: gatesim, equiv, rtl, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against run 1:
+
+* Crossings and clocks fail only because their pending rows found nothing
+  to fail: the reordered chain 15 leaves ``LOCK``'s first stage feeding its
+  second stage alone, and the moved leaf buffers bring the worst register
+  clock slew at the typical corner to 39.8 ps (``ring_out_addr[4]``) from
+  96 ps. Both rows are gone since commit 31c19a7.
+* Routing, LVS and DRC pass: no router violation, no short, and no marker
+  of a judged rule (M6.W.2 gone with the split via stacks).
+* Setup passes in both modes at every corner: func +15.9 ps at SS
+  (``hist_data[12]`` into ``u_slice_0``), +149.7 ps at TT, +202.5 ps at FF;
+  shift +4.08 ns. Port skew passes at every corner.
+* Hold fails by little: 3 endpoints in func at SS (-3.7 ps,
+  ``u_frame_ctrl/rot[35]`` to ``u_addr_gen/stripe_y[3]`` D), and one scan
+  hop into a register that a moved leaf buffer clocks,
+  ``u_ring_node/ring_out_data[9]`` to ``ring_out_valid`` SI, at -2.9 ps SS,
+  -14.5 ps TT and -24.9 ps FF in both modes (7 endpoints in func at FF,
+  42.9 ps in all). The shift-mode ports that missed by 135.6 ps pass
+  (output hold +23.8 ps at FF).
+* Electrical fails on three HB1xp67 buffers that ECO 3's ``repair_design``
+  put on the lockup latches' nets to the slices' ``scan_in`` (``wire4472``
+  854 ps and 35.8 fF at SS, against 320 ps and 23.04 fF) and on six more
+  pins of the test and reset nets (up to 404 ps). That step ran without the
+  flow's dont-use list, which bars the ``*xp*`` cells, and without wires on
+  its new nets. The same run's 98 hold buffers are HB4xp67, which the list
+  bars as well; they pass every check.
+* Open, as in the pending list: equiv and rtl (the slices' ``scan_in``
+  rewired by the stitch), gatesim ``final/test=reset_both``, and ir (5.46%
+  VDD, 4.14% VSS on the check's lumped slice load; the own check stands in).
+
+Other figures: 18,660 placed cells of the top, power 431.4 mW on the
+bench's workload, 209,690 vias and 219.3 mm of wire. The DRC deck ran on
+404 of the die's 2,016 windows; 362,602 markers in 17 rules that the
+tool's stock blocks break too were not judged. ``--record`` wrote the top's
+rows of ``runs/signoff.csv`` from this run. The routed picture
+``runs/top_routed.png`` is now ECO 3's GDS, written with::
+
+   $PYTHON_EXE flow/top/route_image.py build/top/results/asap7/cvf_top/eco/6_final.gds runs/top_routed.png

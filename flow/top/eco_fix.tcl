@@ -2,7 +2,7 @@
 # Top sign-off run 2 read the first ECO's database and failed on:
 # - slew and capacitance at three HB1xp67 buffers that the first ECO's
 #   repair_design put on the lockup latches' nets to the slices' scan_in
-#   (854 ps, 35.8 fF against 320 ps and 23.04 fF at SS), and slew at four
+#   (854 ps, 35.8 fF against 320 ps and 23.04 fF at SS), and slew at six
 #   more pins of the test and reset nets. That step ran without the flow's
 #   dont-use list, which bars the *xp* cells, and saw no wire on its new nets.
 # - hold at up to -24.9 ps in func and shift on a few ring-domain scan hops
