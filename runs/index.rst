@@ -296,13 +296,47 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 2 DRC rules, 2 shorts
      - -
    * - top ECO 1
-     - shift-mode ECO on route 3, stopped by DRT-1231; ECO 2 routing at the
-       record's commit
+     - shift-mode ECO on route 3, stopped by DRT-1231
      - -
      - -
      - -
      - -
      - -
+     - -
+   * - top ECO 2
+     - shift-mode ECO on route 3 with the neighbours' nets rerouted; ended
+       with its session after 2 routing passes (1,522 violations)
+     - -
+     - -
+     - -
+     - -
+     - 1,522 (router)
+     - -
+   * - top ECO 3
+     - routed ECO on route 3 (scan, leaf clock buffers, PLL via stacks,
+       shift-mode clock and hold), renamed nets, final report and GDS
+     - +5.4 (flow)
+     - 0
+     - +10.0 (shift, before routing)
+     - -
+     - 0 (router)
+     - -
+   * - top sign-off 2
+     - whole sign-off run on ECO 3 (``cvf_top.full``), SIGNOFF FAIL, 21 pass
+     - +15.9 (slow)
+     - -
+     - -3.7 (func SS), -24.9 (FF, one scan hop)
+     - -
+     - 0 DRC markers judged, 0 shorts
+     - 2,632
+   * - top ECO 4
+     - second routed ECO on ECO 3 (``eco_fix``): dont-use list, BUFx4f for
+       HB1xp67, slew and func hold repair
+     - -
+     - -
+     - +10.1 (func, before routing)
+     - -
+     - see *Top routed ECO*
      - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
@@ -311,5 +345,7 @@ routing* (top 10, the tree, global route and route runs), *Top power grid*
 (top 15, tree 8, global route 4; the grid of top 16 on), *Top static IR drop
 with split slice pins*, *Scan simulation*, *Flat timing*, *Layout checks of
 the top* and *Weight precision trial*. Top 16, tree 9, global route 5,
-route 3 and the ECO are in *Top clock tree and routing*, and the top's
-first sign-off run in *Top sign-off run 1*.
+route 3 and ECOs 1 and 2 are in *Top clock tree and routing*, ECOs 3 and 4
+in *Top routed ECO*, the top's sign-off runs in *Top sign-off run 1* (with
+run 2 after it), and the proof behind the LOCK exception in *Proof of the
+LOCK hold exception*.

@@ -385,14 +385,14 @@ scan_clk arrival at the fast corner, and then:
 The first try (ECO 1) stopped 7 minutes into detailed routing with DRT-1231
 on ``u_addr_gen/row_y[12]$_DFFE_PP_/SE``, a pin that no edit touched; the
 neighbours' nets are routed again since. The second try (ECO 2) had 7,338
-violations after its first pass and was still routing at the commit of this
-record, so it has no final database, timing or sign-off run yet.
+violations after its first pass and 1,522 after its second when its session
+ended; it left no database. The third (ECO 3), with more edits, routed clean
+and is recorded in *Top routed ECO*.
 
 Open points
 -----------
 
-* The ECO has not finished, so no sign-off run has read it; *Top sign-off
-  run 1* is on route 3.
+* *Top sign-off run 1* is on route 3; run 2 reads ECO 3.
 * Route 3's three violations at the PLL halo are fixed only in the ECO.
 * The merged GDS holds the PLL as an empty cell of its LEF's name.
 * M8 is a routing layer of the top under a blockage over the whole die, for
