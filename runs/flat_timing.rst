@@ -240,6 +240,58 @@ estimate. The lanes' inputs fail at SS in every slice because their port
 delays refer to the flat mean (574.7 ps), later than every slice's own
 mean; the finding of the development runs below stands.
 
+*Flat run 2* read ECO 3 (``eco/6_final.v`` after its nets were renamed)
+with the SPEF of *Top sign-off run 2* and the same slice inputs, through
+the plain ``make flat-timing``. It ended in ``flat-timing: FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 24
+
+   * - Session
+     - Check
+     - Slice (ps)
+     - Across (ps)
+     - Top (ps)
+     - TNS (ps)
+     - Result
+   * - func SS
+     - setup
+     - +4.6
+     - -8.2
+     - +41.5
+     - -30.9
+     - FAIL
+   * - shift SS
+     - setup
+     - +9,106.4
+     - +3,970.3
+     - +4,923.2
+     - 0
+     - PASS
+   * - func FF
+     - hold
+     - -3.1
+     - +9.5
+     - -24.9
+     - -57.3
+     - FAIL
+   * - shift FF
+     - hold
+     - -3.1
+     - +3.0
+     - -24.9
+     - -39.3
+     - FAIL
+
+The shift-mode hold across the whole design went from -130.8 to -24.9 ps,
+now on the one scan hop that sign-off run 2 also reports
+(``u_ring_node/ring_out_data[9]`` to ``ring_out_valid`` SI); the across
+group holds +3.0 ps. Setup across is ``hist_data[12]`` into slice 0 again
+(-8.2 ps), and the slice's own hold miss is unchanged (-3.1 ps). The
+budgets fail on 1,027 pins at SS (worst -128.2 ps, ``u_slice_7/hist_data[63]``)
+and 130 at FF (worst -18.1 ps, ``u_slice_1/fused_data[37]``), as on route 3.
+
 Development runs
 ----------------
 

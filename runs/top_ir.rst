@@ -165,6 +165,24 @@ VSS keeps 1.57 mV (0.22%) of margin. The sign-off check on the same split
 abstract read 6.7 and 12.2 mV (*Top power grid*, Proposed, split), 0.1 and
 0.2 mV under this check.
 
+Results on the routed top
+-------------------------
+
+On ECO 3 (``eco/6_final.odb``, after *Top sign-off run 2*), ``make
+top-check-ir`` printed::
+
+   pass: VDD worst: 8.78 mV = 1.255% at wire1921/VDD (167.3460, 289.1700) M1, over 1125142 pins, limit 2.0%
+   pass: VDD at u_pll/VDD: 2.24 mV = 0.321% at (153.7680, 313.5120) M1, limit 1.5%
+   pass: VSS worst: 6.66 mV = 0.952% at max_cap1850/VSS (150.7680, 338.5800) M1, over 1125142 pins, limit 2.0%
+   pass: VSS at u_pll/VSS: 2.34 mV = 0.335% at (159.7680, 313.5120) M1, limit 1.5%
+   PASS: cvf_top static IR drop
+
+The PLL pins read about 0.5 mV more than on route 3 (0.24% and 0.27%
+there), since ECO 3 joins the PLL's M5 pins to its M7 straps through 24 short via
+stacks a column in place of one tall stack. ``make top-check-pll-ir``, which
+reads the sign-off run's own voltages at the PLL's pins, passed on the same
+run: 2.29 mV (0.327%) on VDD and 2.44 mV (0.349%) on VSS.
+
 Calibration against the lumped model
 ------------------------------------
 
