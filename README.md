@@ -12,16 +12,17 @@ eight `fakeram_256x64` SRAMs.
 
 The design is **not signed off**. The slice `cvf_slice` is routed and gives
 `SIGNOFF PASS cvf_slice` in a whole sign-off run. The top `cvf_top` is
-routed to a merged GDS at full size, and its first whole sign-off run
-(*Top sign-off run 1*, on route 3 before the routed ECO) ends in
-`SIGNOFF FAIL`: 18 checks pass, including setup in both modes at every
-corner, and 12 fail (hold in shift mode and on scan hops, slew on the test
-and reset nets, three routing violations at the PLL halo, two DRC rules,
-clock slew at the ring tree's leaves, crossings, gate-level simulation, the
-scan stitch's rewiring of the slices' `scan_in` in equiv and rtl, IR drop
-on the check's lumped slice model, and the empty record). The routed ECO
-that answers the first three and one of the DRC rules was running at this
-commit; it has not been signed off.
+routed to a merged GDS at full size with a routed ECO (ECO 3), and its
+second whole sign-off run (*Top sign-off run 2*) ends in `SIGNOFF FAIL`
+with 21 checks passing, routing, LVS and DRC among them. What fails: hold
+on one ring-domain scan hop (-24.9 ps at FF) and on three func endpoints
+at SS (worst -3.7 ps), and slew and capacitance at three weak buffers of
+the ECO's slew repair (two more checks failed only on pending rows that
+they had outgrown, since removed). Open on the
+pending list: the slices' rewired `scan_in` in equiv and rtl, one
+gate-level test, and IR drop on the check's lumped slice model. A second
+routed ECO (`make top-eco-fix`) that answers the hold and slew misses was
+routing at this commit.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins). The RTL last changed in f2ad5eb;
@@ -31,9 +32,10 @@ failing test.
 ## Targets and results
 
 Slice figures come from the slice's sign-off run at f262354 (the slice's
-sources and flow are unchanged since). Top figures come from the runs named,
-made with the top's flow at cb4d39c up to the final stage; the sign-off run
-used the configuration of f50998b. Timing is setup at the slow corner with
+sources and flow are unchanged since). Top figures come from the runs named:
+route 3 is the top's flow at cb4d39c, ECO 3 is `flow/top/eco.tcl` of 9ebd6b5
+with the renaming of 9859c2f, and *Top sign-off run 2* used the
+configuration of 9859c2f. Timing is setup at the slow corner with
 scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold at the fast
 corner; before routing it uses estimated wires. At the top it rests on the
 slices' timing models, and everything rests on the typical-only SRAM view.
@@ -45,21 +47,24 @@ slices' timing models, and everything rests on the typical-only SRAM view.
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 (0.96 with one shift per frame) | `workload`, `residual` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis, 29,775 placed | Weight precision trial, Slice placement run 5 |
-| Top cells | about 16,000 | 15,573 placed (2,767 scan flops, 16 lockup latches), 18,525 routed with the tree's and repair's buffers | Top placement run 16, Top sign-off run 1 |
+| Top cells | about 16,000 | 15,573 placed (2,767 scan flops, 16 lockup latches), 18,660 after ECO 3 with the tree's and repair's buffers | Top placement run 16, Top sign-off run 2 |
 | Slice utilization | 52% | 51.7% placed, 54.0% routed with taps | Slice placement run 5, Layout checks of the top |
-| SLVT share | at most 32% | slice 17.3%, top 17.1% | Layout checks, Top placement run 16 |
+| SLVT share | at most 32% | slice 17.3%, top 14.9% (ECO 3) | `make top-check-layout` on ECO 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um | Sizes and margins |
 | Slice sign-off, routed | SIGNOFF PASS | PASS: setup +4.6 ps, hold +4.9 ps at FF, IR drop within 1.0%, DRC and LVS clean, 52.8 mW | Slice sign-off |
 | Top setup and hold after the clock tree | met | +1.4 ps, +9.9 ps (estimated wires) | Top tree 9 |
 | Top global route | no overflow | 0 overflow; -2.7 ps after repair on its parasitics | Top global route 5 |
-| Top detailed route | no violation | 3 left at the PLL halo (2 shorts to strap ends, 1 M6 wire in the halo) | Top route 3 |
-| Top setup, extracted | met in both modes | func +14.3 ps SS, +148.5 TT, +199.7 FF; shift +4.74 ns | Top sign-off run 1 |
-| Top hold, extracted | met in both modes | func -9.4 ps (scan hops), shift -135.6 ps (ring_out ports) | Top sign-off run 1 |
-| No cell in the PLL halo, no signal below M7 over it | none | no cell; one M6 wire of `net1892` in the halo | `make top-check-layout`, route 3 |
-| Scan chains, top and slices | every flop on a chain | 16 chains of 2,582 flops (2,565), shift and capture pass on the placed top; shift with random functional inputs passes on the top's tree netlist | Scan simulation |
-| Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.27% VDD, 0.96% VSS, PLL 0.24% / 0.27%; the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 1 |
-| Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 1 |
-| Flat timing across both levels | met | not run on the routed top; estimates on tree 9 miss (setup -50.2 ps, hold -71.3 ps) | Flat timing |
+| Top detailed route | no violation | 0 after ECO 3 (route 3 left 3 at the PLL halo) | Top routed ECO |
+| Top DRC and LVS | clean | clean: no judged DRC marker (404 of 2,016 windows sampled), no short or open | Top sign-off run 2 |
+| Top setup, extracted | met in both modes | func +15.9 ps SS, +149.7 TT, +202.5 FF; shift +4.08 ns | Top sign-off run 2 |
+| Top hold, extracted | met in both modes | func -3.7 ps SS (3 endpoints), -24.9 ps FF (7); shift -24.9 ps FF (1 scan hop); shift ports +23.8 ps (were -135.6) | Top sign-off run 2 |
+| Clock slew at registers, typical | at most 60 ps | 39.8 ps (was 96 ps on route 3) | Top sign-off run 2 |
+| Slew and capacitance | Liberty's limits | 9 pins over at SS, worst 854 ps and 35.8 fF on ECO 3's HB1xp67 buffers | Top sign-off run 2 |
+| No cell in the PLL halo, no signal below M7 over it | none | none | `make top-check-layout` on ECO 3 |
+| Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift and random-input shift pass on ECO 3; capture passes on the placed top | Scan simulation, Top routed ECO |
+| Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.255% VDD, 0.952% VSS, PLL 0.32% / 0.34%; the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 2 |
+| Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 2 |
+| Flat timing across both levels | met | misses on ECO 3: setup across -8.2 ps, hold -24.9 ps (top), -3.1 ps inside a slice; budgets fail on 1,027 pins at SS | Flat timing, flat run 2 |
 
 ## Using it
 
@@ -120,62 +125,73 @@ inputs changes.
   judge), figures in `runs/signoff.csv`. Its views are written one corner
   a session with its clock propagated and its routed parasitics.
 - The top placed, clock-tree built, routed, filled and merged to GDS at full
-  size, with the stronger power grid (paired 2 um M8, 2 um M9, a second M7
-  set) and the PLL abstract's M7 clearance; its first whole sign-off run
-  passes 18 checks, among them setup in both modes at every corner, grid,
-  macros, placement, power, constraints, exceptions and levels.
+  size, with the stronger power grid and the PLL abstract's M7 clearance,
+  then a routed ECO (ECO 3, `make top-eco`) that delays scan_clk into the
+  ring domain for shift mode, repairs shift-mode hold, takes the reset
+  synchronizers off the scan chains, reorders chain 15 at `LOCK`'s status
+  synchronizer, brings five far leaf clock buffers to their registers,
+  splits the PLL grid's tall via stacks, and routes the PLL halo's nets
+  again: 0 router violations. *Top sign-off run 2* on it passes 21 checks,
+  among them routing, LVS, DRC, crossings (with the pending row that it
+  outgrew removed), clock slew, setup in both modes at every corner, port
+  skew, grid, macros, placement, power, constraints, exceptions and levels;
+  its figures are the top's rows of `runs/signoff.csv`.
 - A crossing list for the top's 859 func-mode crossings (14 entries).
-- Shift-mode timing exceptions for D pins, clock-gate enables and the
-  slices' lanes, backed by a shift test with random functional inputs and a
-  fanout check (`make scan-slice-random`, `scan-top-random`,
-  `scan-fanout-slice`, `scan-fanout-top`).
 - The hold exception on the PLL's `LOCK` is proved on the routed netlist:
   in func mode `LOCK` reaches only the data pins of its two synchronizers'
   first stages (`make exceptions`; `make exceptions-bad` drops
   `test_mode`'s case value and fails, *Proof of the LOCK hold exception*).
-  The shift-mode exceptions rest on the random-input shift test and the
-  fanout check below.
-- Own scripts, each seen to fail on a bad input: flat timing, the top's
-  layout checks, the PLL pin IR drop, and the top's static IR drop with each
-  slice's load spread along its straps (`make top-check-ir`: passes on the
-  routed top, 1.27% VDD, 0.96% VSS).
+- Shift-mode timing exceptions for D pins, clock-gate enables and the
+  slices' lanes, backed by a shift test with random functional inputs and a
+  fanout check (`make scan-slice-random`, `scan-top-random`,
+  `scan-fanout-slice`, `scan-fanout-top`), which pass on ECO 3.
+- Own scripts, each seen to fail on a bad input, run on the routed top:
+  flat timing (FAIL, below), the top's layout checks (PASS on ECO 3), the
+  PLL pin IR drop (PASS, 0.33% / 0.35%), and the top's static IR drop with
+  each slice's load spread along its straps (`make top-check-ir`: PASS on
+  ECO 3, 1.255% VDD, 0.952% VSS).
 
 ## Open
 
-- The top is not signed off. The routed ECO (`make top-eco`: the ring
-  domain's scan clock delayed to the fusion domain's, shift-mode hold
-  repair, buffers on the test and reset nets, the three nets at the PLL
-  halo routed again) stopped once on DRT-1231 and was routing again at this
-  commit; it has no sign-off run yet.
-- Two DRC rules in the first run: M6.W.2 (two M6 shapes over the PLL's
-  supply columns from the PLL grid's via stacks) is open in the power grid
-  script; M7.AUX.3 is one of the halo nets that the ECO reroutes. The deck
-  sampled 404 of 2,016 windows.
-- Clock slew at typical: 43 ring-domain clock pins at up to 96 ps against
-  60 ps, at the ring tree's leaves near the north edge.
-- Crossings: the scan stitch ends chain 15's ring segment on the first
-  stage of LOCK's status synchronizer (`u_ring_node.u_fuse_sync.sync_meta[3]`),
-  which then also drives a lockup latch; the chain has to be reordered.
-- Gate-level simulation `final/test=reset_both`: the check simulates the
-  slices from RTL, without scan, beside the top's scan-stitched netlist;
-  in the test's shift phase the top's `fuse_reset` flop shifts chain data
-  into the slices' `rst`, and the slices' simulation checkers (not gated by
-  `scan_en`) fire. Gating those checkers changes slice RTL files, which the
-  slice's flow hashes.
-- Pending with reasons starting 'tool:' (`signoff/pending`): the ir check's
-  lumped slice load, for which `make top-check-ir` stands in; the slices'
-  `scan_in` pins rewired by the scan stitch, which `[[inserted]]` cannot
-  name (equiv and rtl).
-- `runs/signoff.csv` holds no top figures: the first run on the signed-off
-  database is to be made with `--record`.
-- The scan tests (trace, shift, random-input shift, capture) have not run
-  on the routed top's netlist; they pass on its clock-tree netlist.
-- Flat timing has not run on the routed top; on the tree's estimate it
-  missed setup by 50.2 ps and hold by 71.3 ps, and the slice budgets fail
-  on 1,015 pins (scan_out worst). Hold inside a slice read 21 ps worse flat
-  than alone.
-- The reset synchronizers' flops are scan flops on the chains, where the
-  specification keeps them off; in test mode they are bypassed.
+- The top is not signed off. *Top sign-off run 2* (ECO 3) fails on slack
+  and electrical:
+  - hold: one ring-domain scan hop into a register behind a moved leaf
+    buffer (`u_ring_node/ring_out_data[9]` to `ring_out_valid` SI: -2.9 ps
+    SS, -14.5 ps TT, -24.9 ps FF, in both modes), and in func at SS three
+    endpoints (worst -3.7 ps, a D pin of `u_addr_gen/stripe_y[3]`);
+  - slew and capacitance at three HB1xp67 buffers that ECO 3's
+    `repair_design` put on the lockup latches' nets to the slices'
+    `scan_in` (854 ps and 35.8 fF at SS against 320 ps and 23.04 fF), and
+    slew on six more pins of the test and reset nets (up to 404 ps).
+  `flow/top/eco.tcl` as run sets no dont-use list, so that step and its
+  hold repair used `*xp*` cells (12 HB1xp67, 98 HB4xp67) that the flow bars,
+  and its new nets had no wires when it repaired them. The second routed
+  ECO (`make top-eco-fix`, flow variant `eco_fix`) reads ECO 3's extraction,
+  which gives the same figures as sign-off, keeps the dont-use list, gives
+  the HB1xp67 a BUFx4f and repairs slew and func-mode hold (49 buffers); it
+  was routing at this commit and has no sign-off run.
+- Pending (`signoff/pending`), each with its figure: equiv and rtl, where
+  `[[inserted]]` can name only ports and the scan stitch rewires the 16
+  slices' `scan_in` pins (tried again with signoff 1.6d: an instance pin
+  there is refused, 'matches no port'); ir, whose lumped slice load reads
+  5.46% VDD and 4.14% VSS while `make top-check-ir` stands in; gatesim
+  `final/test=reset_both`, where the slices run from RTL without scan beside
+  the top's scan netlist and the top's `fuse_reset` flop shifts chain data
+  into their `rst`, so that the slices' simulation checkers (not gated by
+  `scan_en`) fire. Gating them changes slice RTL files, which the slice's
+  flow hashes.
+- Flat timing on ECO 3 fails: setup across the slice edge -8.2 ps
+  (`hist_data[12]` into slice 0, whose port delay refers to the flat mean
+  clock arrival), hold -24.9 ps on the scan hop above and -3.1 ps inside a
+  slice (8 ps worse than the slice alone), and the slice port budgets fail
+  on 1,027 lane and reset pins at SS (worst -128.2 ps) and 130 at FF.
+- The top's capture test has not finished on ECO 3's netlist at this
+  commit; it passes on the placed top.
+- The scan stitch (`flow/top/scan_stitch.tcl`) still puts the reset
+  synchronizers on chains and can end a chain on a synchronizer's first
+  stage; ECO 3 mends both on the routed database, and a rebuild from the
+  placement repeats them until the stitch is changed.
+- The merged GDS holds the PLL as an empty cell of its LEF's name.
 - The neighbours receive no clock from the block, so the port budgets
   assume a clock that they share with the fusion clock (review row S1).
   A clock output would add a port that the interface does not list.
@@ -192,4 +208,3 @@ inputs changes.
   buffer's entry enable without `push`, twice (it writes only a free slot).
   No test can tell these from the design as specified; both mutant checks
   pass their bars.
-
