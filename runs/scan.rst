@@ -248,6 +248,39 @@ flops on chains 0 to 14 and 157 on chain 15, 16 lockup latches.
      - 6 s
      - PASS
 
+Runs on the routed top (ECO 3)
+------------------------------
+
+On ECO 3's netlist (``build/top/results/asap7/cvf_top/eco/6_final.v``, after
+its nets were renamed), with the slice's ECO netlist, after *Top sign-off
+run 2*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Result
+   * - scan-top
+     - PASS in 6 s of simulation: 41,295 flops, 41,291 on 16 chains, the four
+       reset synchronizer flops off them (``u_(fuse|ring)_reset_sync/``, as
+       allowed); chains 0 and 13 are 2,580 flops, chain 15 2,565, the
+       others 2,582; 16 lockup latches on the chains
+   * - scan-top-random
+     - PASS
+   * - scan-fanout-top
+     - PASS
+   * - scan-capture-top
+     - PASS: 4 capture patterns, 41,291 flops each, equal to the synthesized
+       netlist; 10,229 to 10,565 flops change at each capture edge; the
+       fusion reset register captured 0101 for resets 1010; about 93 minutes
+
+The last lines of the capture run::
+
+   pattern 3: 0 load errors, 0 captured bits differ, 0 unknown in the reference, 0 unknown in the design, 0 differ in place
+   fusion reset register captured 0101 for resets 1010: it follows rst_n
+   PASS: 4 capture patterns, 41291 flops each, equal to the synthesized netlist
+
 Input fanout results
 --------------------
 

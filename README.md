@@ -61,7 +61,7 @@ slices' timing models, and everything rests on the typical-only SRAM view.
 | Clock slew at registers, typical | at most 60 ps | 39.8 ps (was 96 ps on route 3) | Top sign-off run 2 |
 | Slew and capacitance | Liberty's limits | 9 pins over at SS, worst 854 ps and 35.8 fF on ECO 3's HB1xp67 buffers | Top sign-off run 2 |
 | No cell in the PLL halo, no signal below M7 over it | none | none | `make top-check-layout` on ECO 3 |
-| Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift and random-input shift pass on ECO 3; capture passes on the placed top | Scan simulation, Top routed ECO |
+| Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift, random-input shift and 4 capture patterns pass on ECO 3 | Scan simulation |
 | Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.255% VDD, 0.952% VSS, PLL 0.32% / 0.34%; the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 2 |
 | Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 2 |
 | Flat timing across both levels | met | misses on ECO 3: setup across -8.2 ps, hold -24.9 ps (top), -3.1 ps inside a slice; budgets fail on 1,027 pins at SS | Flat timing, flat run 2 |
@@ -150,6 +150,9 @@ inputs changes.
   PLL pin IR drop (PASS, 0.33% / 0.35%), and the top's static IR drop with
   each slice's load spread along its straps (`make top-check-ir`: PASS on
   ECO 3, 1.255% VDD, 0.952% VSS).
+- Scan on ECO 3's netlist: every chain shifts, with fixed and with random
+  functional inputs, and four capture patterns match the synthesized
+  netlist (`make scan-top`, `scan-top-random`, `scan-capture-top`).
 
 ## Open
 
@@ -185,8 +188,6 @@ inputs changes.
   clock arrival), hold -24.9 ps on the scan hop above and -3.1 ps inside a
   slice (8 ps worse than the slice alone), and the slice port budgets fail
   on 1,027 lane and reset pins at SS (worst -128.2 ps) and 130 at FF.
-- The top's capture test has not finished on ECO 3's netlist at this
-  commit; it passes on the placed top.
 - The scan stitch (`flow/top/scan_stitch.tcl`) still puts the reset
   synchronizers on chains and can end a chain on a synchronizer's first
   stage; ECO 3 mends both on the routed database, and a rebuild from the
