@@ -12,6 +12,10 @@ JOBS ?= 8
 -include flow/top/eco.mk
 -include flow/top/eco_names.mk
 -include flow/top/eco_fix.mk
+
+# The database that sign-off and the own checks read: the second routed ECO's
+TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco_fix
+
 -include scripts/flat_timing.mk
 -include scripts/checks.mk
 -include tests/scan/scan.mk
@@ -62,7 +66,7 @@ signoff-slice: slice-check-floorplan slice-views
 
 signoff-top: signoff-slice
 	$(MAKE) top-place
-	$(MAKE) top-eco top-eco-names top-check-floorplan top-check-bumps
+	$(MAKE) top-eco top-eco-names top-eco-fix top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 signoff: unit xcheck signoff-top

@@ -331,13 +331,22 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 2,632
    * - top ECO 4
      - second routed ECO on ECO 3 (``eco_fix``): dont-use list, BUFx4f for
-       HB1xp67, slew and func hold repair
-     - -
-     - -
+       HB1xp67, slew and func hold repair; final report and GDS
+     - +6.0 (flow)
+     - 0
      - +10.1 (func, before routing)
      - -
-     - see *Top routed ECO*
+     - 0 (router)
      - -
+   * - top sign-off 3
+     - whole sign-off run on ECO 4 (``cvf_top.full``), SIGNOFF OPEN, 25 pass,
+       only the 4 pending rows fail
+     - +16.0 (slow)
+     - -
+     - +5.4 (func SS), +6.6 (shift FF)
+     - -
+     - 0 DRC markers judged, 0 shorts
+     - 2,637
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

@@ -148,8 +148,9 @@ sets the list.
 Second ECO
 ----------
 
-``make top-eco-fix`` (``flow/top/eco_fix.tcl``, flow variant ``eco_fix``)
-starts from ECO 3's renamed final database and reads ECO 3's own extraction,
+``make top-eco-fix`` (``flow/top/eco_fix.tcl`` of commit 31c19a7, whose
+header comment was corrected in e27f602 from four to six slew pins; flow
+variant ``eco_fix``) starts from ECO 3's renamed final database and reads ECO 3's own extraction,
 which gives the same hold and slew figures as sign-off run 2 (hold -24.93
 ps, ``wire4472/Y`` 854 ps). With the flow's dont-use list set, it gives each
 of the 12 HB1xp67 a BUFx4f, repairs slew and capacitance with the case
@@ -158,4 +159,18 @@ values lifted (1 more buffer), repairs hold in func mode with the flow's
 cells and routes the 1,875 nets of the changed cells and their neighbours
 again.
 
-ECO4_PLACEHOLDER
+The second ECO routed clean: 3,571 violations after the first pass, 690,
+626, 57, 17, 16, 13 and 13 after the next seven, and 0 after the
+stubborn-tile pass; 1 h 52 min with 8 threads, 20.9 GB at its peak. The
+flow's final report read setup +6.03 ps in func on its own extraction. Its
+new buffers are named by the repairs (``hold*``, ``net*``), so no net shares
+a cell's name, and the stage writes the final views directly.
+
+On it, *Top sign-off run 3* ends in ``SIGNOFF OPEN``: 25 checks pass,
+slack and electrical among them in both modes at every corner, and only
+the four pending rows fail.
+``make exceptions``, ``top-check-layout``, ``scan-top``, ``scan-top-random``
+and ``scan-fanout-top`` pass on its netlist. The capture run (about 93
+minutes) was not repeated on it; it passed on ECO 3, whose chains the
+second ECO changes only by hold buffers on scan hops, which the shift runs
+cover.

@@ -212,3 +212,74 @@ rows of ``runs/signoff.csv`` from this run. The routed picture
 ``runs/top_routed.png`` is now ECO 3's GDS, written with::
 
    $PYTHON_EXE flow/top/route_image.py build/top/results/asap7/cvf_top/eco/6_final.gds runs/top_routed.png
+
+
+Top sign-off run 3
+==================
+
+The third whole sign-off run, on the second routed ECO (*Top routed ECO*,
+``build/top/results/asap7/cvf_top/eco_fix/6_final.odb``, flow of commit
+31c19a7), with the configuration of commit 31c19a7 and the variant named on
+the command line (the configuration names it since)::
+
+   signoff run signoff/cvf_top.toml -D top_variant=eco_fix -j 8 --record --out build/signoff/cvf_top.full
+
+It took 44 minutes (02:23 to 03:07), the DRC deck 43 of them. The verdict
+lines, as printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 64 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        17 of 17 items passed, 152 s
+   PASS  placement    4 of 4 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 193 s
+   OPEN  equiv        5 of 6 items passed, 199 s
+   OPEN  gatesim      23 of 24 items passed, 318 s
+   PASS  crossings    16 of 16 items passed, 338 s
+   PASS  grid         7 of 7 items passed, 368 s
+   PASS  parasitics   3 of 3 items passed, 398 s
+   PASS  electrical   13 of 13 items passed, 399 s
+   PASS  slack        30 of 30 items passed, 400 s
+   PASS  corners      11 of 11 items passed, 406 s
+   PASS  power        4 of 4 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 598 s
+   PASS  clocks       13 of 13 items passed, 672 s
+   PASS  constrained  19 of 19 items passed, 672 s
+   PASS  exceptions   3 of 3 items passed, 672 s
+   PASS  sdc          22 of 22 items passed, 673 s
+   PASS  lvs          7 of 7 items passed, 692 s
+   PASS  macros       11 of 11 items passed, 787 s
+   OPEN  rtl          4 of 6 items passed, 961 s
+   OPEN  ir           0 of 2 items passed, 984 s
+   PASS  routing      6 of 6 items passed, 1152 s
+   PASS  drc          3 of 3 items passed, 2607 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cvf_top (not signed off): 25 passed; open: gatesim, equiv, rtl, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that is not on the pending list passes, and the verdict is
+``SIGNOFF OPEN``: what fails is the four rows of ``signoff/pending``
+(equiv and rtl on the rewired ``scan_in`` pins, gatesim ``reset_both``, and
+ir on the lumped slice load). Against run 2:
+
+* Slack passes in both modes at every corner. Setup: func +16.0 ps at SS
+  (``hist_data[12]`` into ``u_slice_0``), +149.4 ps at TT, +202.8 ps at FF;
+  shift +4.31 ns. Hold: func +5.4 ps at SS, +13.1 ps at TT, +9.0 ps at FF;
+  shift +25.6 ps at SS, +16.7 ps at TT, +6.6 ps at FF
+  (``scan_in[15]`` to ``line_sideband[211]`` SI); output hold +18.1 ps at FF.
+* Electrical passes: no pin over its slew or capacitance limit at any
+  corner (worst capacitance 10.4 fF against 23.04 fF).
+* Clock slew at the typical corner 39.8 ps (at most 60); crossings,
+  routing, LVS and DRC pass as in run 2.
+
+Other figures: 18,709 placed cells of the top, cell area 2,636.7 um2,
+power 431.4 mW on the bench's workload, 210,432 vias and 219.4 mm of wire.
+``--record`` wrote the top's rows of ``runs/signoff.csv`` from this run.

@@ -12,17 +12,14 @@ eight `fakeram_256x64` SRAMs.
 
 The design is **not signed off**. The slice `cvf_slice` is routed and gives
 `SIGNOFF PASS cvf_slice` in a whole sign-off run. The top `cvf_top` is
-routed to a merged GDS at full size with a routed ECO (ECO 3), and its
-second whole sign-off run (*Top sign-off run 2*) ends in `SIGNOFF FAIL`
-with 21 checks passing, routing, LVS and DRC among them. What fails: hold
-on one ring-domain scan hop (-24.9 ps at FF) and on three func endpoints
-at SS (worst -3.7 ps), and slew and capacitance at three weak buffers of
-the ECO's slew repair (two more checks failed only on pending rows that
-they had outgrown, since removed). Open on the
-pending list: the slices' rewired `scan_in` in equiv and rtl, one
-gate-level test, and IR drop on the check's lumped slice model. A second
-routed ECO (`make top-eco-fix`) that answers the hold and slew misses was
-routing at this commit.
+routed to a merged GDS at full size through two routed ECOs, and its third
+whole sign-off run (*Top sign-off run 3*) ends in `SIGNOFF OPEN`: 25 checks
+pass, among them slack and electrical in both modes at every corner,
+routing, LVS, DRC, crossings and clock slew, and what fails is only the
+four rows of the pending list: the slices' rewired `scan_in` in equiv and
+rtl and IR drop on the check's lumped slice model (all three with reasons
+starting 'tool:'), and one gate-level test. Flat timing across both levels
+still fails (below).
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins). The RTL last changed in f2ad5eb;
@@ -34,8 +31,9 @@ failing test.
 Slice figures come from the slice's sign-off run at f262354 (the slice's
 sources and flow are unchanged since). Top figures come from the runs named:
 route 3 is the top's flow at cb4d39c, ECO 3 is `flow/top/eco.tcl` of 9ebd6b5
-with the renaming of 9859c2f, and *Top sign-off run 2* used the
-configuration of 9859c2f. Timing is setup at the slow corner with
+with the renaming of 9859c2f, ECO 4 is `flow/top/eco_fix.tcl` of 31c19a7,
+*Top sign-off run 2* (ECO 3) used the configuration of 9859c2f and *Top
+sign-off run 3* (ECO 4) that of 31c19a7 with `-D top_variant=eco_fix`. Timing is setup at the slow corner with
 scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold at the fast
 corner; before routing it uses estimated wires. At the top it rests on the
 slices' timing models, and everything rests on the typical-only SRAM view.
@@ -47,23 +45,23 @@ slices' timing models, and everything rests on the typical-only SRAM view.
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 (0.96 with one shift per frame) | `workload`, `residual` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis, 29,775 placed | Weight precision trial, Slice placement run 5 |
-| Top cells | about 16,000 | 15,573 placed (2,767 scan flops, 16 lockup latches), 18,660 after ECO 3 with the tree's and repair's buffers | Top placement run 16, Top sign-off run 2 |
+| Top cells | about 16,000 | 15,573 placed (2,767 scan flops, 16 lockup latches), 18,709 after ECO 4 with the tree's and repair's buffers | Top placement run 16, Top sign-off run 3 |
 | Slice utilization | 52% | 51.7% placed, 54.0% routed with taps | Slice placement run 5, Layout checks of the top |
 | SLVT share | at most 32% | slice 17.3%, top 14.9% (ECO 3) | `make top-check-layout` on ECO 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um | Sizes and margins |
 | Slice sign-off, routed | SIGNOFF PASS | PASS: setup +4.6 ps, hold +4.9 ps at FF, IR drop within 1.0%, DRC and LVS clean, 52.8 mW | Slice sign-off |
 | Top setup and hold after the clock tree | met | +1.4 ps, +9.9 ps (estimated wires) | Top tree 9 |
 | Top global route | no overflow | 0 overflow; -2.7 ps after repair on its parasitics | Top global route 5 |
-| Top detailed route | no violation | 0 after ECO 3 (route 3 left 3 at the PLL halo) | Top routed ECO |
-| Top DRC and LVS | clean | clean: no judged DRC marker (404 of 2,016 windows sampled), no short or open | Top sign-off run 2 |
-| Top setup, extracted | met in both modes | func +15.9 ps SS, +149.7 TT, +202.5 FF; shift +4.08 ns | Top sign-off run 2 |
-| Top hold, extracted | met in both modes | func -3.7 ps SS (3 endpoints), -24.9 ps FF (7); shift -24.9 ps FF (1 scan hop); shift ports +23.8 ps (were -135.6) | Top sign-off run 2 |
-| Clock slew at registers, typical | at most 60 ps | 39.8 ps (was 96 ps on route 3) | Top sign-off run 2 |
-| Slew and capacitance | Liberty's limits | 9 pins over at SS, worst 854 ps and 35.8 fF on ECO 3's HB1xp67 buffers | Top sign-off run 2 |
-| No cell in the PLL halo, no signal below M7 over it | none | none | `make top-check-layout` on ECO 3 |
-| Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift, random-input shift and 4 capture patterns pass on ECO 3 | Scan simulation |
+| Top detailed route | no violation | 0 after ECO 3 and ECO 4 (route 3 left 3 at the PLL halo) | Top routed ECO |
+| Top DRC and LVS | clean | clean: no judged DRC marker (404 of 2,016 windows sampled), no short or open | Top sign-off runs 2 and 3 |
+| Top setup, extracted | met in both modes | func +16.0 ps SS, +149.4 TT, +202.8 FF; shift +4.31 ns | Top sign-off run 3 |
+| Top hold, extracted | met in both modes | func +5.4 ps SS, +13.1 TT, +9.0 FF; shift +25.6 SS, +16.7 TT, +6.6 FF; output hold +18.1 ps (shift ports were -135.6 on route 3) | Top sign-off run 3 |
+| Clock slew at registers, typical | at most 60 ps | 39.8 ps (was 96 ps on route 3) | Top sign-off run 3 |
+| Slew and capacitance | Liberty's limits | no pin over at any corner (ECO 3 had 9, on its HB1xp67 buffers) | Top sign-off run 3 |
+| No cell in the PLL halo, no signal below M7 over it | none | none | `make top-check-layout` on ECO 3 and ECO 4 |
+| Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift and random-input shift pass on ECO 4, and 4 capture patterns on ECO 3 | Scan simulation |
 | Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.255% VDD, 0.952% VSS, PLL 0.32% / 0.34%; the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 2 |
-| Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 2 |
+| Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 3 |
 | Flat timing across both levels | met | misses on ECO 3: setup across -8.2 ps, hold -24.9 ps (top), -3.1 ps inside a slice; budgets fail on 1,027 pins at SS | Flat timing, flat run 2 |
 
 ## Using it
@@ -131,11 +129,14 @@ inputs changes.
   synchronizers off the scan chains, reorders chain 15 at `LOCK`'s status
   synchronizer, brings five far leaf clock buffers to their registers,
   splits the PLL grid's tall via stacks, and routes the PLL halo's nets
-  again: 0 router violations. *Top sign-off run 2* on it passes 21 checks,
-  among them routing, LVS, DRC, crossings (with the pending row that it
-  outgrew removed), clock slew, setup in both modes at every corner, port
-  skew, grid, macros, placement, power, constraints, exceptions and levels;
-  its figures are the top's rows of `runs/signoff.csv`.
+  again: 0 router violations. A second routed ECO (ECO 4, `make
+  top-eco-fix`) on ECO 3's extraction, with the flow's dont-use list, mends
+  ECO 3's weak slew-repair buffers and its last hold misses: 0 router
+  violations. *Top sign-off run 3* on ECO 4 ends in `SIGNOFF OPEN`: 25
+  checks pass (slack and electrical in both modes at every corner,
+  routing, LVS, DRC, crossings, clocks, grid, macros, placement, power,
+  constraints, exceptions, levels and the function checks), and only the
+  pending rows fail; its figures are the top's rows of `runs/signoff.csv`.
 - A crossing list for the top's 859 func-mode crossings (14 entries).
 - The hold exception on the PLL's `LOCK` is proved on the routed netlist:
   in func mode `LOCK` reaches only the data pins of its two synchronizers'
@@ -146,7 +147,7 @@ inputs changes.
   fanout check (`make scan-slice-random`, `scan-top-random`,
   `scan-fanout-slice`, `scan-fanout-top`), which pass on ECO 3.
 - Own scripts, each seen to fail on a bad input, run on the routed top:
-  flat timing (FAIL, below), the top's layout checks (PASS on ECO 3), the
+  flat timing (FAIL, below), the top's layout checks (PASS on ECO 3 and 4), the
   PLL pin IR drop (PASS, 0.33% / 0.35%), and the top's static IR drop with
   each slice's load spread along its straps (`make top-check-ir`: PASS on
   ECO 3, 1.255% VDD, 0.952% VSS).
@@ -156,23 +157,11 @@ inputs changes.
 
 ## Open
 
-- The top is not signed off. *Top sign-off run 2* (ECO 3) fails on slack
-  and electrical:
-  - hold: one ring-domain scan hop into a register behind a moved leaf
-    buffer (`u_ring_node/ring_out_data[9]` to `ring_out_valid` SI: -2.9 ps
-    SS, -14.5 ps TT, -24.9 ps FF, in both modes), and in func at SS three
-    endpoints (worst -3.7 ps, a D pin of `u_addr_gen/stripe_y[3]`);
-  - slew and capacitance at three HB1xp67 buffers that ECO 3's
-    `repair_design` put on the lockup latches' nets to the slices'
-    `scan_in` (854 ps and 35.8 fF at SS against 320 ps and 23.04 fF), and
-    slew on six more pins of the test and reset nets (up to 404 ps).
-  `flow/top/eco.tcl` as run sets no dont-use list, so that step and its
-  hold repair used `*xp*` cells (12 HB1xp67, 98 HB4xp67) that the flow bars,
-  and its new nets had no wires when it repaired them. The second routed
-  ECO (`make top-eco-fix`, flow variant `eco_fix`) reads ECO 3's extraction,
-  which gives the same figures as sign-off, keeps the dont-use list, gives
-  the HB1xp67 a BUFx4f and repairs slew and func-mode hold (49 buffers); it
-  was routing at this commit and has no sign-off run.
+- The top is not signed off: *Top sign-off run 3* is `SIGNOFF OPEN`, with
+  the pending rows below failing. ECO 3's script (`flow/top/eco.tcl`) sets
+  no dont-use list, so its repairs used `*xp*` cells that the flow bars:
+  ECO 4 replaced its 12 HB1xp67, and its 98 HB4xp67 hold buffers remain in
+  the database that sign-off reads (they pass every check).
 - Pending (`signoff/pending`), each with its figure: equiv and rtl, where
   `[[inserted]]` can name only ports and the scan stitch rewires the 16
   slices' `scan_in` pins (tried again with signoff 1.6d: an instance pin
@@ -183,11 +172,14 @@ inputs changes.
   into their `rst`, so that the slices' simulation checkers (not gated by
   `scan_en`) fire. Gating them changes slice RTL files, which the slice's
   flow hashes.
-- Flat timing on ECO 3 fails: setup across the slice edge -8.2 ps
+- Flat timing (own script) on ECO 3 fails; it has not been read on ECO 4
+  at this commit: setup across the slice edge -8.2 ps
   (`hist_data[12]` into slice 0, whose port delay refers to the flat mean
-  clock arrival), hold -24.9 ps on the scan hop above and -3.1 ps inside a
-  slice (8 ps worse than the slice alone), and the slice port budgets fail
+  clock arrival), hold -24.9 ps on the ring scan hop that ECO 4 repairs,
+  -3.1 ps inside a slice (8 ps worse than the slice alone), and the slice port budgets fail
   on 1,027 lane and reset pins at SS (worst -128.2 ps) and 130 at FF.
+- The capture test ran on ECO 3's netlist and not again on ECO 4's, which
+  adds hold buffers on scan hops; the shift runs pass on ECO 4.
 - The scan stitch (`flow/top/scan_stitch.tcl`) still puts the reset
   synchronizers on chains and can end a chain on a synchronizer's first
   stage; ECO 3 mends both on the routed database, and a rebuild from the
