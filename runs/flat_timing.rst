@@ -292,6 +292,17 @@ group holds +3.0 ps. Setup across is ``hist_data[12]`` into slice 0 again
 budgets fail on 1,027 pins at SS (worst -128.2 ps, ``u_slice_7/hist_data[63]``)
 and 130 at FF (worst -18.1 ps, ``u_slice_1/fused_data[37]``), as on route 3.
 
+*Flat run 3* read ECO 4 (``eco_fix/6_final.v``) with the SPEF of *Top
+sign-off run 3*, through ``make flat-timing`` (the Makefile now points it
+at ECO 4). It ended in ``flat-timing: FAIL``: func SS setup +4.6 ps in a
+slice, -8.2 ps across (``hist_data[12]`` into slice 0 again), +42.7 ps in
+the top; shift SS setup passes; func FF hold -3.1 ps in a slice, +9.9 ps
+across, +9.0 ps in the top; shift FF hold -3.1 ps in a slice, +3.3 ps
+across, +9.7 ps in the top. The top's own hold now passes flat; what fails
+is the slice's internal hold miss read flat (10 endpoints), the lane input
+across the edge, and the budgets, on 1,027 pins at SS (worst -128.2 ps) and
+130 at FF (worst -17.7 ps, ``u_slice_1/fused_data[37]``).
+
 Development runs
 ----------------
 

@@ -168,6 +168,10 @@ abstract read 6.7 and 12.2 mV (*Top power grid*, Proposed, split), 0.1 and
 Results on the routed top
 -------------------------
 
+On ECO 4 (after *Top sign-off run 3*) the check read the same figures to
+the 0.01 mV: 1.255% VDD, 0.952% VSS, PLL 0.321% and 0.335%, PASS. The
+figures below are ECO 3's.
+
 On ECO 3 (``eco/6_final.odb``, after *Top sign-off run 2*), ``make
 top-check-ir`` printed::
 

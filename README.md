@@ -60,9 +60,9 @@ slices' timing models, and everything rests on the typical-only SRAM view.
 | Slew and capacitance | Liberty's limits | no pin over at any corner (ECO 3 had 9, on its HB1xp67 buffers) | Top sign-off run 3 |
 | No cell in the PLL halo, no signal below M7 over it | none | none | `make top-check-layout` on ECO 3 and ECO 4 |
 | Scan chains, top and slices | every flop on a chain but the reset synchronizers | 16 chains, 41,291 of 41,295 flops, the four reset synchronizer flops off; shift and random-input shift pass on ECO 4, and 4 capture patterns on ECO 3 | Scan simulation |
-| Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.255% VDD, 0.952% VSS, PLL 0.32% / 0.34%; the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 2 |
+| Top static IR drop | 2.0% per rail, 1.5% at the PLL pins | own check with the slices' load along their straps: 1.255% VDD, 0.952% VSS, PLL 0.32% / 0.34% (ECO 4); the sign-off check's lumped model: 5.46% / 4.14% | Top static IR drop with split slice pins, Top sign-off run 3 |
 | Top power | - | 431.4 mW on the bench's workload (424.5 mW slices and PLL) | Top sign-off run 3 |
-| Flat timing across both levels | met | misses on ECO 3: setup across -8.2 ps, hold -24.9 ps (top), -3.1 ps inside a slice; budgets fail on 1,027 pins at SS | Flat timing, flat run 2 |
+| Flat timing across both levels | met | misses on ECO 4: setup across -8.2 ps, hold -3.1 ps inside a slice (top +9.0 ps); budgets fail on 1,027 pins at SS | Flat timing, flat run 3 |
 
 ## Using it
 
@@ -172,12 +172,12 @@ inputs changes.
   into their `rst`, so that the slices' simulation checkers (not gated by
   `scan_en`) fire. Gating them changes slice RTL files, which the slice's
   flow hashes.
-- Flat timing (own script) on ECO 3 fails; it has not been read on ECO 4
-  at this commit: setup across the slice edge -8.2 ps
-  (`hist_data[12]` into slice 0, whose port delay refers to the flat mean
-  clock arrival), hold -24.9 ps on the ring scan hop that ECO 4 repairs,
-  -3.1 ps inside a slice (8 ps worse than the slice alone), and the slice port budgets fail
-  on 1,027 lane and reset pins at SS (worst -128.2 ps) and 130 at FF.
+- Flat timing (own script) on ECO 4 fails: setup across the slice edge
+  -8.2 ps (`hist_data[12]` into slice 0, whose port delay refers to the flat
+  mean clock arrival), hold -3.1 ps inside a slice (8 ps worse than the
+  slice alone), and the slice port budgets fail on 1,027 lane and reset
+  pins at SS (worst -128.2 ps) and 130 at FF (-17.7 ps). The top's own hold
+  passes flat (+9.0 ps func, +9.7 ps shift at FF).
 - The capture test ran on ECO 3's netlist and not again on ECO 4's, which
   adds hold buffers on scan hops; the shift runs pass on ECO 4.
 - The scan stitch (`flow/top/scan_stitch.tcl`) still puts the reset
