@@ -175,11 +175,21 @@ its minimum stays 0 ps.
      - 0
      - 411
    * - ``scan_out`` out
-     -
-     -
-     - 440
      - 0
-     - 471
+     - up to 600
+     - 600
+     - 0
+     - 311
+
+A chain output leaves the slice's last scan flop and crosses the top to the
+north edge, up to 620 um from slices 6 and 7. It is sampled only in shift
+mode, so the top gives its ``scan_out`` ports no delay outside the block in
+``func`` mode and keeps 600 ps for the wire. On the rebuilt top's tree
+estimate the top's share from the far slices was up to 729 ps with the
+200 ps that the top's port then kept outside, so about 530 ps without it,
+and the slice's own path from its last flop took 227 ps of the 311 ps that
+it now keeps (*Slice sign-off run 2*). The first budget of 440 ps left the
+top 289 ps short (*Top rebuild*).
 
 Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, and
 every output carries 3 fF. In ``func`` mode ``scan_en`` is held low. The

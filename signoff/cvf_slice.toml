@@ -63,7 +63,7 @@ output_ns = [-0.08, 0.45]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"

@@ -61,5 +61,7 @@ set_output_delay {*}$outside -min -80 [get_ports {fused_data[*]}]
 
 # Scan output
 # The last flop of each chain drives scan_out in functional operation too.
-set_output_delay {*}$outside -max 440 [get_ports {scan_out[*]}]
+# A chain output crosses up to 620 um of the top to the north edge, so the
+# top keeps 600 ps of the cycle for it.
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -96,12 +96,12 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # outside. The slice chain inputs run up to 500 um from the north edge to
 # slices 6 and 7 across the slices, with repeaters only in the channels, so
 # they keep 10 ps outside. The chain outputs come back the same way from the
-# slices' last flops, whose clock-to-output inside the slice is about
-# 530 ps, so they keep 200 ps outside. The top's two chains take the same
-# budgets.
+# slices' last flops and are sampled only in shift, so they keep nothing
+# outside and the whole cycle after the slice's 311 ps goes to the wire.
+# The top's two chains take the same budgets.
 set_input_delay {*}$fuse -min 0 [get_ports scan_en]
 set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
-set_output_delay {*}$fuse -max 200 [get_ports scan_out*]
+set_output_delay {*}$fuse -max 0 [get_ports scan_out*]
 set_output_delay {*}$fuse -min 0 [get_ports scan_out*]
 
 # Leave scan_en and the chain inputs without a setup budget in the flow
