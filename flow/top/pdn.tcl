@@ -62,7 +62,7 @@ add_pdn_stripe -grid top -layer M7 -starts_with POWER -width $m7_width -spacing 
 # They bring every point of the M1 and M2 rails within 4.5 um of a via
 # stack of its own rail, against 6 um before, and the rail between stacks
 # set the drop at the clock muxes in the channels. None lands on a PLL
-# supply column, and the PLL grid stops them at the edge of its halo.
+# supply column, and over the PLL's width the PLL grid stops them at its halo.
 add_pdn_stripe -grid top -layer M7 -starts_with POWER -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_offset + 3.0}]
 
 # Power-only layers
@@ -81,12 +81,16 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells cvf_slice -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the PLL's M5 supply pins from M7 straps of its own
-# The core straps stop 6 um from the PLL, at the edge of its halo, so that
-# the PLL's signal pins on its north edge reach the channel on M7 without
-# meeting a strap of the second set, which lands on the FB_DIV[3] and LOCK
-# columns. The PLL grid lays M7 over the PLL's supply columns and joins them
-# to its M5 pins below and the M8 straps above.
-define_pdn_grid -name pll -voltage_domains CORE -macro -cells cvf_pll -halo {6 6 6 6}
+# The core straps over the PLL's width stop 6 um north and south of it, at
+# the edge of its halo, so that the PLL's signal pins on its north edge
+# reach the channel on M7 without meeting a strap of the second set, which
+# lands on the FB_DIV[3] and LOCK columns. Beside the PLL the straps run on
+# through the halo. The broadcast trunks to slices 4 to 7 pass the PLL on
+# M7 in the halo's east and west strips and drop to M6 south of it, and a
+# strap that ended at the halo's south edge left them its own column and
+# then shorted their vias at its end (three router violations on both
+# routes of the rebuilt top).
+define_pdn_grid -name pll -voltage_domains CORE -macro -cells cvf_pll -halo {0 6 0 6}
 add_pdn_stripe -grid pll -layer M7 -starts_with POWER -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 3.0
 add_pdn_connect -grid pll -layers {M5 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid pll -layers {M7 M8}

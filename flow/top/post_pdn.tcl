@@ -108,3 +108,41 @@ foreach supply {VDD VSS} {
     }
   }
 }
+
+# Close the strap columns that the PLL's edges cut
+# The straps at the PLL's east and west edges stand partly beside it, stop
+# at its halo and leave their columns in the halo's strips open on M7 from
+# end to end. A broadcast trunk that passes the PLL there meets a strap end
+# on its way down, as the straps that stopped at the halo did before they
+# ran on through it. A routing blockage over each such column closes it.
+set halo [expr {round(6.0 * $dbu)}]
+set keep_y1 [expr {[$::pll_box yMin] - $halo}]
+set keep_y2 [expr {[$::pll_box yMax] + $halo}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set reach [expr {round(1.0 * $dbu)}]
+set closed 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      if {[$box yMax] > $keep_y1 || [$box yMax] < $keep_y1 - $reach} continue
+      foreach edge [list [$::pll_box xMin] [$::pll_box xMax]] {
+        if {[$box xMin] >= $edge || [$box xMax] <= $edge} continue
+        if {$edge == [$::pll_box xMin]} {
+          set x1 [$box xMin]
+          set x2 $edge
+        } else {
+          set x1 $edge
+          set x2 [$box xMax]
+        }
+        odb::dbObstruction_create $block $m7 $x1 [$box yMax] $x2 [expr {$keep_y2 + $reach}]
+        puts [format "Closed the %s strap column at x = %.3f to %.3f um beside the PLL on M7" \
+          $supply [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+        incr closed
+      }
+    }
+  }
+}
+if {$closed != 2} {
+  utl::error FLW 951 "Closed $closed strap columns at the PLL's edges, not 2."
+}
