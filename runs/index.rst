@@ -365,6 +365,15 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0
      - 0 (router)
      - 10,181 (design)
+   * - slice route 4
+     - rebuild for the chain outputs' budget (600 ps): the same netlist
+       and views as route 3; sign-off run 3 ``SIGNOFF PASS cvf_slice``
+     - +5.6 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,492.8 (cells)
    * - top trial 1
      - new top on the previous slice's views, to the tree; hold repair
        stopped at RSZ-0060 on the lanes of the old slice

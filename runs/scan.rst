@@ -563,3 +563,9 @@ forwarded clocks*, route 3 and its ECO) was shifted and captured again:
    * - scan-capture-slice
      - 8 patterns of 4,816 flops, equal to the synthesized netlist
      - PASS, 529 s to simulate
+
+The slice of route 4, whose netlist equals route 3's, was shifted and
+captured again by ``make scan-slice scan-slice-random scan-fanout-slice
+scan-capture-slice`` (commit 2fb19b5). All four pass with the same figures:
+2 chains of 2,408 flops, 4,816 flops on the chains, and 8 capture patterns
+equal to the synthesized netlist.

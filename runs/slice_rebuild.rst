@@ -161,3 +161,33 @@ Mutants: three survivors, the gate table's write strobe in reset and the
 write buffer's entry enable without ``push`` (twice), which no test can
 tell from the design (see the testbench's notes).
 
+
+Slice route 4
+-------------
+
+The chain outputs' budget was derived again (*Slice port budgets*): 600 ps
+outside the slice in place of 440 ps, with the top's ``scan_out`` ports
+given no delay outside in ``func`` mode. The slice was built again from the
+floorplan by ``make slice-views`` with 6 threads (12:17 to 13:44 UTC), on
+the RTL and flow of slice route 3.
+
+The result is the same slice. Global route read -4.9 ps of setup (TNS
+-24.7 ps), the detailed route ended with 0 violations in 44 min 55 s, the
+final report read -12.4 ps, and the ECO made the same five threshold swaps
+as on route 3, with its router revisiting the whole slice (472 violations
+after the first pass, 0 after the last). The netlist and the timing views
+at every corner are identical to route 3's byte for byte, and only the GDS
+header differs. The chain outputs kept their slack (+244 and +284 ps at
+440 ps), so the new budget leaves them 84 ps.
+
+Slice sign-off run 3
+--------------------
+
+``signoff run signoff/cvf_slice.toml -j 6 --record --out
+build/signoff/cvf_slice.full`` on the ECO's database of route 4 (commit
+2fb19b5)::
+
+   SIGNOFF PASS cvf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 2's: setup +5.6 ps, hold +3.8 ps, 53.2 mW, cell area
+4,492.8 um2, 216,313 um of wire.
