@@ -175,18 +175,19 @@ its minimum stays 0 ps.
      - 0
      - 411
    * - ``scan_out`` out
-     - 0
-     - up to 600
+     - 10
+     - up to 590
      - 600
      - 0
      - 311
 
 A chain output leaves the slice's last scan flop and crosses the top to the
 north edge, up to 620 um from slices 6 and 7. It is sampled only in shift
-mode, so the top gives its ``scan_out`` ports no delay outside the block in
-``func`` mode and keeps 600 ps for the wire. On the rebuilt top's tree
-estimate the top's share from the far slices was up to 729 ps with the
-200 ps that the top's port then kept outside, so about 530 ps without it,
+mode, so the top gives its ``scan_out`` ports 10 ps outside the block in
+``func`` mode (the sign-off tool takes no budget of 0) and keeps 600 ps
+for the path. On the rebuilt top's tree estimate the top's share from the
+far slices was up to 729 ps with the 200 ps that the top's port then kept
+outside, so about 540 ps with 10 ps,
 and the slice's own path from its last flop took 227 ps of the 311 ps that
 it now keeps (*Slice sign-off run 2*). The first budget of 440 ps left the
 top 289 ps short (*Top rebuild*).

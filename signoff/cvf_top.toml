@@ -67,7 +67,7 @@ input_ns = [0.0, 0.01]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 
 # Every port in shift
 [[timing.port]]

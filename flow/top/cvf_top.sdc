@@ -96,13 +96,24 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # outside. The slice chain inputs run up to 500 um from the north edge to
 # slices 6 and 7 across the slices, with repeaters only in the channels, so
 # they keep 10 ps outside. The chain outputs come back the same way from the
-# slices' last flops and are sampled only in shift, so they keep nothing
-# outside and the whole cycle after the slice's 311 ps goes to the wire.
-# The top's two chains take the same budgets.
+# slices' last flops and are sampled only in shift, so they keep 10 ps
+# outside and the rest of the cycle after the slice's 311 ps goes to the
+# wire. The top's two chains take the same budgets, and chain 16, which
+# ends on a ring register, counts against ring_clk.
 set_input_delay {*}$fuse -min 0 [get_ports scan_en]
 set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
-set_output_delay {*}$fuse -max 0 [get_ports scan_out*]
-set_output_delay {*}$fuse -min 0 [get_ports scan_out*]
+set fuse_chains {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain != 16} {
+    lappend fuse_chains "scan_out\[$chain\]"
+  }
+}
+set fuse_chains [get_ports $fuse_chains]
+set ring_chain [get_ports {scan_out[16]}]
+set_output_delay {*}$fuse -max 10 $fuse_chains
+set_output_delay {*}$fuse -min 0 $fuse_chains
+set_output_delay {*}$ring -max 10 $ring_chain
+set_output_delay {*}$ring -min 0 $ring_chain
 
 # Leave scan_en and the chain inputs without a setup budget in the flow
 # With scan_en free it fans out to every top flop, clock gate and slice, and

@@ -174,6 +174,95 @@ foreach slice $slices {
   }
 }
 
+# Balance the two trees in shift mode
+# In shift mode scan_clk reaches both trees through their clock muxes, and
+# the port delays count from the mean arrival over all the top's registers.
+# The ring tree is much shorter than the fusion tree, which is delayed to
+# the slices' insertion, so the ring outputs changed 190 ps before their
+# minimum and the chain inputs into the slices missed hold by up to 69 ps
+# (rebuild 2's sign-off). Delay buffers on scan_clk ahead of the early
+# tree's mux bring its registers to within 20 ps of the other tree's, and
+# touch nothing that the functional clocks pass.
+proc tree_means_ps {clock ring_pins fuse_pins} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach pins [list $ring_pins $fuse_pins] {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {[dict exists $all $clock $pin]} {
+        set sum [expr {$sum + [dict get $all $clock $pin slow]}]
+        incr count
+      }
+    }
+    if {$count != [llength $pins]} {
+      utl::error FLW 963 "scan_clk reaches $count of [llength $pins] registers of a tree."
+    }
+    lappend means [ps [expr {$sum / $count}]]
+  }
+  return $means
+}
+
+set functional [::clock_arrival::latencies [::clock_arrival::macros]]
+set ring_pins [dict keys [dict get $functional ring_clk]]
+set fuse_pins [dict keys [dict get $functional clk_fuse]]
+create_clock -name cvf_shift_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks cvf_shift_probe]
+set_case_analysis 1 [get_ports test_mode]
+
+set mux_pins [dict create]
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[string match u_ring_clock_mux/* [$inst getName]]} {
+      dict lappend mux_pins ring $pin
+    } elseif {[string match u_fuse_clock_mux/* [$inst getName]]} {
+      dict lappend mux_pins fuse $pin
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength [dict keys $mux_pins]] != 2} {
+  utl::error FLW 964 "scan_clk does not reach both clock muxes."
+}
+
+set shift_window_ps 20.0
+set shift_cell BUFx2_ASAP7_75t_L
+set inserted 0
+while {1} {
+  lassign [tree_means_ps cvf_shift_probe $ring_pins $fuse_pins] ring_ps fuse_ps
+  puts [format "Shift mode: ring registers at %.1f ps, fusion registers at %.1f ps, %d delay buffers" \
+    $ring_ps $fuse_ps $inserted]
+  set early [expr {$ring_ps < $fuse_ps ? "ring" : "fuse"}]
+  if {abs($ring_ps - $fuse_ps) <= $shift_window_ps || $inserted >= 32} break
+  set pin [lindex [dict get $mux_pins $early] 0]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set pins {}
+  foreach load [dict get $mux_pins $early] {
+    if {[get_full_name [get_nets -of_objects $load]] eq $net_name} {
+      lappend pins $load
+    }
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $shift_cell -net [get_nets -of_objects $pin] -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name ${early}_shift_delay_$inserted -net_name ${early}_shift_delayed_$inserted
+  incr inserted
+  estimate_parasitics -placement
+}
+if {abs($ring_ps - $fuse_ps) > $shift_window_ps} {
+  utl::error FLW 965 [format "The trees stay %.1f ps apart in shift mode." [expr {abs($ring_ps - $fuse_ps)}]]
+}
+
+set_case_analysis 0 [get_ports test_mode]
+delete_clock [get_clocks cvf_shift_probe]
+
 # Report the tree and the worst paths before repair
 puts "Before repair:"
 report_clock_skew -setup -scenes slow

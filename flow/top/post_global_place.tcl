@@ -9,12 +9,17 @@ set dbu [$block getDbUnitsPerMicron]
 set band_blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax] \
-      && ([$box yMin] == [$die yMin] || [$box yMax] == [$die yMax])} {
-    lappend band_blockages $blockage
+  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+    if {[$box yMin] == [$die yMin]} {
+      set band_bottom [$box yMax]
+      lappend band_blockages $blockage
+    } elseif {[$box yMax] == [$die yMax]} {
+      set band_top [$box yMin]
+      lappend band_blockages $blockage
+    }
   }
 }
-if {[llength $band_blockages] != 2} {
+if {[llength $band_blockages] != 2 || ![info exists band_bottom] || ![info exists band_top]} {
   utl::error FLW 941 "Expected the two blockages outside the band, found [llength $band_blockages]."
 }
 foreach blockage $band_blockages {
@@ -26,7 +31,9 @@ puts "Removed the placement blockages outside the band"
 # The blockages held them in the band with the logic. A buffer goes half a
 # micron inside the die edge opposite its pin, and detailed placement
 # legalizes it there.
+set inset [expr {round(0.5 * $dbu)}]
 set moved 0
+set port_buffers [dict create]
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   set net [$term getNet]
@@ -35,7 +42,6 @@ foreach term [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   set pin [$term getBBox]
   set master [$buffer getMaster]
-  set inset [expr {round(0.5 * $dbu)}]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   if {[$pin xMin] <= [$die xMin]} {
@@ -48,9 +54,33 @@ foreach term [$block getBTerms] {
     set y [expr {[$die yMin] + $inset}]
   }
   $buffer setLocation $x $y
+  dict set port_buffers [$buffer getName] 1
   incr moved
 }
 puts "Moved $moved port buffers to their ports"
+
+# Bring the logic that global placement left outside the band back into it
+# The blockages keep most cells in the band, but the placer still left the
+# ring node's output registers, the ring clock mux and the ring reset
+# synchronizer in the channels between slices 0 to 3, pulled there by their
+# ports on the north edge. The channels are kept for repeaters and via
+# stacks, so each such cell goes to the band's edge above or below it, and
+# detailed placement legalizes it there. Port buffers stay at their ports.
+set returned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $port_buffers [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y + [$master getHeight] > $band_top} {
+    $inst setLocation $x [expr {$band_top - $inset - [$master getHeight]}]
+    incr returned
+  } elseif {$y < $band_bottom} {
+    $inst setLocation $x [expr {$band_bottom + $inset}]
+    incr returned
+  }
+}
+puts "Returned $returned cells from outside the band to its edges"
 
 # Put the forwarded clocks' root buffers at the fusion clock mux
 # Each taps the clock root ahead of the tree, so it stands beside the mux's

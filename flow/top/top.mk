@@ -208,7 +208,7 @@ top-congestion-picture:
 
 # Routed picture for the run record
 top-route-picture: $(TOP_STAMPS)/final.done
-	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/route_image.py $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/runs/top_route.png
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/route_image.py $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/runs/top_routed.png
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS) $(TOP_VIEWS)
