@@ -418,6 +418,47 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - 3 (router)
      - -
+   * - top rebuild 2, tree
+     - rebuild on slice route 4's views with the PLL halo's straps run
+       through its strips (2fb19b5)
+     - +0.14 (after repair)
+     - -
+     - -4.2 (one ring scan hop)
+     - -
+     - -
+     - -
+   * - top rebuild 2, global route
+     - global route with repair on its parasitics
+     - -2.9
+     - -10.1
+     - repaired (355 buffers)
+     - 0
+     - -
+     - 159,963 (design)
+   * - top rebuild 2, route and final
+     - detailed route in 1 h 59 min; mend found nothing; final report
+     - -0.15 (final)
+     - -0.15
+     - -13.7 (final, ``fused_*``)
+     - 0
+     - 0 (router)
+     - -
+   * - top rebuild 2, ECO
+     - routed ECO (66 cells, 179 nets), stopped after 32 minutes
+     - -
+     - -
+     - -
+     - -
+     - 680 after its first pass
+     - -
+   * - top sign-off on rebuild 2
+     - whole run before the ECO (``cvf_top.base2``), SIGNOFF FAIL, 23 pass
+     - +12.5 (func SS)
+     - -
+     - -191.9 (shift SS port hold)
+     - -
+     - DRC, LVS and routing clean
+     - 2,606.1 (cells)
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

@@ -140,3 +140,206 @@ ECO and the top's sign-off run have not run on the rebuilt top.
 
 CI (``.ci/run``, HOME unset) passed from fresh clones of f23afcc and
 704951e: ``ci: 7 passed, 0 failed``.
+
+Top rebuild 2
+-------------
+
+Two changes went into a second rebuild, which ran from synthesis on the
+views of slice route 4 (identical to route 3's but for the GDS header),
+with 8 threads, on commit 2fb19b5:
+
+* The router's three violations lay where the broadcast trunks to slices
+  4 to 7 pass the PLL. The PLL's own obstructions close M7 over its body
+  except its supply columns, so the trunks go round it on M7 through the
+  halo's east and west strips, and drop to M6 south of it. pdngen had cut
+  every core strap that touched the halo, so in the strips the straps'
+  columns were open M7 that ended on a strap just below the halo. The
+  three nets (``bc_rd_addr[23]``, ``bc_rd_addr[27]`` and ``bc_rd_half[1]``)
+  came down such a column at x = 171.4 to 172.1 um and met the VDD strap's
+  end at y = 292.44 um::
+
+     NEW M7 ( 172048 292240 ) ( * 334928 )      net1899, down the cut column
+     VDD M7 171.496 0.243 172.04 292.44         the strap below the halo
+
+  The PLL grid's halo is now 0 um east and west and 6 um north and south
+  (``pdn.tcl``), so the straps beside the PLL run on through the strips,
+  and the two straps that the PLL's edges still cut get an M7 routing
+  blockage over their columns in the strips (``post_pdn.tcl``)::
+
+     Closed the VSS strap column at x = 168.768 to 169.040 um beside the PLL on M7
+     Closed the VSS strap column at x = 144.496 to 144.768 um beside the PLL on M7
+
+* The chain outputs' budget (*Slice port budgets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - Placement
+     - +5.1
+     -
+     - 15,539 cells, SLVT 17.0%, the floorplan check passes; the same
+       placement as rebuild 1
+   * - Tree
+     - +0.14
+     - -4.2
+     - 1,444 hold buffers; the slices 1.1 to 9.1 ps after the top's
+       registers
+   * - Global route
+     - -2.9
+     - repaired
+     - no overflow (5.92% of resources used), TNS -10.1 ps, 355 hold
+       buffers
+   * - Detailed route
+     - -
+     - -
+     - 0 violations, 9,309 after the first pass, 6 M3 shorts after the
+       17th, 1 from the 36th; 1 h 59 min, 20.6 GB at its peak
+   * - Final, extracted
+     - -0.15
+     - -13.7
+     - 11 slew or capacitance violations, on the static test and reset
+       inputs' nets
+
+The mend stage found nothing to mend::
+
+   Router left 0 violations on 0 signal nets
+   Nothing to mend
+
+The final report's hold misses are the ``fused_*`` control outputs
+(``fused_disp``, ``fused_conf``, ``fused_sof``, ``fused_sol``), up to
+-13.7 ps against their -50 ps minimum, and its slew misses lie on the
+nets of ``test_mode`` and the reset inputs into the clock muxes and reset
+synchronizers (495 ps against 320 ps at ``u_fuse_reset_sync/_5_/A``).
+Both are for the routed ECO.
+
+Where the ring node sits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring ports are on the north edge at x = 27 to 160 um, 280 um from
+the band. Of the ring node's 3,620 placed cells, 3,473 sit in the band,
+and 147 sit north of it: the 48 ``ring_out_*`` registers, their output
+inverters and buffers, and a little logic, in the channels between slices
+0 to 3 and above slice 0. The ring clock mux (5 cells) and the ring reset
+synchronizer (8 cells) sit there too. The placer pulled the registers that
+face the north pins towards them, and nothing in the flow keeps cells other
+than repeaters out of the channels, which the plan keeps for repeaters and
+via stacks. A soft placement blockage over the channels, which keeps global
+placement out but lets the repair stages put repeaters there, is the fix
+for the next rebuild; it was not made in this one.
+
+The routed ECO on the final database started (66 cells changed, 179 nets
+routed again, 680 violations after its router's first pass over the whole
+top) and was stopped after 32 minutes, once the sign-off run below showed
+misses that no ECO on this database mends.
+
+Top sign-off on rebuild 2, before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cvf_top.toml -D top_variant=base -j 6 --out
+build/signoff/cvf_top.base2`` read the final database of the base flow,
+since the ECO's was not made. Every check of function, equivalence,
+placement, routing, grid, power, LVS, parasitics, corners, exceptions,
+constraints and mutants passed. These failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Check
+     - Tool's line
+     - Cause and fix
+   * - crossings
+     - ``u_ring_node.u_fuse_sync.sync_stable[3] (ring_clk) to
+       scan_out[16] (clk_fuse)``
+     - chain 16 ends on a ring register, and the SDC counted every
+       ``scan_out`` against ``clk_fuse``; ``scan_out[16]`` now counts
+       against ``ring_clk``
+   * - sdc
+     - ``output_delay/func: scan_out[0] ... [0, 0] ns ... (max above 0)``
+     - the tool takes no output budget of 0; the ``scan_out`` ports now
+       keep 10 ps outside in func
+   * - slack
+     - ``output_hold/shift/SS: -0.19185 ns ... ring_out_data[3]``, 49
+       endpoints; ``hold/shift/SS: -0.068911 ns, scan_in[3] to
+       u_slice_1/scan_in[1]``, 7 endpoints; func FF hold -8.2 ps
+       (``cur_valid``) and output hold -6.7 ps (``fused_disp[4]``)
+     - in shift the ring tree reaches its registers 402 ps before the
+       fusion tree (the tree stage's own measure, below), so the mean
+       arrival that the shift budgets count from lies far from both; the
+       tree stage now balances them. The func misses are for the routed
+       ECO
+   * - electrical
+     - ``slew/func/SS: 11 pins over; worst _868_/B 0.4952 ns (at most
+       0.32)``
+     - ``test_mode`` and the ``scan_clk`` branch into the clock muxes and
+       reset synchronizers: ``test_mode`` is held by case analysis, so
+       the flow puts no buffer on its port, and the ``scan_clk`` net runs
+       280 um from the north edge with one buffer; open
+   * - clocks
+     - ``slew/func/TT: 104.32 ps (at most 60), line_sideband[182]$_DFF_P_/CLK;
+       14 of 2767 pins over``
+     - leaf ``clkbuf_leaf_22_clk_fuse_root_regs`` drives 30 registers
+       spread over 72 um around the PLL halo (x = 130 to 202 um); open
+   * - ir
+     - ``drop/VDD: 5.4939 % (at most 2)``, ``drop/VSS: 4.1651 %``
+     - the pending ``tool:`` row: the check still feeds each slice's
+       current in on the centre line of its M6 straps (tried again with
+       signoff 1.6d)
+
+Trial of the next rebuild's fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three fixes went into the flow after the sign-off run above, and a trial
+ran them from placement to global route with 8 threads in a work folder
+of its own (``make TOP_WORK=/var/cache/cvf-build/top_trial2 top-place
+top-check-floorplan top-cts top-grt``, 16:49 to 17:18 UTC):
+
+* The SDC counts ``scan_out[16]`` against ``ring_clk`` and keeps 10 ps
+  outside every ``scan_out`` in func.
+* ``post_global_place.tcl`` returns every cell but the port buffers to the
+  band after global placement (216 cells on the trial). After global
+  route the channels hold 280 repeaters, 132 port buffers, 9 clock and
+  delay buffers and 45 other cells, where rebuild 2 had the 160 cells of
+  the ring node, its clock mux and its reset synchronizer.
+* ``post_cts.tcl`` balances the two trees in shift mode. With a clock on
+  ``scan_clk`` and ``test_mode`` at 1, it reads the mean arrival over each
+  tree's registers at SS and puts delay buffers on ``scan_clk`` ahead of
+  the early tree's mux, which the functional clocks do not pass::
+
+     Shift mode: ring registers at 529.6 ps, fusion registers at 931.8 ps, 0 delay buffers
+     Shift mode: ring registers at 922.9 ps, fusion registers at 932.2 ps, 22 delay buffers
+
+The first attempts stopped on ``get_nets -of_objects`` with a port
+(STA-0100) and on a ``scan_clk`` net that reaches the muxes through repair
+buffers (FLW-0964); the stage now follows the net through its buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - Placement
+     - +5.5
+     -
+     - 15,600 cells, SLVT 16.9%; floorplan check passes
+   * - Tree
+     - +2.47
+     - +3.38
+     - 1,326 hold buffers
+   * - Global route
+     - +0.82
+     - repaired
+     - no overflow (5.83%), TNS 0; 1,058 hold buffers, against 355 on
+       rebuild 2, most of them on the lane inputs in the west strips
+
+The shift-mode and electrical results of this tree have not been read by
+the sign-off tool, and the rise in hold buffers at global route has not
+been explained.

@@ -9,16 +9,18 @@ and eight hardened copies of `cvf_slice`, each owning 8 disparity planes in
 eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 `clk_out_east`, carry the fusion clock to the neighbours on the data ports.
 
-![Routed top of the first full pass: eight slices, the band with the PLL in the middle](runs/top_routed.png)
+![Routed top of rebuild 2, before its ECO: eight slices, the band with the PLL in the middle](runs/top_routed.png)
 
-The design is **not signed off**. The slice, rebuilt for the forwarded
-clocks' port budgets, gives `SIGNOFF PASS cvf_slice` (*Slice sign-off run
-2*). The top has been rebuilt from its RTL with the forwarded clocks, its own
-scan chains and the flow fixes listed under Closed; it is placed, its clock
-tree built and globally routed without overflow at +0.04 ps setup, and its
-detailed route, final stage, routed ECO and sign-off run follow (*Top
-rebuild*). The picture above shows the previous top (ECO 4 of the first
-full pass), not the rebuilt one.
+The design is **not signed off**. The slice gives `SIGNOFF PASS cvf_slice`
+(*Slice sign-off run 3*). The top, rebuilt from its RTL with the forwarded
+clocks, its own scan chains and the flow fixes listed under Closed, routed
+with no violation (*Top rebuild 2*), and its sign-off run on the routed
+database before the ECO (`build/signoff/cvf_top.base2`) ends in
+`SIGNOFF FAIL cvf_top` with DRC, LVS, routing, equivalence, the
+testbench and gate-level runs, and `levels` passing, and crossings, slack,
+clocks, electrical, sdc and record failing; the `ir` row is pending. The
+causes of the failures are known, and the next rebuild's flow carries the
+fixes of three of them (see Open). The picture above is that routed top.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -28,13 +30,16 @@ checkers, which synthesis drops).
 
 ## Targets and results
 
-Slice figures come from *Slice sign-off run 2*, on the slice built by the
-flow of commit d7193b0 (its sources have not changed since) and signed off
-with the configuration and testbench of 2511b7b. Top figures come from the
-runs named, on the flow of 41902ac. Timing is setup at the slow corner with
-scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold at the fast
-corner; before routing it uses estimated wires. At the top it rests on the
-slices' timing models, and everything rests on the typical-only SRAM view.
+Slice figures come from *Slice sign-off run 3*, on the slice built by the
+flow of commit 2fb19b5 (slice route 4, whose netlist and timing views equal
+route 3's). Top figures come from *Top rebuild 2*, built by the flow of
+2fb19b5, and its sign-off run before the ECO (`build/signoff/cvf_top.base2`,
+configuration of 2fb19b5). Later commits change the top's flow for the next
+rebuild, which has run only to global route so far. Timing is setup at the
+slow corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
+at the fast corner; before routing it uses estimated wires. At the top it
+rests on the slices' timing models, and everything rests on the
+typical-only SRAM view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -42,18 +47,19 @@ slices' timing models, and everything rests on the typical-only SRAM view.
 | Fixed latency | at most 24 cycles | 17, checked on every pixel | testbench |
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
-| Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 2 |
-| Top cells | about 16,000 | 15,539 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops), cell area 2,282.6 um2 | Top rebuild, placement |
-| SLVT share | at most 32% | top 17.0% placed; slice 17.3% at the first full pass | Top rebuild, placement; layout checks of the first pass |
+| Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 3 |
+| Top cells | about 16,000 | 15,539 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,606.1 um2 routed | Top rebuild 2, placement and sign-off |
+| SLVT share | at most 32% | top 17.0% placed; slice 17.3% at the first full pass | Top rebuild 2, placement; layout checks of the first pass |
 | Slice utilization | 52% | 52% placed, 54% routed | Slice rebuild, route 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
-| Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 2 |
-| Slice budgets in their own block | met | lanes 470/570 ps in, 450 ps out, minima -40/-80 ps: met in the slice's sign-off | Slice sign-off run 2 |
-| Top after the clock tree | met | setup +0.1 ps, hold -4.2 ps on one ring scan hop (estimated wires); slices balanced 5.6 ps ahead to 9.1 ps after the top's registers | Top rebuild |
-| Top global route | no overflow | 0 overflow; setup +0.04 ps, TNS 0 after repair on its parasitics | Top rebuild |
-| Top detailed route | no violation | 3 after 64 passes (2 h 04 min, 8 threads), all at the PLL halo's edge where the core's M7 straps stop; the mend stage, which routes their nets again with the strap ends fenced, had not ended at this commit (909 violations after its first pass over the whole top) | Top rebuild |
-| Top sign-off, flat timing, lead D, top scan | met | not yet run on the rebuilt top | - |
-| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check passes | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice` |
+| Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 3 |
+| Slice budgets in their own block | met | lanes 470/570 ps in, 450 ps out, chain outputs 600 ps, minima -40/-80 ps: met in the slice's sign-off | Slice sign-off run 3 |
+| Top after the clock tree | met | setup +0.14 ps, hold -4.2 ps on one ring scan hop (estimated wires); slices 1.1 to 9.1 ps after the top's registers | Top rebuild 2 |
+| Top global route | no overflow | 0 overflow; setup -2.9 ps, TNS -10.1 ps after repair on its parasitics | Top rebuild 2 |
+| Top detailed route | no violation | 0 after 42 passes (1 h 59 min, 8 threads) | Top rebuild 2 |
+| Top sign-off, routed | SIGNOFF PASS | FAIL before the ECO: 23 checks pass, setup +12.5 ps (func SS), DRC (404 of 2,016 windows), LVS and routing clean; fail crossings (1), slack (shift port hold -191.9 ps, func hold -8.2 ps), clocks (slew 104 ps at TT on 14 pins, limit 60), electrical (slew on `test_mode` and `scan_clk` branches, 495 ps), sdc (`scan_out` budget of 0), record; `ir` pending | `build/signoff/cvf_top.base2` |
+| Flat timing, lead D, top scan runs | met | not run on rebuild 2 | - |
+| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
 
@@ -141,6 +147,14 @@ inputs changes.
   tree builder's sinks; one generic routed ECO
   (`flow/common/eco_repair.tcl`) with the flow's dont-use list at both
   levels, which leaves threshold swaps on their wires.
+- The power grid lets the core's M7 straps beside the PLL run on through
+  its halo and closes the two strap columns that the PLL's edges cut, so
+  the broadcast trunks that pass the PLL no longer meet a strap's end; the
+  rebuilt top routed with no violation, where both earlier routes had left
+  three there.
+- The chain outputs' slice budget derived again (600 ps for the top's
+  path to the north edge); the slice rebuilt to the same netlist and views
+  and signed off again (`SIGNOFF PASS cvf_slice`, run 3).
 - Hand-off: `make views` with its manifest, the PLL's abstract drawn into
   the hand-off copy of the GDS (`scripts/pll_gds.py`), and the integration
   guide.
@@ -149,25 +163,42 @@ inputs changes.
 
 ## Open
 
-- The rebuilt top's detailed route ended with 3 violations at the PLL
-  halo's edge (an M6 short with the PLL's obstruction, an M7 short and an
-  M7 spacing with a VDD strap's end), the same place as on the first full
-  pass, where a routed ECO had fenced the strap ends. The mend stage
-  (`flow/top/route_mend.tcl`) routes those nets again with the strap ends
-  fenced; its router revisits the whole top and had not ended at this
-  commit. The final stage, the routed ECO and the sign-off run follow. Until they end the top has no
-  routed figure, and the figures of the first full pass no longer describe
-  the design. The cause, straps that stop at the halo's edge beside the
-  trunks that pass the PLL, is still in the power grid.
-- Flat timing, the lead D measurement, the scan runs and the capture run on
-  the rebuilt top follow its sign-off run. The lead table in the interface
+- The top is not signed off. Its sign-off run on rebuild 2 before the ECO
+  (`build/signoff/cvf_top.base2`) fails as follows, each with its cause:
+  - crossings and sdc: chain 16 ends on a ring register but its
+    `scan_out` counted against `clk_fuse`, and the tool takes no output
+    budget of 0. The SDC now counts `scan_out[16]` against `ring_clk` and
+    keeps 10 ps outside every `scan_out`; not yet built.
+  - slack in shift: the ring tree reached its registers 402 ps before the
+    fusion tree in shift mode, so the ring outputs changed up to 192 ps
+    before their minimum and the chain inputs into slice 1 missed hold by
+    69 ps. The tree stage now balances the two trees in shift with delay
+    buffers on `scan_clk` ahead of the ring clock mux (22 `BUFx2`, 9.3 ps
+    apart, on the trial); not yet routed.
+  - slack in func: hold -8.2 ps (`cur_valid`) and output hold -6.7 ps on
+    the `fused_*` control outputs, for the routed ECO, which was stopped
+    when the run above showed misses that it cannot mend.
+  - electrical: `test_mode` has no port buffer, because it is held by
+    case analysis, and the `scan_clk` branch to the clock muxes runs
+    280 um with one buffer; slew up to 495 ps against 320 ps. No fix yet.
+  - clocks: the leaf `clkbuf_leaf_22_clk_fuse_root_regs` drives 30
+    registers spread over 72 um around the PLL halo, 104 ps of slew at TT
+    against 60 ps on 14 clock pins. No fix yet.
+  - record: the figures differ from those recorded at the first full pass
+    (17 exceptions then, 18 now), and are recorded again by the run that
+    signs off.
+- 160 cells of the ring node, its clock mux and its reset synchronizer sat
+  in the channels between slices 0 to 3, which the plan keeps for
+  repeaters and via stacks (*Top rebuild 2*, Where the ring node sits).
+  The placement stage now returns every cell but the port buffers to the
+  band after global placement; not yet built.
+- Flat timing, the lead D measurement, the top's scan runs and the capture
+  run have not run on the rebuilt top. The lead table in the interface
   document holds no figure until then, so `make clock-lead` fails.
-- On the trial top, flat timing with the placement estimate showed the
-  slices' `scan_out` budgets missed by up to 288 ps: a slice's chain output
-  runs up to 620 um to the north edge, which its 440 ps budget does not
-  allow for. The budget needs deriving again with the slice built once more.
-- The `ir` row of the pending list stands from the first full pass (the
-  check's lumped slice load), to be read again on the rebuilt top.
+- The `ir` row of the pending list stands: tried again with signoff 1.6d,
+  the check still feeds each slice's current in on the centre line of its
+  M6 straps (5.49% VDD, 4.17% VSS at the slices).
+- Release 1.0 has not been made.
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
