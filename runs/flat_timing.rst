@@ -687,3 +687,108 @@ skew between the top and a slice. Hold misses inside the slices (-16.0 ps,
 441 endpoints) and across their edges (-71.4 ps) did not show in the top's
 own timing on the slice models, which met hold by +9.1 ps. Shift mode was
 not run in this session.
+
+Flat run on top rebuild 2
+-------------------------
+
+The first flat run on a routed and extracted rebuilt top: ``make
+flat-timing FLAT_WORK=build/flat_rebuild2
+FLAT_TOP_RESULTS=build/top/results/asap7/cvf_top/base`` with the top's
+SPEFs from its sign-off run before the ECO (``build/signoff/cvf_top.base2``)
+and the slice's from *Slice sign-off run 3*, on commit ce8b0b5's
+constraints (``scan_out`` with 10 ps outside, chain 16 on ``ring_clk``),
+which differ from those that built the database only in those ports.
+Nothing is an estimate here: every driver is annotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +5.6
+     - -13.2 (91 endpoints)
+     - +14.0
+     - 518 of 2,336 pins fail, worst -60.2 at ``u_slice_6/bc_rd_addr[11]``
+   * - func FF hold
+     - +7.0
+     - -15.2 (184)
+     - -8.2 (12)
+     - 865 pins fail, worst -28.2 at ``u_slice_1/hist_data[48]``
+   * - shift SS setup
+     - +9,064.9
+     - +7,273.2
+     - +7,263.1
+     - not checked in shift
+   * - shift FF hold
+     - +7.0
+     - -16.3 (3)
+     - -163.0 (49, ``ring_out_*``)
+     - not checked in shift
+
+Hold inside the slices, +7.0 ps flat, is now better than the slice's own
++3.8 ps. The chain outputs keep 450 to 577 ps of their 600 ps budget. The
+lanes do not meet their budgets:
+
+* At SS every lane of slices 0, 6 and 7 misses by 38 to 53 ps, and the
+  history lanes of slice 5 by 32.5 ps. The mean clock arrivals inside the
+  slices lie within 41 ps of the top's 615.5 ps (574.5 to 642.5 ps), so
+  the top's own paths to these slices take more than the 70 ps that the
+  budgets give them.
+* At FF the lanes of every slice but slice 6 change before their -40 ps
+  minimum, by up to 28.2 ps (slice 1).
+
+The budgets, the top's lane paths and the balance window have to be
+derived again from these figures. The shift-mode port hold (-163 ps on
+``ring_out_*``) is the tree imbalance that the next rebuild's clock stage
+corrects.
+
+Lead D of the forwarded clocks on this layout (``FIGURE clock_lead``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16
+
+   * - Port
+     - Corner
+     - Lead D (ps)
+     - Register spread (ps)
+     - Edge at the pin (ps)
+   * - ``clk_out_west``
+     - SS
+     - 414.8
+     - 79.8
+     - 212.7
+   * - ``clk_out_west``
+     - TT
+     - 306.9
+     - 59.0
+     - 167.0
+   * - ``clk_out_west``
+     - FF
+     - 245.7
+     - 48.1
+     - 142.0
+   * - ``clk_out_east``
+     - SS
+     - 378.2
+     - 71.2
+     - 227.3
+   * - ``clk_out_east``
+     - TT
+     - 271.9
+     - 49.8
+     - 180.5
+   * - ``clk_out_east``
+     - FF
+     - 210.5
+     - 38.6
+     - 154.8
+
+The registers on each port spread over 39 to 80 ps, wider than the 30 ps
+window that the neighbours' registers are given. The interface table was
+not filled from this layout, since the next rebuild's tree will move D.

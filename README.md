@@ -58,7 +58,9 @@ typical-only SRAM view.
 | Top global route | no overflow | 0 overflow; setup -2.9 ps, TNS -10.1 ps after repair on its parasitics | Top rebuild 2 |
 | Top detailed route | no violation | 0 after 42 passes (1 h 59 min, 8 threads) | Top rebuild 2 |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the ECO: 23 checks pass, setup +12.5 ps (func SS), DRC (404 of 2,016 windows), LVS and routing clean; fail crossings (1), slack (shift port hold -191.9 ps, func hold -8.2 ps), clocks (slew 104 ps at TT on 14 pins, limit 60), electrical (slew on `test_mode` and `scan_clk` branches, 495 ps), sdc (`scan_out` budget of 0), record; `ir` pending | `build/signoff/cvf_top.base2` |
-| Flat timing, lead D, top scan runs | met | not run on rebuild 2 | - |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 2: setup across -13.2 ps, hold across -15.2 ps (func), -163 ps on `ring_out_*` (shift); lane budgets missed at SS by up to 60.2 ps (518 pins) and at FF by up to 28.2 ps (865 pins); hold inside slices +7.0 ps | Flat run on top rebuild 2 |
+| Lead D of the forwarded clocks | in the interface table's range | west 414.8/306.9/245.7 ps, east 378.2/271.9/210.5 ps at SS/TT/FF on rebuild 2; the table holds no figure yet | Flat run on top rebuild 2 |
+| Top scan runs | every chain shifts, capture passes | not run on rebuild 2 | - |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -192,9 +194,18 @@ inputs changes.
   repeaters and via stacks (*Top rebuild 2*, Where the ring node sits).
   The placement stage now returns every cell but the port buffers to the
   band after global placement; not yet built.
-- Flat timing, the lead D measurement, the top's scan runs and the capture
-  run have not run on the rebuilt top. The lead table in the interface
-  document holds no figure until then, so `make clock-lead` fails.
+- Flat timing on rebuild 2 (*Flat run on top rebuild 2*) fails: the lane
+  budgets are missed at SS by up to 60.2 ps (slices 0, 5, 6 and 7, where
+  the top's path to the slice takes more than its 70 ps) and at FF by up
+  to 28.2 ps (lanes changing before their -40 ps minimum), with setup
+  across -13.2 ps and hold across -15.2 ps. The budgets, the top's lane
+  paths and the balance window have to be derived again. The chain output
+  budget of 600 ps holds with 450 ps or more.
+- The lead D was measured on rebuild 2 (west 414.8 ps and east 378.2 ps
+  at SS), and each port's registers spread over up to 80 ps, wider than
+  the neighbours' 30 ps window. The interface table holds no figure, so
+  `make clock-lead` fails. The top's scan runs have not run on the rebuilt
+  top.
 - The `ir` row of the pending list stands: tried again with signoff 1.6d,
   the check still feeds each slice's current in on the centre line of its
   M6 straps (5.49% VDD, 4.17% VSS at the slices).
