@@ -742,8 +742,16 @@ lanes do not meet their budgets:
 * At FF the lanes of every slice but slice 6 change before their -40 ps
   minimum, by up to 28.2 ps (slice 1).
 
-The budgets, the top's lane paths and the balance window have to be
-derived again from these figures. The shift-mode port hold (-163 ps on
+The top's lane paths are short: from the west edge pin to the slice's pin
+within 6 um, through the port buffer and up to two hold buffers (slice 0
+has three cells on ``cur_data[4]``, slice 1 two and slice 6 one, read from
+the routed database). The misses therefore do not come from wire. The
+likely reading, not checked path by path, is the one that the budget
+derivation already names: with about 615 ps of insertion on both sides,
+the 5% derate costs a lane about 50 ps at SS, and together with the hold
+buffers' delay that exceeds the 70 ps allowance. The budgets, the top's
+lane paths and the balance window have to be derived again from these
+figures. The shift-mode port hold (-163 ps on
 ``ring_out_*``) is the tree imbalance that the next rebuild's clock stage
 corrects.
 
