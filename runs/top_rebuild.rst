@@ -343,3 +343,7 @@ buffers (FLW-0964); the stage now follows the net through its buffers.
 The shift-mode and electrical results of this tree have not been read by
 the sign-off tool, and the rise in hold buffers at global route has not
 been explained.
+
+CI (``.ci/run``, HOME unset) passed from a fresh clone of f8b1990, with
+the top's early sign-off run reading the new ``scan_out`` constraints:
+``ci: 7 passed, 0 failed``.
