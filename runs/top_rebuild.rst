@@ -347,3 +347,11 @@ been explained.
 CI (``.ci/run``, HOME unset) passed from a fresh clone of f8b1990, with
 the top's early sign-off run reading the new ``scan_out`` constraints:
 ``ci: 7 passed, 0 failed``.
+
+The trial's detailed route and final stage then ran in the same folder
+(17:18 to 19:11 UTC, 8 threads): 0 violations after 1 h 47 min, and the
+mend found nothing. The final report reads setup -24.2 ps and TNS
+-1,939.7 ps at SS, against -0.15 ps on rebuild 2. The worst path runs from
+the ring node's gate table register ``u_ring_node/gen_gate[63].word[4]``
+to ``bc_gt_data[4]``, the gate table sample that the commit handshake
+qualifies. It was not examined further in this session.
