@@ -17,20 +17,24 @@ export CVF_SDC_FILE = $(TOP_FLOW)/cvf_top.sdc
 
 # Clock tree
 # The tree builder reads each slice's insertion delay from the clk pin of
-# its timing model. post_cts.tcl then brings each slice's mean register
-# arrival, from the slice's views, 5 ps ahead of to 15 ps after the top's registers, and
-# leaf clusters stay within 30 um so that leaf wires stay short.
+# its timing model. post_cts.tcl then splits leaves whose registers stand
+# apart, and slice_balance.tcl sets the delay buffers ahead of each slice's
+# clk pin for the best of setup at slow and hold at fast on its ports. Leaf
+# clusters stay within 30 um so that leaf wires stay short.
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 30 \
                                 -buf_list BUFx12_ASAP7_75t_L
-export CVF_SLICE_LATENCY      = $(SLICE_VIEWS)/cvf_slice_slow.latency
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 
 # Repair margins
+# Slew is repaired to 20% inside the limit on global route's parasitics:
+# with no margin, two chain inputs of rebuild 2 came out of detailed routing
+# at 351 and 422 ps against the 320 ps limit.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN        = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

@@ -91,88 +91,112 @@ dict for {name buffer} $far_leaves {
 puts "Moved [dict size $far_leaves] leaf buffers"
 estimate_parasitics -placement
 
-# Balance each slice against the top's registers
-# A slice's registers are clocked at the arrival at its clk pin plus the
-# mean insertion delay inside it, which the slice's views record. A slice
-# that comes more than 5 ps ahead of the mean over the top's own registers
-# gets delay buffers ahead of its clk pin, unless the next buffer, by the
-# last one's step, would put it more than 15 ps after them. Setup on the
-# lanes into a slice pays the tree's derate on both sides (the top's
-# registers late, the slice's pin early, about 50 ps at SS), while hold
-# there kept 50 ps to spare, so the slices end level with the top's
-# registers or a little after them. A slice that comes after them is
-# reported, because no buffer can make it earlier.
-set latency_file [open $::env(CVF_SLICE_LATENCY)]
-lassign [gets $latency_file] latency_clock latency_corner slice_internal_ps
-close $latency_file
-if {![string is double -strict $slice_internal_ps]} {
-  utl::error FLW 960 "No slice insertion delay in $::env(CVF_SLICE_LATENCY)."
+# Split leaves whose registers stand too far apart
+# Moving a leaf buffer does not help where its registers lie on two sides
+# of an obstacle: on rebuild 2 one leaf served 30 registers spread over
+# 72 um around the PLL halo, and its far registers read 104 ps of clock
+# slew at TT against the 60 ps limit. A leaf that still has a clock pin
+# over the limit here gets a twin, a buffer of the same cell on the same
+# input net, which takes the half of the registers on one side of the
+# median of the wider extent. Both stand in the middle of their registers,
+# so each register keeps the same number of stages from the root. The
+# dummy loads stay on the first buffer. Up to three rounds.
+proc leaf_loads {buffer} {
+  set registers {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer || [string match clkload* [$load getName]]} continue
+    lappend registers $iterm
+  }
+  return $registers
 }
+proc place_at_middle {buffer iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$buffer getBBox]
+  set x [expr {round($sum_x / [llength $iterms] - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($sum_y / [llength $iterms] - ([$box yMax] - [$box yMin]) / 2.0)}]
+  $buffer setLocation $x $y
+  return [list $x $y]
+}
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set to_split [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $clock_slew_ps} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set loads [leaf_loads $buffer]
+      set leaf [expr {[llength $loads] >= 4}]
+      foreach iterm $loads {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {!([regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        dict set to_split [$buffer getName] $buffer
+      }
+    }
+  }
+  if {![dict size $to_split]} break
+  dict for {name buffer} $to_split {
+    set loads [leaf_loads $buffer]
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $loads {
+      list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+    }]]
+    set half [expr {[llength $keyed] / 2}]
+    set first [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+    set second [lmap item [lrange $keyed $half end] {lindex $item 1}]
+    set twin_name ${name}_twin_$split_count
+    set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [place_at_middle $buffer $first] x1 y1
+    lassign [place_at_middle $twin $second] x2 y2
+    $twin setPlacementStatus PLACED
+    puts [format "Split leaf %s over %.1f by %.1f um: %d registers stay, %d go to %s at (%.1f, %.1f)" \
+      $name [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $first] [llength $second] \
+      $twin_name [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    incr split_count
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "Split $split_count leaves"
+set over 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  set slew [get_property $pin slew_max_rise]
+  if {[string is double -strict $slew] && $slew > $clock_slew_ps} {
+    incr over
+  }
+}
+puts "Register clock pins over $clock_slew_ps ps at the slow corner after the split: $over"
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
-proc top_mean_ps {} {
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  set sum 0.0
-  set count 0
-  dict for {pin corners} [dict get $all clk_fuse] {
-    set sum [expr {$sum + [dict get $corners slow]}]
-    incr count
-  }
-  return [ps [expr {$sum / $count}]]
-}
-
-proc slice_pin_ps {slice} {
-  set pin [get_pins $slice/clk]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [ps [dict get $found clk_fuse slow]]
-}
-
-# The delay cell is the tree's own BUFx12, so that the slice's clk pin keeps
-# the sharp edge with which the slice's views measured its insertion delay.
-# A BUFx2 there left the slices at the ends of the stack up to 67 ps later
-# in flat timing than this stage reckoned.
-set delay_cell BUFx12_ASAP7_75t_L
-set lead_ps 5.0
-set late_ps 15.0
-set slices [lsort [lmap cell [get_cells -filter "ref_name == cvf_slice" *] {get_full_name $cell}]]
-if {[llength $slices] != 8} {
-  utl::error FLW 961 "Found [llength $slices] slices, expected 8."
-}
-foreach slice $slices {
-  set inserted 0
-  set step_ps 20.0
-  set last_ps {}
-  while {1} {
-    set top_ps [top_mean_ps]
-    set slice_ps [expr {[slice_pin_ps $slice] + $slice_internal_ps}]
-    set early_ps [expr {$top_ps - $slice_ps}]
-    puts [format "Slice %s: registers at %.1f ps, top's registers at %.1f ps, %.1f ps early, %d delay buffers" \
-      $slice $slice_ps $top_ps $early_ps $inserted]
-    if {$early_ps < 0.0} {
-      puts [format "Slice %s comes %.1f ps after the top's registers" $slice [expr {-$early_ps}]]
-    }
-    # The first buffer adds a stage and its wire ahead of the pin and moves
-    # the slice by up to 40 ps, the later ones by about 22 ps.
-    if {$last_ps ne ""} {
-      set step_ps [expr {min($last_ps - $early_ps, 25.0)}]
-    }
-    if {$early_ps <= $lead_ps || $early_ps - $step_ps < -$late_ps || $inserted >= 16} break
-    set last_ps $early_ps
-    set clock_pin [get_pins $slice/clk]
-    set box [[sta::sta_to_db_inst [get_cells $slice]] getBBox]
-    set pin_box [[[sta::sta_to_db_inst [get_cells $slice]] findITerm clk] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2.0 / $dbu ? $y + 2.0 : $y - 2.0}]
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location [list $x $y] -buffer_name ${slice}_clock_delay_$inserted -net_name ${slice}_clock_delayed_$inserted
-    incr inserted
-    estimate_parasitics -placement
-  }
-}
+# Balance each slice against the top's registers at both corners
+source [file join [file dirname $::env(POST_CTS_TCL)] slice_balance.tcl]
 
 # Balance the two trees in shift mode
 # In shift mode scan_clk reaches both trees through their clock muxes, and

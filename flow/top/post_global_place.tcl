@@ -109,5 +109,78 @@ foreach side {west east} {
   puts "Put [$buffer getName] beside [$mux getName]"
 }
 
+# Buffer and repeat test_mode from its port to its loads
+# test_mode selects both clock muxes and bypasses both reset synchronizers,
+# all in the band, 280 um below its pin on the north edge. The constraints
+# hold it at a constant in each mode, so the flow's port buffering passes it
+# by, and on rebuild 2 the unbuffered net reached 495 ps of slew against
+# the 320 ps limit. A buffer goes beside the loads, a repeater into each
+# channel between slices that the net crosses, and a port buffer beside the
+# pin; detailed placement legalizes them.
+set port_name test_mode
+set repeater_cell BUFx4f_ASAP7_75t_R
+set term [$block findBTerm $port_name]
+if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+  utl::error FLW 945 "No port $port_name with a net."
+}
+set loads [lmap iterm [[$term getNet] getITerms] {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}]
+if {[llength $loads] == 0} {
+  utl::error FLW 946 "Port $port_name drives nothing."
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [[$term getNet] getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set load_x [expr {$sum_x / [llength $loads] / $dbu}]
+set load_y [expr {$sum_y / [llength $loads] / $dbu}]
+set pin [$term getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+
+# The channels between vertically adjacent slices that lie between the
+# loads and the pin, nearest the loads first
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cvf_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box yMin] [$box yMax]]
+  }
+}
+set slice_boxes [lsort -integer -index 0 $slice_boxes]
+set channels {}
+for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
+  set below [lindex $slice_boxes [expr {$index - 1}] 1]
+  set above [lindex $slice_boxes $index 0]
+  set gap [expr {($above - $below) / double($dbu)}]
+  set middle [expr {($above + $below) / 2.0 / $dbu}]
+  if {$gap > 0 && $gap < 20 && (($middle - $load_y) * ($pin_y - $middle) > 0)} {
+    lappend channels $middle
+  }
+}
+set channels [lsort -real [expr {$pin_y > $load_y ? "-increasing" : "-decreasing"}] $channels]
+set net [get_nets [[$term getNet] getName]]
+insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $loads -location [list $load_x $load_y] \
+  -buffer_name ${port_name}_load_buffer -net_name ${port_name}_at_loads
+set index 0
+foreach channel_y $channels {
+  set share [expr {($channel_y - $load_y) / ($pin_y - $load_y)}]
+  set x [expr {$load_x + $share * ($pin_x - $load_x)}]
+  set load [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load -location [list $x $channel_y] \
+    -buffer_name ${port_name}_repeater_$index -net_name ${port_name}_repeated_$index
+  incr index
+}
+set load [get_pins -of_objects $net -filter "direction == input"]
+set inside [expr {$pin_y > $load_y ? $pin_y - 1.0 : $pin_y + 1.0}]
+insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load -location [list $pin_x $inside] \
+  -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered
+puts [format "Buffered %s: a buffer at (%.1f, %.1f) beside its %d loads, %d repeaters in channels, a port buffer at (%.1f, %.1f)" \
+  $port_name $load_x $load_y [llength $loads] $index $pin_x $inside]
+
 # Stitch the scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
