@@ -37,7 +37,8 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN        = 20
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # Slice and PLL GDS
 # The slice GDS is the copy that top.mk takes with the slice views, so the
