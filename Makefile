@@ -65,9 +65,13 @@ ci: unit xcheck function-top function-slice slice-check-floorplan early-slice ea
 signoff-slice: slice-check-floorplan slice-views
 	$(SIGNOFF) run signoff/cvf_slice.toml -j 6 --out build/signoff/cvf_slice.full
 
+# The top's ECO repairs on the parasitics that sign-off extracts from the
+# base database, so a partial run extracts them first.
 signoff-top: signoff-slice
 	$(MAKE) top-place
-	$(MAKE) top-eco top-check-floorplan top-check-bumps
+	$(MAKE) top-final top-check-floorplan top-check-bumps
+	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
+	$(MAKE) top-eco TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 signoff: unit xcheck signoff-top

@@ -1,16 +1,29 @@
 # Routed ECO for the last violations
 
 # Read the routed database and its extraction at both corners
-# The flow's final stage extracted 6_final.spef with the same rules that
-# sign-off uses, so the ECO sees sign-off's slacks.
+# The flow's final stage extracts one 6_final.spef, which both corners read
+# by default. Where a sign-off run of the base database has extracted each
+# corner (CVF_ECO_SPEF_SLOW and CVF_ECO_SPEF_FAST), the ECO reads those
+# instead: on top rebuild 3 the single extraction read the fused outputs'
+# hold at FF 9.6 ps better than sign-off did (-12.6 against -22.2 ps).
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-set base_spef $::env(CVF_ECO_BASE)/6_final.spef
-read_spef -corner slow $base_spef
-read_spef -corner fast $base_spef
+foreach corner {slow fast} {
+  set variable CVF_ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set spef $::env($variable)
+  } else {
+    set spef $::env(CVF_ECO_BASE)/6_final.spef
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 971 "No parasitics $spef for the $corner corner."
+  }
+  puts "Parasitics of the $corner corner: $spef"
+  read_spef -corner $corner $spef
+}
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -60,6 +73,11 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
 }
 
+# A level's own clock changes, which swap thresholds only
+if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
+  source $::env(CVF_ECO_CLOCK_TCL)
+}
+
 # Keep every placed cell where it is
 remove_fillers
 set held {}
@@ -81,6 +99,71 @@ if {$setup_ps < 0} {
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 5 -verbose
 }
+
+# Output hold against the reference that sign-off takes
+# Port delays count from a reference register's clock pin. With both
+# corners loaded, the register is the one nearest the mean at both; sign-off
+# loads one corner a session and takes the one nearest that corner's mean.
+# On top rebuild 3 the two differed by 9.6 ps at FF, and the fused outputs
+# missed hold by 22.2 ps in sign-off where this session read 12.6 ps. Each
+# output whose hold slack at the fast corner, less the amount by which the
+# fast corner's mean arrival follows the reference's, is under the 5 ps
+# margin gets a delay buffer ahead of its port buffer, up to three.
+source /opt/signoff/sdc.tcl
+set references [dict create]
+set channel [open $::env(CVF_ECO_BASE)/6_final.sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_output_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} \
+         $line -> clock reference port]} {
+    dict set references $port [list $clock $reference]
+  }
+}
+close $channel
+set offsets [dict create]
+set port_buffers 0
+dict for {port entry} $references {
+  lassign $entry clock reference
+  if {![dict exists $offsets $clock,$reference]} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $reference] vertices] 0] rise 1]
+    if {![dict exists $means fast] || ![dict exists $found $clock fast]} {
+      utl::error FLW 973 "No fast arrival of $clock at its mean or at $reference."
+    }
+    set offset [expr {([dict get $means fast] - [dict get $found $clock fast]) * 1e12}]
+    dict set offsets $clock,$reference $offset
+    puts [format "Output reference %s of %s: the fast mean follows it by %.1f ps" $reference $clock $offset]
+  }
+  set offset [dict get $offsets $clock,$reference]
+  for {set round 0} {$round < 3} {incr round} {
+    set path [find_timing_paths -to [get_ports $port] -path_delay min -scenes fast]
+    if {$path eq ""} break
+    set slack [get_property $path slack]
+    if {$slack - $offset >= 5.0} break
+    set inst ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [llength [$inst getITerms]] < 2} {
+      utl::error FLW 974 "Output $port has no driving cell."
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_hold_eco_$port_buffers -net_name port_hold_eco_net_$port_buffers
+    puts [format "Output %s: hold %.1f ps, %.1f ps against sign-off's reference; delay buffer %d" \
+      $port $slack [expr {$slack - $offset}] $port_buffers]
+    incr port_buffers
+  }
+}
+puts "Added $port_buffers delay buffers ahead of output ports"
 
 # Tell a threshold swap from a resize
 # The three flavours of a cell share its layout and pins, so a swap keeps
@@ -130,8 +213,8 @@ foreach inst [$block getInsts] {
   lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Drop the wires of every changed net and of every net of a cell within
-# 1 um of a changed cell
+# Drop the wires of every changed net and of every net of a cell near a
+# changed cell (1 um, or CVF_ECO_NEAR_UM)
 # Pin access on an untouched net beside a new cell can otherwise fail in
 # detailed routing (DRT-1231).
 set touched [dict create]
@@ -145,7 +228,8 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-set near [expr {round(1.0 * $dbu)}]
+set near_um [expr {[info exists ::env(CVF_ECO_NEAR_UM)] ? $::env(CVF_ECO_NEAR_UM) : 1.0}]
+set near [expr {round($near_um * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set box [$inst getBBox]
@@ -174,8 +258,45 @@ foreach name [dict keys $touched] {
 puts "[llength $changed_boxes] cells changed; [dict size $touched] nets changed or beside them, $dropped lost their wires"
 
 # Route what changed
+# A pin that detailed routing finds without access (DRT-1231) has its
+# net's wires dropped and routed again, up to four times; top rebuild 3's
+# first ECO stopped so on a ring flop's SE pin.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} break
+  incr attempt
+  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $routed_log -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ ""} $pin_name]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  # Drop the wires of every net of that cell and of the cells within 1 um
+  set box [$inst getBBox]
+  set margin [expr {round(1.0 * $dbu)}]
+  global_route -start_incremental
+  foreach other_inst [$block getInsts] {
+    if {[[$other_inst getMaster] getType] ne "CORE"} continue
+    set other_box [$other_inst getBBox]
+    if {[$other_box xMax] + $margin < [$box xMin] || [$other_box xMin] - $margin > [$box xMax]
+        || [$other_box yMax] + $margin < [$box yMin] || [$other_box yMin] - $margin > [$box yMax]} continue
+    foreach iterm [$other_inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
+        odb::dbWire_destroy [$other getWire]
+        puts "Dropped the wires of [$other getName] for $pin_name"
+      }
+    }
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   utl::error FLW 970 "The ECO left unrouted nets."
 }
