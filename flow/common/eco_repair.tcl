@@ -269,13 +269,36 @@ while {1} {
   set routed_log [utl::teeStringEnd]
   if {!$failed} break
   incr attempt
-  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $routed_log -> pin_name]} {
+  # The router's message reaches the captured text or, failing that, the
+  # stage's log file
+  flush stdout
+  set log_file ""
+  if {[info exists ::env(LOG_DIR)]} {
+    foreach candidate [glob -nocomplain $::env(LOG_DIR)/*.log] {
+      if {$log_file eq "" || [file mtime $candidate] > [file mtime $log_file]} {
+        set log_file $candidate
+      }
+    }
+  }
+  if {$log_file ne ""} {
+    set channel [open $log_file]
+    append routed_log [read $channel]
+    close $channel
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routed_log]
+  if {$attempt > 4 || ![llength $found]} {
     error $message
   }
-  set pin_name [string map {\\ ""} $pin_name]
+  set pin_name [lindex $found end]
+  # The router prints the database's name, whose brackets may be escaped
   set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "No instance $inst_name for the pin without access"
     error $message
   }
   # Drop the wires of every net of that cell and of the cells within 1 um
