@@ -102,7 +102,6 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - -
      - 2,032
-
    * - top 9
      - placement
      - cvf_top
@@ -112,7 +111,6 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - -
      - 2,032
-
    * - top 12
      - placement, slice after its ECO
      - cvf_top
@@ -169,6 +167,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top 13
      - placement, widened die, top scan chains
+     - cvf_top
      - -85.6
      - -998.1
      - -
@@ -177,6 +176,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 2,295 (cells)
    * - top 14
      - placement, chains from fusion into ring flops
+     - cvf_top
      - -87.8
      - -148.4
      - -
@@ -185,6 +185,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 2,296 (cells)
    * - top tree 5
      - clock tree on run 13, scan_en free
+     - cvf_top
      - -526.7
      - -463,664
      - +5.7
@@ -193,6 +194,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top tree 6
      - clock tree on run 14
+     - cvf_top
      - -38.8
      - -43.5
      - +9.1
@@ -201,6 +203,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top tree 7
      - clock tree on run 14, scan_out 200 ps outside
+     - cvf_top
      - +0.1
      - 0
      - +9.1
@@ -209,6 +212,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 159,827 (design)
    * - top grt 3
      - global route on tree 7
+     - cvf_top
      - -23.7
      - -116.1
      - +10.0
@@ -217,6 +221,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top route 1
      - detailed route on grt 3, database lost to a rerun
+     - cvf_top
      - -
      - -
      - -
@@ -225,6 +230,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top 15
      - placement, proposed power grid (own build folder)
+     - cvf_top
      - +0.6
      - 0
      - -
@@ -233,6 +239,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top tree 8
      - clock tree on run 15
+     - cvf_top
      - +1.4
      - 0
      - +9.9
@@ -241,6 +248,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top grt 4
      - global route on tree 8, failed
+     - cvf_top
      - -
      - -
      - -
@@ -249,6 +257,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top route 2
      - detailed route on grt 3 repeated, stopped on its violations
+     - cvf_top
      - -
      - -
      - -
@@ -257,6 +266,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top 16
      - placement, PLL pin clearance, proposed power grid with the PLL grid's halo
+     - cvf_top
      - +0.6
      - 0
      - -
@@ -265,6 +275,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top tree 9
      - clock tree on run 16
+     - cvf_top
      - +1.4
      - 0
      - +9.9
@@ -273,6 +284,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top grt 5
      - global route on tree 9
+     - cvf_top
      - -2.7
      - -5.1
      - +10.0
@@ -281,6 +293,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top route 3
      - detailed route on grt 5, fill, final report and GDS
+     - cvf_top
      - +4.2
      - 0
      - -
@@ -289,6 +302,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top sign-off 1
      - whole sign-off run on route 3 (``cvf_top.base``), SIGNOFF FAIL
+     - cvf_top
      - +4.2 (slow)
      - -
      - -9.4 (func), -135.6 (shift ports)
@@ -297,6 +311,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top ECO 1
      - shift-mode ECO on route 3, stopped by DRT-1231
+     - cvf_top
      - -
      - -
      - -
@@ -306,6 +321,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top ECO 2
      - shift-mode ECO on route 3 with the neighbours' nets rerouted; ended
        with its session after 2 routing passes (1,522 violations)
+     - cvf_top
      - -
      - -
      - -
@@ -315,6 +331,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top ECO 3
      - routed ECO on route 3 (scan, leaf clock buffers, PLL via stacks,
        shift-mode clock and hold), renamed nets, final report and GDS
+     - cvf_top
      - +5.4 (flow)
      - 0
      - +10.0 (shift, before routing)
@@ -323,6 +340,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top sign-off 2
      - whole sign-off run on ECO 3 (``cvf_top.full``), SIGNOFF FAIL, 21 pass
+     - cvf_top
      - +15.9 (slow)
      - -
      - -3.7 (func SS), -24.9 (FF, one scan hop)
@@ -332,6 +350,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top ECO 4
      - second routed ECO on ECO 3 (``eco_fix``): dont-use list, BUFx4f for
        HB1xp67, slew and func hold repair; final report and GDS
+     - cvf_top
      - +6.0 (flow)
      - 0
      - +10.1 (func, before routing)
@@ -341,6 +360,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top sign-off 3
      - whole sign-off run on ECO 4 (``cvf_top.full``), SIGNOFF OPEN, 25 pass,
        only the 4 pending rows fail
+     - cvf_top
      - +16.0 (slow)
      - -
      - +5.4 (func SS), +6.6 (shift FF)
@@ -350,6 +370,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - slice route 2
      - rebuild for the forwarded clocks' budgets (600 ps, -50 ps lanes):
        routed and ECO; eight history lanes short of hold
+     - cvf_slice
      - +6.2 (ECO)
      - 0
      - -8.8 (after ECO)
@@ -359,6 +380,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - slice route 3
      - rebuild with 470/570 ps, -40 ps lanes: routed, ECO (five threshold
        swaps), views
+     - cvf_slice
      - -12.4 (final, before ECO)
      - -27.4
      - +3.4 (final)
@@ -368,6 +390,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - slice route 4
      - rebuild for the chain outputs' budget (600 ps): the same netlist
        and views as route 3; sign-off run 3 ``SIGNOFF PASS cvf_slice``
+     - cvf_slice
      - +5.6 (sign-off)
      - 0
      - +3.8 (sign-off)
@@ -377,6 +400,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top trial 1
      - new top on the previous slice's views, to the tree; hold repair
        stopped at RSZ-0060 on the lanes of the old slice
+     - cvf_top
      - -
      - -
      - -
@@ -386,6 +410,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top trial 2
      - new top on slice route 2's views, to global route; chain input to
        slice 7 -30.7 ps, forwarded clocks' root buffers balanced as sinks
+     - cvf_top
      - +0.4 (global route)
      - 0
      - +8.2 (global route)
@@ -395,6 +420,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top rebuild, tree 3
      - rebuilt top on slice route 3's views: placement, tree with the slices
        balanced 5.6 ps ahead to 9.1 ps after the top's registers
+     - cvf_top
      - +0.1 (after repair)
      - -
      - -4.2 (one ring scan hop)
@@ -403,6 +429,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 159,775 (design)
    * - top rebuild, global route 3
      - global route with repair on its parasitics
+     - cvf_top
      - +0.04
      - 0
      - repaired (314 buffers)
@@ -412,6 +439,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top rebuild, route
      - detailed route, 64 passes, 2 h 04 min; then the mend stage on the
        3 violations at the PLL halo's edge
+     - cvf_top
      - -
      - -
      - -
@@ -421,6 +449,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - top rebuild 2, tree
      - rebuild on slice route 4's views with the PLL halo's straps run
        through its strips (2fb19b5)
+     - cvf_top
      - +0.14 (after repair)
      - -
      - -4.2 (one ring scan hop)
@@ -429,6 +458,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top rebuild 2, global route
      - global route with repair on its parasitics
+     - cvf_top
      - -2.9
      - -10.1
      - repaired (355 buffers)
@@ -437,6 +467,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 159,963 (design)
    * - top rebuild 2, route and final
      - detailed route in 1 h 59 min; mend found nothing; final report
+     - cvf_top
      - -0.15 (final)
      - -0.15
      - -13.7 (final, ``fused_*``)
@@ -445,6 +476,7 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top rebuild 2, ECO
      - routed ECO (66 cells, 179 nets), stopped after 32 minutes
+     - cvf_top
      - -
      - -
      - -
@@ -453,12 +485,58 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top sign-off on rebuild 2
      - whole run before the ECO (``cvf_top.base2``), SIGNOFF FAIL, 23 pass
+     - cvf_top
      - +12.5 (func SS)
      - -
      - -191.9 (shift SS port hold)
      - -
      - DRC, LVS and routing clean
      - 2,606.1 (cells)
+   * - top rebuild 3, placement
+     - from synthesis with ``test_mode`` repeated (38ba95e)
+     - cvf_top
+     - +4.7
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - top rebuild 3, tree
+     - leaves split, slices balanced at both corners, shift balance
+     - cvf_top
+     - +0.37 (after repair)
+     - 0
+     - +7.35
+     - -
+     - -
+     - -
+   * - top rebuild 3, global route
+     - repair on its parasitics, port-fed hold hook (c198d7b)
+     - cvf_top
+     - -20.4
+     - -818.3
+     - +4.78
+     - 0
+     - -
+     - -
+   * - top rebuild 3, route and final
+     - detailed route in 1 h 46 min; mend found nothing; final report
+     - cvf_top
+     - -27.4 (final)
+     - -47.8
+     - -12.6 (final, ``fused_*``)
+     - 0
+     - 0 (router)
+     - -
+   * - top sign-off on rebuild 3
+     - whole run before the ECO (``cvf_top.rebuild3``), SIGNOFF FAIL, 26 pass
+     - cvf_top
+     - -27.4 (func SS)
+     - -
+     - -22.2 (output hold, FF)
+     - -
+     - DRC, LVS and routing clean
+     - 2,636.8 (cells)
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

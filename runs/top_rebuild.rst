@@ -351,7 +351,195 @@ the top's early sign-off run reading the new ``scan_out`` constraints:
 The trial's detailed route and final stage then ran in the same folder
 (17:18 to 19:11 UTC, 8 threads): 0 violations after 1 h 47 min, and the
 mend found nothing. The final report reads setup -24.2 ps and TNS
--1,939.7 ps at SS, against -0.15 ps on rebuild 2. The worst path runs from
-the ring node's gate table register ``u_ring_node/gen_gate[63].word[4]``
-to ``bc_gt_data[4]``, the gate table sample that the commit handshake
-qualifies. It was not examined further in this session.
+-1,939.7 ps at SS, against -0.15 ps on rebuild 2. The path that the final
+report prints first under ``max`` runs from the ring node's gate table
+register ``u_ring_node/gen_gate[63].word[4]`` to ``bc_gt_data[4]``, but it
+is the path-delay group's worst, with 580.1 ps to spare against its
+941 ps bound. The -24.2 ps path is the next one, read below.
+
+What the trial's routed top shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's final database was read in OpenROAD with its own extraction
+(``6_final.spef`` at both corners) and the func constraints:
+
+* Setup fails only on the history lanes into slices 6 and 7 (worst
+  -26.2 ps at ``u_slice_7/hist_data[33]``). Each of those lanes carries
+  one or two hold buffers (``BUFx2``, 28 to 30 ps each at SS) that global
+  route's repair put there.
+* Hold fails on three registers that ``cur_valid`` feeds:
+  ``frame_active`` -4.9 ps, ``cur_ready`` -4.5 ps, ``line_valid[0]``
+  -0.5 ps, at FF.
+* Slew fails on the seven loads of ``test_mode`` (up to 385 ps, no port
+  buffer) and on ``scan_in[6]``'s port buffer (355 ps).
+* One leaf, ``clkbuf_leaf_22_clk_fuse_root_regs``, still gives clock
+  pins up to 138 ps of slew at SS: its 30 registers spread over 72 by
+  22 um around the PLL halo, so moving the buffer to their middle does
+  not help.
+
+Each slice's mean register arrival (its clk pin plus the insertion delay
+of its views) against the mean over the top's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Slice
+     - SS, tree stage (ps)
+     - SS, global route (ps)
+     - SS, routed (ps)
+     - FF, routed (ps)
+   * - 0
+     - +7.0
+     - -3.0
+     - +12.5
+     - +27.4
+   * - 1
+     - +9.1
+     - +2.4
+     - +12.1
+     - +17.5
+   * - 2
+     - -4.0
+     - -18.1
+     - -4.4
+     - +1.4
+   * - 3
+     - -11.4
+     - -1.8
+     - -6.7
+     - -2.3
+   * - 4
+     - +9.0
+     - +13.3
+     - +13.3
+     - +9.0
+   * - 5
+     - -6.8
+     - +13.3
+     - -3.3
+     - +9.3
+   * - 6
+     - -37.4
+     - -23.7
+     - -43.9
+     - -7.8
+   * - 7
+     - -4.9
+     - +5.7
+     - -16.2
+     - +10.4
+
+Three things follow. The tree stage's estimate (placement parasitics, the
+clock on M5, read at the stage's end) came within 11 ps of the routed
+figures, but global route's estimate (the repaired database routed again
+in a session of its own) was off by up to 22 ps and put the top's registers 43 ps later
+than routing did; its hold repair then delayed lanes into slices 5 and 7,
+which routing showed early. A slice stands 5 to 36 ps later against the
+top's registers at FF than at SS, since the long top wires ahead of the
+far slices scale less with the corner than the buffers ahead of the top's
+registers; balancing at SS alone therefore gives up hold at FF. And
+slice 6, balanced to +3.4 ps while the stage ran, ended 37 ps early at the
+stage's end: the stage balanced the slices one after another, and
+slice 7's delay buffers took its clk pin off the net that the two
+share.
+
+Top rebuild 3
+-------------
+
+The fixes of the trial's findings went into the flow at 38ba95e and
+c198d7b, and the top was built again from synthesis in a work folder of
+its own (``make TOP_WORK=/var/cache/cvf-build/top3 top-place
+top-check-floorplan top-cts top-grt top-route top-mend top-final``,
+8 threads, from 19:43 UTC):
+
+* ``flow/top/slice_balance.tcl``, sourced by the tree stage, keeps for
+  each slice the number of delay buffers ahead of its clk pin that makes
+  the worse of setup at SS and hold at FF less the 10 ps hold margin,
+  over the paths through its data pins, largest. It passes over all eight
+  slices until nothing changes, and keeps one buffer at every pin.
+* The tree stage splits a leaf whose registers still read over 45 ps of
+  clock slew at SS after the move: a twin buffer on the same input net
+  takes half of them, split at the median of their wider extent.
+* The placement stage gives ``test_mode`` a buffer beside its loads, a
+  repeater in each channel that it crosses and a port buffer.
+* Global route repairs slew 20% inside the limit (``SLEW_MARGIN``).
+* ``flow/top/post_global_route.tcl`` puts a delay buffer ahead of each top
+  register that an input port feeds with under 20 ps of hold at FF, while
+  its setup keeps 60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - Placement
+     - +4.7
+     -
+     - 15,605 cells, SLVT 16.9%, 216 cells returned to the band;
+       ``test_mode`` buffered with 3 channel repeaters; floorplan check
+       passes
+   * - Tree
+     - +0.37
+     - +7.35
+     - 12 leaves split (6 clock pins over 45 ps at SS after); slices
+       with 1 or 2 delay buffers; shift balance 22 ``BUFx2``, ring
+       919.1 ps against fusion 931.8 ps; 1,261 hold buffers
+   * - Global route
+     - -20.4
+     - +4.78
+     - no overflow (5.84%), TNS -818.3 ps on 95 endpoints, all history
+       lanes of slice 0; 20 hold buffers; 5 delay buffers ahead of
+       port-fed registers
+
+Global route's estimate of the clock is the one that the trial showed
+off by up to 22 ps per slice, so the lanes of slice 0 were not mended
+there: read at the tree stage's end with placement parasitics, every
+slice's lanes keep 9.8 to 48.0 ps of setup at SS and 5.3 to 16.4 ps of
+hold at FF. Detailed routing started at 20:06 UTC.
+
+Detailed routing ended with 0 violations after 1 h 46 min (8 threads),
+the mend found nothing, and the final stage ended at 22:00 UTC. The final
+report, on the flow's own extraction at both corners:
+
+* setup -27.4 ps at ``u_addr_gen/a1_ty_high[18]``, from
+  ``u_frame_ctrl/trans[16]``, whose output passes four hold buffers that
+  the tree stage put there for another of its loads, and an ``INVx1``
+  with a fanout of 7 and 134 ps of slew; 13 history lanes of slice 0
+  miss by up to 4.1 ps;
+* hold misses on the ``fused_*`` outputs (down to -12.6 ps at FF), on
+  two ``line_sideband`` registers, on ``line_valid[0]`` (-2.3 ps) and on
+  two scan hops;
+* no slew, capacitance or fanout violation.
+
+Top sign-off on rebuild 3, before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cvf_top.toml -D top_work=/var/cache/cvf-build/top3
+-D top_variant=base -j 6 --out build/signoff/cvf_top.rebuild3`` (commit
+1db384a's configuration, 47 min): ``SIGNOFF FAIL cvf_top``, 26 checks
+pass, among them DRC (2,800 s), LVS, routing, electrical, crossings, sdc,
+constrained, exceptions, levels and goals. Of rebuild 2's six failures,
+electrical, crossings and sdc now pass, and the clock slew items pass
+(the split leaves). What fails:
+
+* slack: setup -27.4 ps func SS (the path above; 8 endpoints, 36.2 ps in
+  all, the others the lanes of slice 0 at up to -2.7 ps); output hold
+  -22.2 ps at FF on ``fused_conf[2]`` (18 outputs) and -0.8 ps at TT;
+  hold -5.2 ps func FF (``line_sideband[182]``, 5 endpoints) and -5.1 ps
+  shift FF (``bc_wr_half[1]/SI``, 4 endpoints). The flow's session read
+  the fused outputs' hold 9.6 ps better: with both corners loaded, the
+  output delays count from the register nearest the mean at both
+  corners, which at FF lies 6.7 ps ahead of the FF mean that sign-off's
+  session, one corner alone, takes.
+* clocks: port skew at SS 51.2 ps against 47.05 ps, the ``fused_*``
+  registers on the east gate's branch 51.2 ps ahead of the mean of the
+  43 port registers (594.4 ps).
+* record: 18 exceptions and 4,957 excepted endpoints, recorded as 17 and
+  5,033.
+* ir stays open on its ``tool:`` row (5.49% VDD, 4.17% VSS).
+
+Power reads 434.0 mW, cell area 2,636.8 um2.
