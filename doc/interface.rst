@@ -231,28 +231,39 @@ it, and it must lie in this range:
      - Maximum (ps)
    * - ``clk_out_west``
      - SS
-     - to be measured
-     - to be measured
+     - 410
+     - 440
    * - ``clk_out_west``
      - TT
-     - to be measured
-     - to be measured
+     - 305
+     - 335
    * - ``clk_out_west``
      - FF
-     - to be measured
-     - to be measured
+     - 250
+     - 280
    * - ``clk_out_east``
      - SS
-     - to be measured
-     - to be measured
+     - 380
+     - 410
    * - ``clk_out_east``
      - TT
-     - to be measured
-     - to be measured
+     - 280
+     - 310
    * - ``clk_out_east``
      - FF
-     - to be measured
-     - to be measured
+     - 220
+     - 250
+
+Each range is 15 ps either side of D as measured on the routed top of
+rebuild 3 (425.2, 322.3 and 264.4 ps west, 395.8, 293.8 and 235.2 ps east,
+at SS, TT and FF; *Flat run on top rebuild 3*), rounded to 5 ps. Build
+your tree to the middle of the range: a layout of this block whose D lies
+anywhere in it moves your registers by at most 15 ps against the pin's
+edge plus D, which leaves 15 ps of the 30 ps window to your own tree. The
+registers on the data ports, in the slices and in the top, arrive over a
+spread of up to 83 ps at SS (50 ps at TT, 35 ps at FF) on that layout;
+the port delays above count from their mean, and the block's timing
+covers that spread on its side of each port.
 
 Current volume port
 -------------------

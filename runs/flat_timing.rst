@@ -800,3 +800,163 @@ Lead D of the forwarded clocks on this layout (``FIGURE clock_lead``):
 The registers on each port spread over 39 to 80 ps, wider than the 30 ps
 window that the neighbours' registers are given. The interface table was
 not filled from this layout, since the next rebuild's tree will move D.
+
+Flat run on top rebuild 3
+-------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild3
+FLAT_TOP_RESULTS=build/top3/results/asap7/cvf_top/base`` with the top's
+SPEFs from a partial sign-off run of the same database
+(``build/signoff/cvf_top.rebuild3_base_par``, ``--only parasitics``) and
+the slice's from *Slice sign-off run 3*, commit 1db384a's constraints.
+This is rebuild 3 before its ECO; every driver is annotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +5.6
+     - -28.4 (196 endpoints)
+     - -27.4
+     - 1,032 of 2,336 pins fail, worst -55.7 at ``u_slice_0/cur_data[1]``
+   * - func FF hold
+     - +7.0
+     - +8.5
+     - -22.2 (``fused_*`` outputs)
+     - all pass, worst +3.9 at ``u_slice_1/hist_data[0]``
+   * - shift SS setup
+     - +9,064.9
+     - +7,271.2
+     - +7,553.6
+     - not checked in shift
+   * - shift FF hold
+     - +7.0
+     - +38.5
+     - -5.1 (3 endpoints)
+     - not checked in shift
+
+Against rebuild 2, hold across the edge went from -15.2 to +8.5 ps, the
+FF budgets from 865 failing pins to none, and shift-mode hold on
+``ring_out_*`` from -163 ps to a pass (the trees balanced in shift). At SS
+every lane of every slice now misses its budget, by 5 to 56 ps, and the
+worst path across (-28.4 ps) is a history lane into slice 0, which in
+sign-off's view through the slice's timing model missed by 2.7 ps.
+
+The mean clock arrival over each slice's registers against the top's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Slice
+     - SS (ps)
+     - FF (ps)
+     - worst lane margin SS (ps)
+     - lanes at FF
+   * - 0
+     - -56.0
+     - -21.1
+     - -55.7
+     - pass
+   * - 1
+     - -23.3
+     - -4.4
+     - -23.5
+     - pass, +3.9
+   * - 2
+     - -7.3
+     - -4.3
+     - -35.2
+     - pass
+   * - 3
+     - -5.4
+     - -4.1
+     - -6.3
+     - pass
+   * - 4
+     - -10.3
+     - -8.6
+     - -11.2
+     - pass
+   * - 5
+     - -34.5
+     - -14.2
+     - -35.4
+     - pass
+   * - 6
+     - -35.0
+     - -3.3
+     - -35.8
+     - pass
+   * - 7
+     - -45.6
+     - -6.7
+     - -45.7
+     - pass
+
+Read together with rebuild 2's run, the lane margins follow the slice's
+arrival against the top's: at SS a lane keeps about the slice's lead
+over the top's registers (slices 3 and 4 miss by their 5 to 10 ps, slice 0
+by its 56 ps), and at FF the worst, slice 1's, keeps its 4.4 ps lag
+behind them less 0.5 ps.
+The budgets (inputs 470 and 570 ps at most, -40 ps at least) thus leave
+a window of almost nothing: a slice must stand level with the top's
+registers at SS and at FF at once, while the slices stand 1 to 39 ps
+later against them at FF than at SS (the far ones the most). Slice 2's lanes miss by more than
+its lead alone, which this run does not explain. No tree balance meets
+these budgets; they have to be derived again with the OCV of about
+600 ps of insertion on both sides and that corner spread counted, widening
+the lanes' window by about 45 ps, and the slice closed against them. The
+clock stage of rebuild 3 set the slices ahead of the top's registers at
+SS, since its measure counted the broadcasts' hold as well as the lanes.
+
+Lead D of the forwarded clocks on this layout (``FIGURE clock_lead``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16
+
+   * - Port
+     - Corner
+     - Lead D (ps)
+     - Register spread (ps)
+     - Edge at the pin (ps)
+   * - ``clk_out_west``
+     - SS
+     - 425.2
+     - 82.8
+     - 156.4
+   * - ``clk_out_west``
+     - TT
+     - 322.3
+     - 50.4
+     - 121.3
+   * - ``clk_out_west``
+     - FF
+     - 264.4
+     - 33.4
+     - 101.1
+   * - ``clk_out_east``
+     - SS
+     - 395.8
+     - 80.1
+     - 163.4
+   * - ``clk_out_east``
+     - TT
+     - 293.8
+     - 49.4
+     - 127.9
+   * - ``clk_out_east``
+     - FF
+     - 235.2
+     - 34.8
+     - 107.6
+
+The interface specification's table now gives each of these 15 ps either
+side, rounded to 5 ps.

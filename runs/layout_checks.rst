@@ -229,3 +229,18 @@ Not checked
 * Clock-tree slew per corner and mode is not measured, because no SDC
   limits it. A limit added later makes the check fail until that
   measurement is written.
+
+Layout checks on top rebuild 3
+------------------------------
+
+On rebuild 3's routed database before its ECO
+(``build/top3/results/asap7/cvf_top/base/6_final.odb``):
+
+* ``make top-check-layout``: PASS. SLVT 15.1% of the top's 18,691 own
+  cells (at most 32%); no instance in the PLL halo; no signal or PLL pin
+  shape below M7 over the PLL or its halo.
+* ``make top-check-pll-ir`` on that database's sign-off run
+  (``build/signoff/cvf_top.rebuild3``): PASS. ``u_pll/VDD`` drops
+  2.350 mV (0.336%), ``u_pll/VSS`` 2.494 mV (0.356%), against 1.5%.
+* ``make clock-lead`` with the interface table's new ranges: PASS at SS,
+  TT and FF on both ports (*Flat run on top rebuild 3*).

@@ -520,7 +520,7 @@ Top sign-off on rebuild 3, before the ECO
 
 ``signoff run signoff/cvf_top.toml -D top_work=/var/cache/cvf-build/top3
 -D top_variant=base -j 6 --out build/signoff/cvf_top.rebuild3`` (commit
-1db384a's configuration, 47 min): ``SIGNOFF FAIL cvf_top``, 26 checks
+c198d7b's configuration, 47 min): ``SIGNOFF FAIL cvf_top``, 26 checks
 pass, among them DRC (2,800 s), LVS, routing, electrical, crossings, sdc,
 constrained, exceptions, levels and goals. Of rebuild 2's six failures,
 electrical, crossings and sdc now pass, and the clock slew items pass

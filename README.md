@@ -9,18 +9,19 @@ and eight hardened copies of `cvf_slice`, each owning 8 disparity planes in
 eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 `clk_out_east`, carry the fusion clock to the neighbours on the data ports.
 
-![Routed top of rebuild 2, before its ECO: eight slices, the band with the PLL in the middle](runs/top_routed.png)
+![Routed top of rebuild 3, before its ECO: eight slices, the band with the PLL in the middle](runs/top_routed.png)
 
 The design is **not signed off**. The slice gives `SIGNOFF PASS cvf_slice`
-(*Slice sign-off run 3*). The top, rebuilt from its RTL with the forwarded
-clocks, its own scan chains and the flow fixes listed under Closed, routed
-with no violation (*Top rebuild 2*), and its sign-off run on the routed
-database before the ECO (`build/signoff/cvf_top.base2`) ends in
-`SIGNOFF FAIL cvf_top` with DRC, LVS, routing, equivalence, the
-testbench and gate-level runs, and `levels` passing, and crossings, slack,
-clocks, electrical, sdc and record failing; the `ir` row is pending. The
-causes of the failures are known, and the next rebuild's flow carries the
-fixes of three of them (see Open). The picture above is that routed top.
+(*Slice sign-off run 3*). The top was rebuilt from its RTL a third time
+with the flow fixes listed under Closed (*Top rebuild 3*, flow of c198d7b)
+and routed with no violation. Its sign-off run on the routed database
+before the ECO (`build/signoff/cvf_top.rebuild3`) ends in
+`SIGNOFF FAIL cvf_top` with 26 checks passing, among them DRC, LVS,
+routing, electrical, crossings, sdc and `levels`; slack (setup -27.4 ps,
+output hold -22.2 ps), clocks (port skew 51.2 ps against 47.05 ps) and
+record fail, and the `ir` row is pending. The ECO that repairs these on
+sign-off's parasitics is described under Open with its state. The picture
+above is rebuild 3 before its ECO.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -32,10 +33,9 @@ checkers, which synthesis drops).
 
 Slice figures come from *Slice sign-off run 3*, on the slice built by the
 flow of commit 2fb19b5 (slice route 4, whose netlist and timing views equal
-route 3's). Top figures come from *Top rebuild 2*, built by the flow of
-2fb19b5, and its sign-off run before the ECO (`build/signoff/cvf_top.base2`,
-configuration of 2fb19b5). Later commits change the top's flow for the next
-rebuild, which has run only to global route so far. Timing is setup at the
+route 3's). Top figures come from *Top rebuild 3*, built by the flow of c198d7b, and
+its sign-off run before the ECO (`build/signoff/cvf_top.rebuild3`,
+configuration of c198d7b). Timing is setup at the
 slow corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
 at the fast corner; before routing it uses estimated wires. At the top it
 rests on the slices' timing models, and everything rests on the
@@ -48,19 +48,19 @@ typical-only SRAM view.
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 3 |
-| Top cells | about 16,000 | 15,539 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,606.1 um2 routed | Top rebuild 2, placement and sign-off |
-| SLVT share | at most 32% | top 17.0% placed; slice 17.3% at the first full pass | Top rebuild 2, placement; layout checks of the first pass |
+| Top cells | about 16,000 | 15,605 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,636.8 um2 routed | Top rebuild 3, placement and sign-off |
+| SLVT share | at most 32% | top 16.9% placed; slice 17.3% at the first full pass | Top rebuild 3, placement; layout checks of the first pass |
 | Slice utilization | 52% | 52% placed, 54% routed | Slice rebuild, route 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
 | Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 3 |
 | Slice budgets in their own block | met | lanes 470/570 ps in, 450 ps out, chain outputs 600 ps, minima -40/-80 ps: met in the slice's sign-off | Slice sign-off run 3 |
-| Top after the clock tree | met | setup +0.14 ps, hold -4.2 ps on one ring scan hop (estimated wires); slices 1.1 to 9.1 ps after the top's registers | Top rebuild 2 |
-| Top global route | no overflow | 0 overflow; setup -2.9 ps, TNS -10.1 ps after repair on its parasitics | Top rebuild 2 |
-| Top detailed route | no violation | 0 after 42 passes (1 h 59 min, 8 threads) | Top rebuild 2 |
-| Top sign-off, routed | SIGNOFF PASS | FAIL before the ECO: 23 checks pass, setup +12.5 ps (func SS), DRC (404 of 2,016 windows), LVS and routing clean; fail crossings (1), slack (shift port hold -191.9 ps, func hold -8.2 ps), clocks (slew 104 ps at TT on 14 pins, limit 60), electrical (slew on `test_mode` and `scan_clk` branches, 495 ps), sdc (`scan_out` budget of 0), record; `ir` pending | `build/signoff/cvf_top.base2` |
-| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 2: setup across -13.2 ps, hold across -15.2 ps (func), -163 ps on `ring_out_*` (shift); lane budgets missed at SS by up to 60.2 ps (518 pins) and at FF by up to 28.2 ps (865 pins); hold inside slices +7.0 ps | Flat run on top rebuild 2 |
-| Lead D of the forwarded clocks | in the interface table's range | west 414.8/306.9/245.7 ps, east 378.2/271.9/210.5 ps at SS/TT/FF on rebuild 2; the table holds no figure yet | Flat run on top rebuild 2 |
-| Top scan runs | every chain shifts, capture passes | not run on rebuild 2 | - |
+| Top after the clock tree | met | setup +0.37 ps, hold +7.35 ps (estimated wires); 12 leaves split; shift-mode trees 12.7 ps apart | Top rebuild 3 |
+| Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
+| Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
+| Top sign-off, routed | SIGNOFF PASS | FAIL before the ECO: 26 checks pass, DRC, LVS, routing, electrical, crossings, sdc clean; fail slack (setup -27.4 ps func SS, output hold -22.2 ps FF, hold -5.2 ps func FF and -5.1 ps shift FF), clocks (port skew 51.2 ps, limit 47.05 ps), record; `ir` pending | `build/signoff/cvf_top.rebuild3` |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 3 before its ECO: setup across -28.4 ps, in the top -27.4 ps (func SS); hold across +8.5 ps, in the top -22.2 ps (func FF, `fused_*`); shift hold -5.1 ps in the top; lane budgets missed at SS on every slice by 5 to 56 ps (1,032 pins), met at FF (worst +3.9 ps); hold inside slices +7.0 ps | Flat run on top rebuild 3 |
+| Lead D of the forwarded clocks | in the interface table's range | west 425.2/322.3/264.4 ps, east 395.8/293.8/235.2 ps at SS/TT/FF on rebuild 3 before its ECO; the table gives each 15 ps either side | Flat run on top rebuild 3 |
+| Top scan runs | every chain shifts, capture passes | not run on rebuild 3 at this commit | - |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -157,6 +157,15 @@ inputs changes.
 - The chain outputs' slice budget derived again (600 ps for the top's
   path to the north edge); the slice rebuilt to the same netlist and views
   and signed off again (`SIGNOFF PASS cvf_slice`, run 3).
+- Rebuild 3's flow fixes, each in its stage: `test_mode` buffered and
+  repeated through the channels (slew 495 ps on rebuild 2; electrical
+  passes); global route repairs slew 20% inside the limit; leaves whose
+  registers stand apart are split (clock slew passes at TT); each slice
+  balanced on its port slacks at both corners over all eight slices
+  together; the shift-mode trees balanced (shift port hold passes);
+  `scan_out[16]` on `ring_clk` with 10 ps outside (crossings and sdc
+  pass); top registers fed by input ports get delay buffers at global
+  route where their hold is short.
 - Hand-off: `make views` with its manifest, the PLL's abstract drawn into
   the hand-off copy of the GDS (`scripts/pll_gds.py`), and the integration
   guide.
@@ -165,47 +174,39 @@ inputs changes.
 
 ## Open
 
-- The top is not signed off. Its sign-off run on rebuild 2 before the ECO
-  (`build/signoff/cvf_top.base2`) fails as follows, each with its cause:
-  - crossings and sdc: chain 16 ends on a ring register but its
-    `scan_out` counted against `clk_fuse`, and the tool takes no output
-    budget of 0. The SDC now counts `scan_out[16]` against `ring_clk` and
-    keeps 10 ps outside every `scan_out`; not yet built.
-  - slack in shift: the ring tree reached its registers 402 ps before the
-    fusion tree in shift mode, so the ring outputs changed up to 192 ps
-    before their minimum and the chain inputs into slice 1 missed hold by
-    69 ps. The tree stage now balances the two trees in shift with delay
-    buffers on `scan_clk` ahead of the ring clock mux (22 `BUFx2`, 9.3 ps
-    apart, on the trial); not yet routed.
-  - slack in func: hold -8.2 ps (`cur_valid`) and output hold -6.7 ps on
-    the `fused_*` control outputs, for the routed ECO, which was stopped
-    when the run above showed misses that it cannot mend.
-  - electrical: `test_mode` has no port buffer, because it is held by
-    case analysis, and the `scan_clk` branch to the clock muxes runs
-    280 um with one buffer; slew up to 495 ps against 320 ps. No fix yet.
-  - clocks: the leaf `clkbuf_leaf_22_clk_fuse_root_regs` drives 30
-    registers spread over 72 um around the PLL halo, 104 ps of slew at TT
-    against 60 ps on 14 clock pins. No fix yet.
-  - record: the figures differ from those recorded at the first full pass
-    (17 exceptions then, 18 now), and are recorded again by the run that
-    signs off.
-- 160 cells of the ring node, its clock mux and its reset synchronizer sat
-  in the channels between slices 0 to 3, which the plan keeps for
-  repeaters and via stacks (*Top rebuild 2*, Where the ring node sits).
-  The placement stage now returns every cell but the port buffers to the
-  band after global placement; not yet built.
-- Flat timing on rebuild 2 (*Flat run on top rebuild 2*) fails: the lane
-  budgets are missed at SS by up to 60.2 ps (slices 0, 5, 6 and 7, where
-  the top's path to the slice takes more than its 70 ps) and at FF by up
-  to 28.2 ps (lanes changing before their -40 ps minimum), with setup
-  across -13.2 ps and hold across -15.2 ps. The budgets, the top's lane
-  paths and the balance window have to be derived again. The chain output
-  budget of 600 ps holds with 450 ps or more.
-- The lead D was measured on rebuild 2 (west 414.8 ps and east 378.2 ps
-  at SS), and each port's registers spread over up to 80 ps, wider than
-  the neighbours' 30 ps window. The interface table holds no figure, so
-  `make clock-lead` fails. The top's scan runs have not run on the rebuilt
-  top.
+- The top is not signed off. Its sign-off run on rebuild 3 before the
+  ECO (`build/signoff/cvf_top.rebuild3`) fails on:
+  - slack: setup -27.4 ps at `u_addr_gen/a1_ty_high[18]` (a path through
+    four hold buffers and an `INVx1` with a fanout of 7), and up to
+    -2.7 ps on slice 0's history lanes, which pass the port buffer alone;
+    output hold -22.2 ps at FF on the `fused_*` outputs; hold -5.2 ps
+    (func FF) and -5.1 ps (shift FF) on a few registers.
+  - clocks: port skew 51.2 ps at SS against 47.05 ps, the `fused_*`
+    registers on the east gate's branch early.
+  - record: the exception counts moved (18 against 17 recorded).
+  The routed ECO (`make top-eco`) now repairs on the parasitics of a
+  partial sign-off run of the base database, trims the slices' and the
+  port registers' clocks by threshold swaps, and puts delay buffers ahead
+  of outputs whose hold is short against the reference register that
+  sign-off takes at FF. It ran on rebuild 3 and its detailed route
+  revisits the whole top; its result and sign-off run are recorded in
+  *Top rebuild 3* if they ended in this session.
+- The slice lane budgets cannot all be met by any tree balance. Flat
+  timing on rebuild 3 (*Flat run on top rebuild 3*) shows that a lane
+  keeps about its slice's lead over the top's registers at SS and about
+  its lag behind them at FF, so the budgets (470 and 570 ps at most,
+  -40 ps at least) leave a window of almost nothing, while the slices
+  stand 1 to 39 ps later against the top at FF than at SS. At SS every
+  slice's lanes miss, by 5 to 56 ps; at FF all pass. The budgets have to
+  be derived again with the OCV of both trees and that corner spread,
+  and the slice closed against them.
+- The flow's hold repair at global route works on global route's clock
+  estimate, which on the trial put the top's registers 43 ps later than
+  routing did and misjudged single slices by up to 22 ps. Rebuild 3 still
+  left the fused outputs' hold to the ECO for that reason.
+- The top's scan runs (shift, random shift, capture) were started on
+  rebuild 3's ECO netlist; their results are in *Scan simulation* if they
+  ended in this session.
 - The `ir` row of the pending list stands: tried again with signoff 1.6d,
   the check still feeds each slice's current in on the centre line of its
   M6 straps (5.49% VDD, 4.17% VSS at the slices).
