@@ -537,6 +537,26 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - DRC, LVS and routing clean
      - 2,636.8 (cells)
+   * - top rebuild 3, ECO
+     - routed ECO on sign-off's parasitics (8d6c18e): 41 cells, clock
+       trims by threshold swap; detailed route 1 h 44 min
+     - cvf_top
+     - +6.9 (final)
+     - 0
+     - 0 (final)
+     - -
+     - 0 (router)
+     - -
+   * - top sign-off on rebuild 3's ECO
+     - whole run (``cvf_top.rebuild3_eco``), SIGNOFF FAIL on slack alone,
+       27 pass, ``ir`` open
+     - cvf_top
+     - +8.3 (func SS)
+     - -
+     - -5.5 (output hold, FF)
+     - -
+     - DRC, LVS and routing clean
+     - 2,639.7 (cells)
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

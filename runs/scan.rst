@@ -569,3 +569,31 @@ captured again by ``make scan-slice scan-slice-random scan-fanout-slice
 scan-capture-slice`` (commit 2fb19b5). All four pass with the same figures:
 2 chains of 2,408 flops, 4,816 flops on the chains, and 8 capture patterns
 equal to the synthesized netlist.
+
+Top rebuild 3
+-------------
+
+The routed ECO's netlist of top rebuild 3
+(``build/top3/results/asap7/cvf_top/eco/6_final.v``) with the slice of
+route 4, run directly by the scripts behind ``make scan-top`` and
+``scan-top-random`` (``TOP_NETLIST`` set to that netlist, commit 8d6c18e):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Run
+     - What it checks
+     - Result
+   * - scan-top
+     - 18 chains shift their traced length and polarity, 4,944 cycles,
+       longest 2,408 flops; the top's chains 904 (ring) and 1,859 (fusion)
+     - PASS
+   * - scan-top-random
+     - the same with every functional input random on each cycle
+     - PASS
+
+The capture run (``scan-capture-top``, four patterns against the
+synthesized netlists, about 90 minutes in Icarus) was started on the same
+netlist at 01:01 UTC; its result is recorded here only if it ended in this
+session. ``scan-fanout-top`` was not run on rebuild 3.

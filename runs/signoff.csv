@@ -13,16 +13,16 @@ cvf_slice,synth_cells,27738
 cvf_slice,timed_endpoints,20648
 cvf_slice,wire_length_um,216313
 cvf_top,bench_sustained_pixels_per_cycle,1
-cvf_top,cell_area_um2,2636.75
+cvf_top,cell_area_um2,2639.71
 cvf_top,core_area_um2,196561
 cvf_top,die_area_um2,196610
-cvf_top,excepted_endpoints,5033
-cvf_top,exceptions,17
-cvf_top,hold_slack_ns,0.005428
+cvf_top,excepted_endpoints,4957
+cvf_top,exceptions,18
+cvf_top,hold_slack_ns,-0.00552
 cvf_top,max_delays_ns,5.941
 cvf_top,period_ns,16
-cvf_top,power_mw,431.442
-cvf_top,setup_slack_ns,0.016012
-cvf_top,synth_cells,13287
-cvf_top,timed_endpoints,12118
-cvf_top,wire_length_um,219385
+cvf_top,power_mw,434.024
+cvf_top,setup_slack_ns,0.008253
+cvf_top,synth_cells,13296
+cvf_top,timed_endpoints,12068
+cvf_top,wire_length_um,216626

@@ -543,3 +543,67 @@ electrical, crossings and sdc now pass, and the clock slew items pass
 * ir stays open on its ``tool:`` row (5.49% VDD, 4.17% VSS).
 
 Power reads 434.0 mW, cell area 2,636.8 um2.
+
+Routed ECO on rebuild 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make TOP_WORK=/var/cache/cvf-build/top3
+TOP_ECO_SPEF_DIR=build/signoff/cvf_top.rebuild3/parasitics top-eco``
+(flow of 8d6c18e, 8 threads, 23:03 to 01:01 UTC). Three earlier starts
+stopped: the first, on the flow's own extraction, at a pin without access
+(DRT-1231 on ``u_ring_node/gen_gate[55].word[1]``'s SE pin); two more on
+the new script's own errors (a port passed to ``get_nets``, and the
+router's escaped instance name). The one that ran:
+
+* Clock trims by threshold swap, on sign-off's parasitics: slice 0's
+  history lanes from -4.1 to +7.4 ps of setup (one delay buffer L to R),
+  slice 7's lanes from 3.8 to 8.1 ps at the worse of setup and hold; the
+  east gate's branch (two leaves, its root buffer and the buffer ahead of
+  the gate) moved the ``fused_*`` registers from 47.6 to 37.8 ps ahead of
+  the port registers' mean at SS.
+* Setup repair: ``u_frame_ctrl/_1637_`` from ``INVx1`` to ``INVx2`` and a
+  threshold swap, the setup at SS from -27.4 to +7.4 ps.
+* Hold repair: 29 endpoints under the 5 ps margin, mended with 29 hold
+  buffers; then 11 delay buffers ahead of ``fused_*`` outputs whose hold
+  was short against the reference register that sign-off picks at FF
+  (6.8 ps later than this session's).
+* 41 cells changed, 608 nets lost their wires; at the pin without access,
+  the wires of the cell and its neighbours within 1 um were dropped once
+  and the router went on.
+* Detailed routing revisited the whole top: 9,640 violations after the
+  first pass, 0 after 1 h 44 min.
+
+The final report on the flow's extraction: setup +6.9 ps, no setup, hold,
+slew, capacitance or fanout violation.
+
+Top sign-off on rebuild 3's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cvf_top.toml -D top_work=build/top3 -j 8 --record
+--out build/signoff/cvf_top.rebuild3_eco`` (commit 8d6c18e's
+configuration, 01:01 to 01:50 UTC): ``SIGNOFF FAIL cvf_top (not signed
+off): 27 passed; failed: slack; open: ir``. DRC (2,327 s), LVS, routing,
+electrical, clocks, crossings, sdc, constrained, exceptions, gatesim,
+equiv, levels and goals pass; ``record`` wrote the figures to
+``runs/signoff.csv``. Setup +8.3 ps at func SS; port skew passes. What
+fails, in the tool's words::
+
+  fail output_hold/func/FF: -0.00552 ns (at least 0), fused_disp[6]$_DFF_P_/QN to fused_disp[6]; 5 of 599 endpoints miss, by 0.01823 ns in all
+  fail hold/shift/FF: -0.001873 ns (at least 0), rst_n to u_fuse_reset_sync/reset_meta$_DFF_P_/D; 1 of 3495 endpoints miss, by 0.001873 ns in all
+
+``fused_disp[6]``'s register is clocked at 315.0 ps at FF, on the east
+gate's branch, and its output reaches the pin through an inverter and the
+port buffer at 390.3 ps. Sign-off takes ``line_sideband[168]`` (337.8 ps)
+as the reference at FF; the ECO's session took ``u_refill_seq/hist_row[8]``
+and reckoned sign-off's reference 6.8 ps later, measured before its own
+clock trims moved the fast mean. The outputs that the ECO judged to keep
+5 ps against that estimate got no delay buffer and miss by up to 5.5 ps.
+In shift mode ``rst_n`` is a tester input timed with a minimum of 0 ps,
+and its path into the fusion reset synchronizer's first stage misses hold
+by 1.9 ps; func mode drops that check, as for any asynchronous input, and
+the ECO repairs in func mode only. A second ECO round
+would take another whole-top detailed route (1 h 44 min) and did not fit
+in this session.
+
+Figures of this run: cell area 2,639.7 um2, power 434.0 mW, wire length
+216,626 um, 18 exceptions on 4,957 endpoints.

@@ -13,15 +13,15 @@ eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 
 The design is **not signed off**. The slice gives `SIGNOFF PASS cvf_slice`
 (*Slice sign-off run 3*). The top was rebuilt from its RTL a third time
-with the flow fixes listed under Closed (*Top rebuild 3*, flow of c198d7b)
-and routed with no violation. Its sign-off run on the routed database
-before the ECO (`build/signoff/cvf_top.rebuild3`) ends in
-`SIGNOFF FAIL cvf_top` with 26 checks passing, among them DRC, LVS,
-routing, electrical, crossings, sdc and `levels`; slack (setup -27.4 ps,
-output hold -22.2 ps), clocks (port skew 51.2 ps against 47.05 ps) and
-record fail, and the `ir` row is pending. The ECO that repairs these on
-sign-off's parasitics is described under Open with its state. The picture
-above is rebuild 3 before its ECO.
+with the flow fixes listed under Closed (*Top rebuild 3*, flow of c198d7b),
+routed with no violation, and repaired by the routed ECO (flow of
+8d6c18e). The sign-off run on the ECO's database
+(`build/signoff/cvf_top.rebuild3_eco`) ends in `SIGNOFF FAIL cvf_top`
+on slack alone: 5 `fused_*` outputs miss hold at FF by up to 5.5 ps, and
+one shift-mode hold path by 1.9 ps; every other check passes, among them
+DRC, LVS, routing, electrical, clocks, crossings, sdc and `levels`,
+and the `ir` row is pending. The picture above is rebuild 3 before its
+ECO, which changed 41 cells.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -33,9 +33,11 @@ checkers, which synthesis drops).
 
 Slice figures come from *Slice sign-off run 3*, on the slice built by the
 flow of commit 2fb19b5 (slice route 4, whose netlist and timing views equal
-route 3's). Top figures come from *Top rebuild 3*, built by the flow of c198d7b, and
-its sign-off run before the ECO (`build/signoff/cvf_top.rebuild3`,
-configuration of c198d7b). Timing is setup at the
+route 3's). Top figures come from *Top rebuild 3*, built by the flow of c198d7b and
+repaired by the ECO of 8d6c18e, and from the sign-off run on the ECO's
+database (`build/signoff/cvf_top.rebuild3_eco`, configuration of
+8d6c18e), with the run before the ECO (`build/signoff/cvf_top.rebuild3`)
+where named. Flat timing ran on the database before the ECO. Timing is setup at the
 slow corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
 at the fast corner; before routing it uses estimated wires. At the top it
 rests on the slices' timing models, and everything rests on the
@@ -57,10 +59,10 @@ typical-only SRAM view.
 | Top after the clock tree | met | setup +0.37 ps, hold +7.35 ps (estimated wires); 12 leaves split; shift-mode trees 12.7 ps apart | Top rebuild 3 |
 | Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
 | Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
-| Top sign-off, routed | SIGNOFF PASS | FAIL before the ECO: 26 checks pass, DRC, LVS, routing, electrical, crossings, sdc clean; fail slack (setup -27.4 ps func SS, output hold -22.2 ps FF, hold -5.2 ps func FF and -5.1 ps shift FF), clocks (port skew 51.2 ps, limit 47.05 ps), record; `ir` pending | `build/signoff/cvf_top.rebuild3` |
+| Top sign-off, routed | SIGNOFF PASS | FAIL on the ECO's database: every check but slack passes (`ir` pending); output hold -5.5 ps at FF on 5 `fused_*` outputs, shift hold -1.9 ps on one path; setup, func hold and port skew met. Before the ECO: setup -27.4 ps, output hold -22.2 ps, port skew 51.2 ps | `build/signoff/cvf_top.rebuild3_eco`; `build/signoff/cvf_top.rebuild3` |
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 3 before its ECO: setup across -28.4 ps, in the top -27.4 ps (func SS); hold across +8.5 ps, in the top -22.2 ps (func FF, `fused_*`); shift hold -5.1 ps in the top; lane budgets missed at SS on every slice by 5 to 56 ps (1,032 pins), met at FF (worst +3.9 ps); hold inside slices +7.0 ps | Flat run on top rebuild 3 |
 | Lead D of the forwarded clocks | in the interface table's range | west 425.2/322.3/264.4 ps, east 395.8/293.8/235.2 ps at SS/TT/FF on rebuild 3 before its ECO; the table gives each 15 ps either side | Flat run on top rebuild 3 |
-| Top scan runs | every chain shifts, capture passes | not run on rebuild 3 at this commit | - |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles); capture (4 patterns, about 90 minutes) started on the ECO netlist, result not in this commit | Scan simulation, Top rebuild 3 |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -174,23 +176,20 @@ inputs changes.
 
 ## Open
 
-- The top is not signed off. Its sign-off run on rebuild 3 before the
-  ECO (`build/signoff/cvf_top.rebuild3`) fails on:
-  - slack: setup -27.4 ps at `u_addr_gen/a1_ty_high[18]` (a path through
-    four hold buffers and an `INVx1` with a fanout of 7), and up to
-    -2.7 ps on slice 0's history lanes, which pass the port buffer alone;
-    output hold -22.2 ps at FF on the `fused_*` outputs; hold -5.2 ps
-    (func FF) and -5.1 ps (shift FF) on a few registers.
-  - clocks: port skew 51.2 ps at SS against 47.05 ps, the `fused_*`
-    registers on the east gate's branch early.
-  - record: the exception counts moved (18 against 17 recorded).
-  The routed ECO (`make top-eco`) now repairs on the parasitics of a
-  partial sign-off run of the base database, trims the slices' and the
-  port registers' clocks by threshold swaps, and puts delay buffers ahead
-  of outputs whose hold is short against the reference register that
-  sign-off takes at FF. It ran on rebuild 3 and its detailed route
-  revisits the whole top; its result and sign-off run are recorded in
-  *Top rebuild 3* if they ended in this session.
+- The top is not signed off. The sign-off run on rebuild 3's ECO
+  (`build/signoff/cvf_top.rebuild3_eco`) fails on slack only:
+  - output hold at FF: `fused_disp[6]` -5.5 ps and four more outputs
+    (18.2 ps in all). Their registers sit on the east gate's branch,
+    22.8 ps ahead of the register that sign-off takes as the outputs'
+    reference at FF. The ECO counted the reference's offset (6.8 ps) on
+    the database before its own clock trims, and sign-off's reference
+    lies a further 9.2 ps later, so the outputs that the ECO left without
+    a delay buffer miss.
+  - shift-mode hold at FF: `rst_n`, a tester input timed with a 0 ps
+    minimum in shift, into `u_fuse_reset_sync/reset_meta` by 1.9 ps; the
+    ECO repairs in func mode only.
+  The ECO's detailed route revisits the whole top (1 h 44 min), so a
+  second round did not fit in this session.
 - The slice lane budgets cannot all be met by any tree balance. Flat
   timing on rebuild 3 (*Flat run on top rebuild 3*) shows that a lane
   keeps about its slice's lead over the top's registers at SS and about
@@ -204,9 +203,10 @@ inputs changes.
   estimate, which on the trial put the top's registers 43 ps later than
   routing did and misjudged single slices by up to 22 ps. Rebuild 3 still
   left the fused outputs' hold to the ECO for that reason.
-- The top's scan runs (shift, random shift, capture) were started on
-  rebuild 3's ECO netlist; their results are in *Scan simulation* if they
-  ended in this session.
+- The top's capture run (`scan-capture-top`) and `scan-fanout-top` have
+  not been recorded on rebuild 3; shift and random shift pass on its ECO
+  netlist.
+- The hand-off views have not been rebuilt from rebuild 3.
 - The `ir` row of the pending list stands: tried again with signoff 1.6d,
   the check still feeds each slice's current in on the centre line of its
   M6 straps (5.49% VDD, 4.17% VSS at the slices).
