@@ -593,7 +593,11 @@ route 4, run directly by the scripts behind ``make scan-top`` and
      - the same with every functional input random on each cycle
      - PASS
 
-The capture run (``scan-capture-top``, four patterns against the
-synthesized netlists, about 90 minutes in Icarus) was started on the same
-netlist at 01:01 UTC; its result is recorded here only if it ended in this
-session. ``scan-fanout-top`` was not run on rebuild 3.
+The capture run, by the script behind ``make scan-capture-top`` on the
+same netlist against the top's synthesized netlist of rebuild 3
+(``TOP_REFERENCE``) and the slice's, ran from 01:01 to 02:13 UTC::
+
+  PASS: 4 capture patterns, 41291 flops each, equal to the synthesized netlist
+  PASS: scan capture of cvf_top
+
+It simulated in 4,208 s. ``scan-fanout-top`` was not run on rebuild 3.

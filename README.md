@@ -62,7 +62,7 @@ typical-only SRAM view.
 | Top sign-off, routed | SIGNOFF PASS | FAIL on the ECO's database: every check but slack passes (`ir` pending); output hold -5.5 ps at FF on 5 `fused_*` outputs, shift hold -1.9 ps on one path; setup, func hold and port skew met. Before the ECO: setup -27.4 ps, output hold -22.2 ps, port skew 51.2 ps | `build/signoff/cvf_top.rebuild3_eco`; `build/signoff/cvf_top.rebuild3` |
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 3 before its ECO: setup across -28.4 ps, in the top -27.4 ps (func SS); hold across +8.5 ps, in the top -22.2 ps (func FF, `fused_*`); shift hold -5.1 ps in the top; lane budgets missed at SS on every slice by 5 to 56 ps (1,032 pins), met at FF (worst +3.9 ps); hold inside slices +7.0 ps | Flat run on top rebuild 3 |
 | Lead D of the forwarded clocks | in the interface table's range | west 425.2/322.3/264.4 ps, east 395.8/293.8/235.2 ps at SS/TT/FF on rebuild 3 before its ECO; the table gives each 15 ps either side | Flat run on top rebuild 3 |
-| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles); capture (4 patterns, about 90 minutes) started on the ECO netlist, result not in this commit | Scan simulation, Top rebuild 3 |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles); 4 capture patterns of 41,291 flops equal to the synthesized netlists | Scan simulation, Top rebuild 3 (ECO netlist) |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -203,9 +203,8 @@ inputs changes.
   estimate, which on the trial put the top's registers 43 ps later than
   routing did and misjudged single slices by up to 22 ps. Rebuild 3 still
   left the fused outputs' hold to the ECO for that reason.
-- The top's capture run (`scan-capture-top`) and `scan-fanout-top` have
-  not been recorded on rebuild 3; shift and random shift pass on its ECO
-  netlist.
+- `scan-fanout-top` has not run on rebuild 3; shift, random shift and
+  capture pass on its ECO netlist.
 - The hand-off views have not been rebuilt from rebuild 3.
 - The `ir` row of the pending list stands: tried again with signoff 1.6d,
   the check still feeds each slice's current in on the centre line of its
