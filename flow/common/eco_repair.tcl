@@ -1,20 +1,31 @@
 # Routed ECO for the last violations
 
 # Read the routed database and its extraction at both corners
-# The flow's final stage extracts one 6_final.spef, which both corners read
-# by default. Where a sign-off run of the base database has extracted each
-# corner (CVF_ECO_SPEF_SLOW and CVF_ECO_SPEF_FAST), the ECO reads those
-# instead: on top rebuild 3 the single extraction read the fused outputs'
-# hold at FF 9.6 ps better than sign-off did (-12.6 against -22.2 ps).
+# CVF_ECO_BASE names the results folder of the database to repair: the
+# flow's final stage for a first round, or an earlier round's. The flow's
+# final stage extracts one 6_final.spef, which both corners read by
+# default. Where a sign-off run of that database has extracted each corner,
+# the ECO reads those instead (CVF_ECO_SPEF_SLOW and CVF_ECO_SPEF_FAST, or
+# the parasitics folder of CVF_ECO_SIGNOFF_DIR): on top rebuild 3 the
+# single extraction read the fused outputs' hold at FF 9.6 ps better than
+# sign-off did (-12.6 against -22.2 ps).
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+set base_variant [file tail $::env(CVF_ECO_BASE)]
+load_design ../$base_variant/6_final.odb ../$base_variant/6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+set signoff_dir ""
+if {[info exists ::env(CVF_ECO_SIGNOFF_DIR)] && $::env(CVF_ECO_SIGNOFF_DIR) ne ""} {
+  set signoff_dir $::env(CVF_ECO_SIGNOFF_DIR)
+  puts "Sign-off run of the database: $signoff_dir"
+}
+foreach {corner signoff_corner} {slow SS fast FF} {
   set variable CVF_ECO_SPEF_[string toupper $corner]
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     set spef $::env($variable)
+  } elseif {$signoff_dir ne ""} {
+    set spef $signoff_dir/parasitics/$signoff_corner.spef
   } else {
     set spef $::env(CVF_ECO_BASE)/6_final.spef
   }
@@ -50,8 +61,178 @@ set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $setup_ps $hold_ps $electrical]
 
+# Output hold against the reference that sign-off takes
+# Port delays count from a reference register's clock pin. The flow's SDC
+# names one register for both corners; sign-off loads one corner a session
+# and names the one nearest that corner's mean arrival. On top rebuild 3
+# the fused outputs missed hold by 22.2 ps in sign-off where this session
+# read 12.6 ps. Where a sign-off run of the database is given, its FF
+# constraints name its reference, and an output's hold against it is the
+# session's slack less the amount by which that register's fast arrival
+# follows the flow's reference. Without one, the fast corner's mean
+# arrival stands in for sign-off's reference: on the first ECO of top
+# rebuild 3 that guess was 9.2 ps early, and 5 outputs missed by up to
+# 5.5 ps. Outputs under the 5 ps margin get delay buffers ahead of their
+# port buffers.
+source /opt/signoff/sdc.tcl
+set hold_margin_ps 5.0
+set buffer_prefix port_hold_[file tail $::env(RESULTS_DIR)]_
+proc output_references {file} {
+  set found [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_output_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} \
+           $line -> clock reference port]} {
+      dict set found $port [list $clock $reference]
+    }
+  }
+  close $channel
+  return $found
+}
+set references [output_references $::env(CVF_ECO_BASE)/6_final.sdc]
+set signoff_references [dict create]
+if {$signoff_dir ne ""} {
+  set signoff_references [output_references $signoff_dir/timing/func/FF/effective.sdc]
+  if {![dict size $signoff_references]} {
+    utl::error FLW 977 "No output references in $signoff_dir/timing/func/FF/effective.sdc."
+  }
+}
+proc fast_arrival_ps {clock pin_name} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $found $clock fast]} {
+    utl::error FLW 973 "No fast arrival of $clock at $pin_name."
+  }
+  return [expr {[dict get $found $clock fast] * 1e12}]
+}
+# The amount by which sign-off's reference follows the flow's at FF
+proc reference_offset {port} {
+  lassign [dict get $::references $port] clock reference
+  set target [expr {[dict exists $::signoff_references $port] ? [lindex [dict get $::signoff_references $port] 1] : ""}]
+  if {[dict exists $::offset_cache $clock,$reference,$target]} {
+    return [dict get $::offset_cache $clock,$reference,$target]
+  }
+  if {$target ne ""} {
+    set offset [expr {[fast_arrival_ps $clock $target] - [fast_arrival_ps $clock $reference]}]
+    set label "sign-off's FF reference $target"
+  } else {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means fast]} {
+      utl::error FLW 973 "No fast mean arrival of $clock."
+    }
+    set offset [expr {[dict get $means fast] * 1e12 - [fast_arrival_ps $clock $reference]}]
+    set label "the fast mean"
+  }
+  if {![dict exists $::reported_offsets $clock,$reference,$label]} {
+    dict set ::reported_offsets $clock,$reference,$label 1
+    puts [format "Output reference %s of %s: %s follows it by %.1f ps" $reference $clock $label $offset]
+  }
+  dict set ::offset_cache $clock,$reference,$target $offset
+  return $offset
+}
+set reported_offsets [dict create]
+set offset_cache [dict create]
+# An output's hold at FF against sign-off's reference, or nothing
+proc output_hold_ps {port} {
+  set path [find_timing_paths -to [get_ports $port] -path_delay min -scenes fast]
+  if {$path eq ""} {
+    return ""
+  }
+  return [expr {[get_property $path slack] - [reference_offset $port]}]
+}
+# Delay buffers ahead of an output's port buffer while its hold is short
+proc delay_ahead_of_output {port limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  while {$inserted < $limit} {
+    set slack [output_hold_ps $port]
+    if {$slack eq "" || $slack >= $::hold_margin_ps} break
+    set inst ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [llength [$inst getITerms]] < 2} {
+      utl::error FLW 974 "Output $port has no driving cell."
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set name $::buffer_prefix$::port_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $input] -load_pins $input \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${::buffer_prefix}net_$::port_buffers
+    puts [format "Output %s: hold %.1f ps against sign-off's reference; delay buffer %s" $port $slack $name]
+    incr ::port_buffers
+    incr inserted
+  }
+  return $inserted
+}
+set port_buffers 0
+set short_outputs 0
+foreach port [dict keys $references] {
+  set slack [output_hold_ps $port]
+  if {$slack ne "" && $slack < $hold_margin_ps} {
+    incr short_outputs
+    puts [format "ECO input: output %s holds %.1f ps against sign-off's reference at FF" $port $slack]
+  }
+}
+
+# Hold misses in the other modes
+# This session reads the func mode's constraints only. Sign-off's hold
+# reports of the other modes (shift) name their misses under the margin,
+# worst over the corners, by endpoint pin. A report that lists no path
+# above the margin may leave misses out, and the ECO says so.
+set other_misses [dict create]
+if {$signoff_dir ne ""} {
+  set reports [lsort [glob -nocomplain $signoff_dir/timing/*/*/hold.rpt]]
+  if {![llength $reports]} {
+    utl::error FLW 978 "No hold reports in $signoff_dir/timing."
+  }
+  foreach report $reports {
+    set corner [file tail [file dirname $report]]
+    set mode [file tail [file dirname [file dirname $report]]]
+    if {$mode eq "func"} continue
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set listed 0
+    set short 0
+    foreach path [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+      incr listed
+      if {![regexp {(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $path -> slack]} {
+        utl::error FLW 975 "A path in $report has no slack."
+      }
+      set endpoint ""
+      foreach line [split $path \n] {
+        if {[string match "*data arrival time*" $line]} break
+        regexp {\s[\^v] (\S+) \(} $line -> endpoint
+      }
+      if {$endpoint eq ""} {
+        utl::error FLW 975 "A path in $report has no endpoint pin."
+      }
+      # Sign-off's reports are in ns
+      set slack_ps [expr {$slack * 1e3}]
+      if {$slack_ps >= $hold_margin_ps} continue
+      incr short
+      if {![dict exists $other_misses $endpoint] || [dict get $other_misses $endpoint] > $slack_ps} {
+        dict set other_misses $endpoint $slack_ps
+      }
+      puts [format "ECO input: %s mode at %s holds %.1f ps at %s" $mode $corner $slack_ps $endpoint]
+    }
+    if {$listed && $short == $listed} {
+      puts "ECO input: every path that $report lists is under the margin; it may leave some out"
+    }
+  }
+}
+
 # Pass the database through when nothing fails
-if {$setup_ps >= 0 && $hold_ps >= 0 && $electrical == 0} {
+if {$setup_ps >= 0 && $hold_ps >= 0 && $electrical == 0 && $short_outputs == 0 && ![dict size $other_misses]} {
   puts "Nothing to repair; the routed database passes unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -101,69 +282,38 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 
 # Output hold against the reference that sign-off takes
-# Port delays count from a reference register's clock pin. With both
-# corners loaded, the register is the one nearest the mean at both; sign-off
-# loads one corner a session and takes the one nearest that corner's mean.
-# On top rebuild 3 the two differed by 9.6 ps at FF, and the fused outputs
-# missed hold by 22.2 ps in sign-off where this session read 12.6 ps. Each
-# output whose hold slack at the fast corner, less the amount by which the
-# fast corner's mean arrival follows the reference's, is under the 5 ps
-# margin gets a delay buffer ahead of its port buffer, up to three.
-source /opt/signoff/sdc.tcl
-set references [dict create]
-set channel [open $::env(CVF_ECO_BASE)/6_final.sdc]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^set_output_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} \
-         $line -> clock reference port]} {
-    dict set references $port [list $clock $reference]
-  }
-}
-close $channel
-set offsets [dict create]
-set port_buffers 0
-dict for {port entry} $references {
-  lassign $entry clock reference
-  if {![dict exists $offsets $clock,$reference]} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    set found [::clock_arrival::at_vertex [lindex [[get_pins $reference] vertices] 0] rise 1]
-    if {![dict exists $means fast] || ![dict exists $found $clock fast]} {
-      utl::error FLW 973 "No fast arrival of $clock at its mean or at $reference."
-    }
-    set offset [expr {([dict get $means fast] - [dict get $found $clock fast]) * 1e12}]
-    dict set offsets $clock,$reference $offset
-    puts [format "Output reference %s of %s: the fast mean follows it by %.1f ps" $reference $clock $offset]
-  }
-  set offset [dict get $offsets $clock,$reference]
-  for {set round 0} {$round < 3} {incr round} {
-    set path [find_timing_paths -to [get_ports $port] -path_delay min -scenes fast]
-    if {$path eq ""} break
-    set slack [get_property $path slack]
-    if {$slack - $offset >= 5.0} break
-    set inst ""
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
-    if {$inst eq "" || [llength [$inst getITerms]] < 2} {
-      utl::error FLW 974 "Output $port has no driving cell."
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name port_hold_eco_$port_buffers -net_name port_hold_eco_net_$port_buffers
-    puts [format "Output %s: hold %.1f ps, %.1f ps against sign-off's reference; delay buffer %d" \
-      $port $slack [expr {$slack - $offset}] $port_buffers]
-    incr port_buffers
-  }
+# Each output is named in the hold loop above; the delay buffers go in
+# after the repairs, since a clock trim moves the reference.
+set offset_cache [dict create]
+foreach port [dict keys $references] {
+  delay_ahead_of_output $port 3
 }
 puts "Added $port_buffers delay buffers ahead of output ports"
+
+# Hold misses that sign-off reports in the other modes
+# Each endpoint gets one BUFx2 for each 8 ps that it lacks of the 5 ps
+# margin (the cell takes about 9 ps at FF), up to three, ahead of its pin.
+set other_buffers 0
+dict for {endpoint slack} $other_misses {
+  set count [expr {min(3, int(ceil(($hold_margin_ps - $slack) / 8.0)))}]
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    utl::error FLW 976 "Sign-off's hold miss at $endpoint names no cell input."
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  for {set n 0} {$n < $count} {incr n} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${buffer_prefix}mode_hold_$other_buffers -net_name ${buffer_prefix}mode_hold_net_$other_buffers
+    incr other_buffers
+  }
+  set path [find_timing_paths -to $pin -path_delay max -scenes slow]
+  set setup [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  puts [format "Hold in another mode at %s: %.1f ps in sign-off; %d delay buffers; setup in this mode at slow %s ps" \
+    $endpoint $slack $count $setup]
+}
+puts "Added $other_buffers delay buffers against hold misses of the other modes"
 
 # Tell a threshold swap from a resize
 # The three flavours of a cell share its layout and pins, so a swap keeps

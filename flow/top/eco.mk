@@ -17,23 +17,53 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.t
 # them. Without it the ECO reads the flow's single extraction.
 TOP_ECO_SPEF_DIR ?=
 TOP_ECO_INPUTS += $(if $(TOP_ECO_SPEF_DIR),$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef)
-TOP_ECO_SPEFS = $(if $(TOP_ECO_SPEF_DIR),CVF_ECO_SPEF_SLOW=$(TOP_ECO_SPEF_DIR)/SS.spef CVF_ECO_SPEF_FAST=$(TOP_ECO_SPEF_DIR)/FF.spef)
+TOP_ECO_SPEFS = $(if $(TOP_ECO_SPEF_DIR),CVF_ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_DIR))/SS.spef CVF_ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_DIR))/FF.spef)
 
-.PHONY: top-eco
+# Second round
+# Sign-off reads each corner in a session of its own and takes, at each,
+# the output reference that lies nearest that corner's mean arrival; it
+# also times the shift mode, which the ECO session does not load. A second
+# round repairs the first round's database against a sign-off run of it
+# (TOP_ECO2_SIGNOFF_DIR, whose parasitics, FF constraints and hold reports
+# it reads); without one it repairs on the first round's own extraction.
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco2
+TOP_ECO2_SIGNOFF_DIR ?=
+TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl \
+                  $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
+                    timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
+
+# One ECO round: variant, database to repair, further variables
+# The round writes its 5_route.odb, which the flow's final report and GDS
+# steps then take up.
+define top_eco_round
+	rm -rf $(TOP_WORK)/results/asap7/cvf_top/$(1)
+	mkdir -p $(TOP_WORK)/results/asap7/cvf_top/$(1)
+	cp $(2)/6_final.sdc $(TOP_WORK)/results/asap7/cvf_top/$(1)/5_route.sdc
+	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) CVF_ECO_BASE=$(2) $(3) \
+	  CVF_ECO_CLOCK_TCL=$(TOP_ROOT)/flow/top/eco_clock_trim.tcl CVF_ECO_NEAR_UM=2 \
+	  RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_repair.tcl
+	test -s $(TOP_WORK)/results/asap7/cvf_top/$(1)/5_route.odb
+	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) do-finish
+	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) do-gds
+endef
+
+.PHONY: top-eco top-eco2
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/final.done top-force
 	$(call top_hash,$(TOP_ECO_INPUTS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_ORFS_BACKEND) FLOW_VARIANT=eco CVF_ECO_BASE=$(TOP_RESULTS) $(TOP_ECO_SPEFS) \
-	  CVF_ECO_CLOCK_TCL=$(TOP_ROOT)/flow/top/eco_clock_trim.tcl CVF_ECO_NEAR_UM=2 \
-	  RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_repair.tcl
-	test -s $(TOP_ECO_RESULTS)/5_route.odb
-	$(TOP_ORFS_BACKEND) FLOW_VARIANT=eco do-finish
-	$(TOP_ORFS_BACKEND) FLOW_VARIANT=eco do-gds
+	$(call top_eco_round,eco,$(TOP_RESULTS),$(TOP_ECO_SPEFS))
+	touch $@
+
+$(TOP_STAMPS)/eco2.sha256: $(TOP_STAMPS)/eco.done top-force
+	$(call top_hash,$(TOP_ECO2_INPUTS))
+
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.sha256
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))))
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
+
+top-eco2: $(TOP_STAMPS)/eco2.done

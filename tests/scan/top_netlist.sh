@@ -12,12 +12,14 @@ if [ -n "${TOP_NETLIST:-}" ]; then
     exit 0
 fi
 
-# Else take the routed ECO's netlist, which is the signed-off top
-eco=$root/build/top/results/asap7/cvf_top/eco/6_final.v
-if [ -s "$eco" ]; then
-    echo "$eco"
-    exit 0
-fi
+# Else take the last routed ECO round's netlist, which is the signed-off top
+for round in eco2 eco; do
+    eco=$root/build/top/results/asap7/cvf_top/$round/6_final.v
+    if [ -s "$eco" ]; then
+        echo "$eco"
+        exit 0
+    fi
+done
 
 # Else take the latest stage of the top's flow, from placement on
 latest=""
