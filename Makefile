@@ -80,5 +80,9 @@ signoff-top: signoff-slice
 	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_parasitics
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
-signoff: unit xcheck signoff-top
-	$(MAKE) top-check-layout top-check-pll-ir top-check-ir flat-timing scan exceptions views
+# The own checks run whatever the top's sign-off verdict, each of them
+# (make -k), and the target fails if the build, sign-off or any check did.
+signoff: unit xcheck
+	status=0; $(MAKE) signoff-top || status=$$?; \
+	$(MAKE) -k top-check-layout top-check-pll-ir top-check-ir flat-timing scan exceptions views || status=1; \
+	exit $$status
