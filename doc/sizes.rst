@@ -132,6 +132,59 @@ with the slices up to 21 ps ahead left ``u_slice_6/hist_data`` 18 ps short
 (*Top rebuild*), and the balance was moved to level or a little late, where
 hold on those lanes kept 15 to 38 ps.
 
+Flat timing on top rebuild 3 (*Flat run on top rebuild 3*) showed that
+these lane budgets leave almost no window. At SS a lane misses its
+maximum by about its slice's lead over the top's registers, and at FF it
+keeps about its slice's lead at FF over its minimum, so the two margins of
+one slice sum to about the amount by which its lead shrinks from SS to FF.
+That spread was 1 to 3 ps for the middle slices and 19 to 39 ps for
+slices 0, 1, 5, 6 and 7, so no balance of the top's tree meets both
+corners there. It comes from the top's clock paths to the slices' clk
+pins (``make slice-clock-paths``, on rebuild 3's first ECO round with
+sign-off's parasitics): after the test clock mux, the paths to slices 0,
+1, 6 and 7 carry 41 to 64 ps of wire delay and those to slices 2 to 4 17
+to 23 ps, and wire delay stays the same from SS to FF while cell delay
+falls by about 1.7 (slice 7: 198.6 ps of cells and 63.6 ps of wire at
+SS, 112.8 and 62.2 ps at FF). The top's own registers and the near
+slices are clocked through cells, the far slices through long wires, so
+the far slices fall behind at FF. Either the budgets get a window wider
+by the largest spread and a margin at each corner, about 50 ps, or the
+far slices' clock wires are repeated until cells carry their delay too.
+
+What the slice as built leaves for such a change is its lane slack
+against the present budgets (``make slice-lanes``, the signed-off slice
+with *Slice sign-off run 3*'s parasitics, one corner a session):
+
+.. list-table:: Lane slack inside the slice against the present budgets
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Room for a wider window
+   * - ``cur_data`` in
+     - +135.2
+     - +8.1
+     - the maximum, by up to 130 ps
+   * - ``hist_data`` in
+     - +14.5
+     - +3.8
+     - none
+   * - ``fused_data`` out
+     - +141.5
+     - +5.9
+     - the maximum, by up to 135 ps
+
+The current lanes can take a wider maximum as the slice stands. The
+history lanes cannot: they go straight to their capture registers through
+hold padding for the -40 ps minimum (nine hold buffers, 262 ps at SS, on
+``hist_data[33]``, the worst), so their window can widen only if part of
+that padding moves into the top, where
+the lane's spread then counts against the top's share instead, or if the
+top's tree narrows the spread. Either way the slice is built and signed
+off again and the top rebuilt on its views; neither has been done.
+
 The broadcast leaves a register in the band and crosses the trunk on M7 to
 the farthest slice (about 300 um, 65 ps at 50 ps per 240 um) with its
 repeaters and the fanout to eight slices, about 220 ps with the register's

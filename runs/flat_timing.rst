@@ -960,3 +960,126 @@ Lead D of the forwarded clocks on this layout (``FIGURE clock_lead``):
 
 The interface specification's table now gives each of these 15 ps either
 side, rounded to 5 ps.
+
+Lane room in the slice and the top's clock paths to the slices
+---------------------------------------------------------------
+
+Two reports read after *Flat run on top rebuild 3*, to find what a new
+set of lane budgets could take.
+
+``make slice-lanes`` (commit of this record; the signed-off slice,
+``build/slice/results/asap7/cvf_slice/eco/6_final.odb``, with *Slice
+sign-off run 3*'s parasitics and the slice's functional constraints, one
+corner a session) gives the lanes' own slack inside the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Lane
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst pin (setup, hold)
+   * - ``cur_data`` in
+     - +135.2
+     - +8.1
+     - ``cur_data[55]``, ``cur_data[19]``
+   * - ``hist_data`` in
+     - +14.5
+     - +3.8
+     - ``hist_data[33]``, ``hist_data[34]``
+   * - ``fused_data`` out
+     - +141.5
+     - +5.9
+     - ``fused_data[5]``, ``fused_data[52]``
+
+``hist_data[33]`` reaches its capture register ``history_west[33]``
+through nine ``BUFx2`` hold buffers and its input buffer, 284 ps at SS,
+which the -40 ps minimum asks for.
+
+``make slice-clock-paths FLAT_TOP_RESULTS=build/top3/results/asap7/cvf_top/eco``
+with that database's sign-off parasitics (``build/signoff/cvf_top.rebuild3_eco``)
+and the slice models of rebuild 3 walks the top's clock path back from
+each slice's clk pin to the test clock mux:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 14 14 14 14
+
+   * - Slice
+     - clk vs top mean, SS (ps)
+     - clk vs top mean, FF (ps)
+     - Cells SS (ps)
+     - Wire SS (ps)
+     - Cells FF (ps)
+     - Wire FF (ps)
+   * - 0
+     - -302.9
+     - -173.6
+     - 205.4
+     - 41.9
+     - 117.4
+     - 41.0
+   * - 1
+     - -282.6
+     - -163.0
+     - 224.7
+     - 42.9
+     - 127.3
+     - 41.6
+   * - 2
+     - -266.6
+     - -162.9
+     - 260.2
+     - 23.4
+     - 145.9
+     - 23.1
+   * - 3
+     - -264.7
+     - -162.8
+     - 264.9
+     - 20.5
+     - 149.1
+     - 20.0
+   * - 4
+     - -269.5
+     - -167.1
+     - 263.7
+     - 17.0
+     - 148.0
+     - 16.8
+   * - 5
+     - -293.8
+     - -172.8
+     - 228.1
+     - 28.4
+     - 131.4
+     - 27.9
+   * - 6
+     - -294.3
+     - -161.9
+     - 200.3
+     - 55.6
+     - 115.8
+     - 54.3
+   * - 7
+     - -288.0
+     - -157.1
+     - 198.6
+     - 63.6
+     - 112.8
+     - 62.2
+
+Wire delay is the same at both corners, while cell delay falls by a factor
+of about 1.75, so the more of a slice's clock delay lies in wire, the later
+that slice stands against the top's registers at FF compared with SS. Most
+of the far slices' wire is one unrepeated leg each: from the repeater
+``wire2314`` in the channel to the delay buffers at slice 7's clk pin,
+150 um and 37.8 ps at SS (29.7 ps to slice 6), and from ``wire2313`` to
+slice 0's, 146 um and 21.2 ps; the shared net ``clknet_1_0_0_clk_fuse_root``
+adds 16.6 ps. The tree stage puts the balance's delay buffers at each
+slice's clk pin, so a slice that needs none keeps the long leg, while the
+middle slices' delay lies in buffer chains near the root. Repeating those
+legs, or spreading the delay buffers along them, would make the far
+slices' clock scale with the corner as the top's registers do; the flow
+has not been changed for it.

@@ -190,3 +190,54 @@ $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef &: $(FLAT_DEV_DB)
 
 flat-timing-dev: $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef
 	$(call flat_run,$(FLAT_DEV_RUNS),$(FLAT_DEV_SESSIONS),$(FLAT_DEV)/4_cts.v,$(FLAT_DEV_TOP_SPEF),,$(FLAT_DEV_TOP_SPEF),FLAT_ALLOW_NO_TOP_SPEF=1 FLAT_TOP_SPEF_ESTIMATED=1)
+
+# Lane slack inside the signed-off slice at SS and FF
+# The room that the slice as built leaves for a change of its lane budgets
+# (doc/plan.rst, Slice port budgets). One session a corner.
+SLICE_LANES_WORK ?= build/slice_lanes
+SLICE_LANES_ODB  ?= build/slice/results/asap7/cvf_slice/eco/6_final.odb
+
+.PHONY: slice-lanes
+slice-lanes:
+	@mkdir -p $(SLICE_LANES_WORK)
+	@set -e; for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs='$(FLAT_LIBS_SS)'; spef=$(FLAT_SLICE_SPEF_SS);; \
+	    FF) libs='$(FLAT_LIBS_FF)'; spef=$(FLAT_SLICE_SPEF_FF);; \
+	  esac; \
+	  for file in $(SLICE_LANES_ODB) $$spef flow/slice/cvf_slice.sdc; do \
+	    test -s $$file || { echo "FAIL: slice-lanes needs $$file"; exit 1; }; \
+	  done; \
+	  SLICE_LANES_LIBS="$$libs" SLICE_LANES_ODB=$(SLICE_LANES_ODB) SLICE_LANES_SPEF=$$spef \
+	  SLICE_LANES_SDC=flow/slice/cvf_slice.sdc SLICE_LANES_CORNER=$$corner \
+	  SLICE_LANES_OUT=$(SLICE_LANES_WORK)/$$corner.rpt \
+	    openroad -no_splash -no_init -exit -threads 2 scripts/slice_lanes.tcl > $(SLICE_LANES_WORK)/$$corner.log 2>&1 \
+	    || { echo "FAIL: slice-lanes at $$corner, see $(SLICE_LANES_WORK)/$$corner.log"; exit 1; }; \
+	  cat $(SLICE_LANES_WORK)/$$corner.rpt; \
+	done
+
+# Cell and wire shares of the top's clock path to each slice, at SS and FF
+# They explain how far each slice's clock moves against the top's registers
+# from one corner to the other (doc/sizes.rst, Slice port budgets).
+CLOCK_PATHS_WORK ?= build/slice_clock_paths
+CLOCK_PATHS_ODB  ?= $(FLAT_TOP_RESULTS)/6_final.odb
+CLOCK_PATHS_SDC  ?= $(FLAT_TOP_RESULTS)/6_final.sdc
+CLOCK_PATHS_SLICE ?= build/top/slice
+
+.PHONY: slice-clock-paths
+slice-clock-paths:
+	@mkdir -p $(CLOCK_PATHS_WORK)
+	@set -e; for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs='$(FLAT_LIBS_SS) $(CLOCK_PATHS_SLICE)/cvf_slice_slow.lib'; spef=$(FLAT_TOP_SPEF_SS);; \
+	    FF) libs='$(FLAT_LIBS_FF) $(CLOCK_PATHS_SLICE)/cvf_slice_fast.lib'; spef=$(FLAT_TOP_SPEF_FF);; \
+	  esac; \
+	  for file in $(CLOCK_PATHS_ODB) $(CLOCK_PATHS_SDC) $$spef $$libs; do \
+	    test -s $$file || { echo "FAIL: slice-clock-paths needs $$file"; exit 1; }; \
+	  done; \
+	  CLOCK_PATHS_LIBS="$$libs" CLOCK_PATHS_ODB=$(CLOCK_PATHS_ODB) CLOCK_PATHS_SPEF=$$spef \
+	  CLOCK_PATHS_SDC=$(CLOCK_PATHS_SDC) CLOCK_PATHS_CORNER=$$corner CLOCK_PATHS_OUT=$(CLOCK_PATHS_WORK)/$$corner.rpt \
+	    openroad -no_splash -no_init -exit -threads 1 scripts/slice_clock_paths.tcl > $(CLOCK_PATHS_WORK)/$$corner.log 2>&1 \
+	    || { echo "FAIL: slice-clock-paths at $$corner, see $(CLOCK_PATHS_WORK)/$$corner.log"; exit 1; }; \
+	  cat $(CLOCK_PATHS_WORK)/$$corner.rpt; \
+	done
