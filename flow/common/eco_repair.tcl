@@ -189,6 +189,7 @@ foreach port [dict keys $references] {
 # worst over the corners, by endpoint pin. A report that lists no path
 # above the margin may leave misses out, and the ECO says so.
 set other_misses [dict create]
+set other_cells [dict create]
 if {$signoff_dir ne ""} {
   set reports [lsort [glob -nocomplain $signoff_dir/timing/*/*/hold.rpt]]
   if {![llength $reports]} {
@@ -209,9 +210,15 @@ if {$signoff_dir ne ""} {
         utl::error FLW 975 "A path in $report has no slack."
       }
       set endpoint ""
+      set data_pins {}
       foreach line [split $path \n] {
         if {[string match "*data arrival time*" $line]} break
-        regexp {\s[\^v] (\S+) \(} $line -> endpoint
+        if {[string match "*input external delay*" $line] || [regexp {/CLK \(} $line]} {
+          set data_pins {}
+        }
+        if {[regexp {\s[\^v] (\S+) \(} $line -> endpoint]} {
+          lappend data_pins $endpoint
+        }
       }
       if {$endpoint eq ""} {
         utl::error FLW 975 "A path in $report has no endpoint pin."
@@ -222,6 +229,15 @@ if {$signoff_dir ne ""} {
       incr short
       if {![dict exists $other_misses $endpoint] || [dict get $other_misses $endpoint] > $slack_ps} {
         dict set other_misses $endpoint $slack_ps
+        # The cells that drive the path's pins, the endpoint's own left out
+        set cells {}
+        foreach pin [lrange $data_pins 0 end-1] {
+          set split [string last / $pin]
+          if {$split > 0} {
+            lappend cells [string range $pin 0 [expr {$split - 1}]]
+          }
+        }
+        dict set other_cells $endpoint [lsort -unique $cells]
       }
       puts [format "ECO input: %s mode at %s holds %.1f ps at %s" $mode $corner $slack_ps $endpoint]
     }
@@ -257,6 +273,144 @@ foreach inst [$block getInsts] {
 # A level's own clock changes, which swap thresholds only
 if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
   source $::env(CVF_ECO_CLOCK_TCL)
+}
+
+# A round of threshold swaps alone (CVF_ECO_SWAPS_ONLY)
+# The three flavours of a cell share its layout and pins, so such a round
+# keeps every wire and needs neither placement nor routing: its database
+# goes on to the final report and the GDS as it is. It mends only what a
+# slower threshold can: outputs short of hold against sign-off's reference,
+# by the combinational cells from the port back to the register and then
+# by the register's clock buffers, and the other modes' hold misses, by the
+# combinational cells of the path that sign-off reports. On top rebuild 3
+# the second round, which inserted 10 buffers, did not route clean.
+if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
+  if {$setup_ps < 0 || $hold_ps < 0 || $electrical > 0} {
+    utl::error FLW 979 "A round of threshold swaps alone repairs no setup, hold, slew or capacitance violation."
+  }
+  set slower {SL L L R}
+  # Swap one cell a step slower; returns its cell before, or nothing
+  proc swap_slower {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $master]} {
+      return ""
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+      return ""
+    }
+    set target ${stem}[dict get $::slower $flavour]
+    replace_cell [get_cells [$inst getName]] $target
+    puts "Threshold swap: [$inst getName] from $master to $target"
+    return $master
+  }
+  proc port_setup_ps {port} {
+    set path [find_timing_paths -to [get_ports $port] -path_delay max -scenes slow]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+  }
+  set offset_cache [dict create]
+  set swaps 0
+  foreach port [dict keys $references] {
+    set slack [output_hold_ps $port]
+    if {$slack eq "" || $slack >= $hold_margin_ps} continue
+    # The combinational cells from the port back to its register
+    set cells {}
+    set net [[$block findBTerm $port] getNet]
+    for {set step 0} {$step < 8} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} break
+      lappend cells $driver
+      set next ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      if {$next eq ""} break
+      set net $next
+    }
+    set register $driver
+    foreach inst $cells {
+      while {[output_hold_ps $port] < $hold_margin_ps} {
+        set before [swap_slower $inst]
+        if {$before eq ""} break
+        if {[port_setup_ps $port] < $hold_margin_ps} {
+          replace_cell [get_cells [$inst getName]] $before
+          puts "Threshold swap: [$inst getName] back to $before, setup of $port"
+          break
+        }
+        incr swaps
+      }
+    }
+    # Then the register's clock, through a clock gate to the buffer ahead of
+    # it, with the level's clock_driver (CVF_ECO_CLOCK_TCL)
+    if {[output_hold_ps $port] < $hold_margin_ps && $register ne "" && [info procs clock_driver] ne ""
+        && [regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
+      set buffer [clock_driver [get_pins "[$register getName]/CLK"]]
+      while {$buffer ne "" && [output_hold_ps $port] < $hold_margin_ps} {
+        set master [[$buffer getMaster] getName]
+        if {[string match ICG* $master]} {
+          set buffer [clock_driver [get_pins "[$buffer getName]/CLK"]]
+          continue
+        }
+        if {![string match BUF* $master]} break
+        set hold_before [sta::worst_slack_cmd min]
+        set setup_before [sta::worst_slack_cmd max]
+        set before [swap_slower $buffer]
+        if {$before eq ""} {
+          set buffer [clock_driver [get_pins "[$buffer getName]/A"]]
+          continue
+        }
+        set offset_cache [dict create]
+        set hold_after [sta::worst_slack_cmd min]
+        set setup_after [sta::worst_slack_cmd max]
+        if {$hold_after < min(0.0, $hold_before) || $setup_after < min(0.0, $setup_before)} {
+          replace_cell [get_cells [$buffer getName]] $before
+          puts "Threshold swap: [$buffer getName] back to $before, the design's worst slack"
+          break
+        }
+        incr swaps
+      }
+    }
+    puts [format "Output %s: hold %.1f ps against sign-off's reference, %.1f ps after the swaps" \
+      $port $slack [output_hold_ps $port]]
+  }
+  # The other modes' misses: each combinational cell of the path one step slower
+  dict for {endpoint cells} $other_cells {
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 976 "Sign-off's path to $endpoint names no cell $name."
+      }
+      if {[swap_slower $inst] ne ""} {
+        incr swaps
+      }
+    }
+    puts [format "Hold in another mode at %s: %.1f ps in sign-off, its path's cells one step slower" \
+      $endpoint [dict get $other_misses $endpoint]]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
+      puts "ECO change: swapped the threshold of $name from [dict get $masters_before $name] to $master"
+    }
+  }
+  report_violations "After the swaps"
+  puts "$swaps threshold swaps; no cell moved and no wire changed"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "Wrote $::env(RESULTS_DIR)/5_route.odb"
+  exit
 }
 
 # Keep every placed cell where it is

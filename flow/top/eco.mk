@@ -26,9 +26,13 @@ TOP_ECO_SPEFS = $(if $(TOP_ECO_SPEF_DIR),CVF_ECO_SPEF_SLOW=$(abspath $(TOP_ECO_S
 # round repairs the first round's database against a sign-off run of it
 # (TOP_ECO2_SIGNOFF_DIR, whose parasitics, FF constraints and hold reports
 # it reads); without one it repairs on the first round's own extraction.
+# TOP_ECO2_SWAPS_ONLY=1 (the default) makes it a round of threshold swaps
+# alone, which keeps every wire: on rebuild 3 a second round that inserted
+# buffers did not route clean.
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco2
 TOP_ECO2_SIGNOFF_DIR ?=
-TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
+TOP_ECO2_SWAPS_ONLY ?= 1
+TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
                   $(TOP_ROOT)/flow/top/eco_clock_trim.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
                     timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
@@ -58,10 +62,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
 	touch $@
 
 $(TOP_STAMPS)/eco2.sha256: $(TOP_STAMPS)/eco.done top-force
+	@echo "$(TOP_ECO2_SWAPS_ONLY)" > $(TOP_STAMPS)/eco2.swaps.new
+	@if cmp -s $(TOP_STAMPS)/eco2.swaps.new $(TOP_STAMPS)/eco2.swaps; then rm -f $(TOP_STAMPS)/eco2.swaps.new; \
+	else mv $(TOP_STAMPS)/eco2.swaps.new $(TOP_STAMPS)/eco2.swaps; fi
 	$(call top_hash,$(TOP_ECO2_INPUTS))
 
 $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.sha256
-	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))))
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))) CVF_ECO_SWAPS_ONLY=$(TOP_ECO2_SWAPS_ONLY))
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
