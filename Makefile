@@ -11,9 +11,9 @@ JOBS ?= 8
 -include flow/top/top.mk
 -include flow/top/eco.mk
 
-# The database that sign-off and the own checks read: the routed ECO's
-# first round. Its second round (make top-eco2) has not yet routed clean.
-TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco
+# The database that sign-off and the own checks read: the second routed
+# ECO round's, which swaps thresholds alone
+TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco2
 
 -include scripts/views.mk
 
@@ -66,13 +66,18 @@ ci: unit xcheck function-top function-slice slice-check-floorplan early-slice ea
 signoff-slice: slice-check-floorplan slice-views
 	$(SIGNOFF) run signoff/cvf_slice.toml -j 6 --out build/signoff/cvf_slice.full
 
-# The top's ECO repairs on the parasitics that sign-off extracts from the
-# base database, so a partial run extracts them first.
+# The top's first ECO round repairs on the parasitics that sign-off
+# extracts from the base database, so a partial run extracts them first.
+# The second round, of threshold swaps alone, repairs against a partial run
+# of the first round's database: its parasitics, its FF reference for the
+# outputs, and its shift-mode hold reports.
 signoff-top: signoff-slice
 	$(MAKE) top-place
 	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
 	$(MAKE) top-eco TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
+	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco --only parasitics -j 2 --out build/signoff/cvf_top.eco_parasitics
+	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_parasitics
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 # The own checks run whatever the top's sign-off verdict, each of them

@@ -961,6 +961,65 @@ Lead D of the forwarded clocks on this layout (``FIGURE clock_lead``):
 The interface specification's table now gives each of these 15 ps either
 side, rounded to 5 ps.
 
+Flat run on the ECO of top rebuild 3
+------------------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild3_eco
+TOP_SIGNOFF_RESULTS=build/top3/results/asap7/cvf_top/eco`` with the top's
+SPEFs from its sign-off run (``build/signoff/cvf_top.rebuild3_eco``) and
+the slice's from *Slice sign-off run 3*, constraints of commit af4f07b.
+This is the database that sign-off read last; every driver is annotated.
+``flat-timing: FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +5.6
+     - -17.4 (127 endpoints)
+     - +12.9
+     - 1,029 of 2,336 pins fail, worst -44.0 at ``u_slice_0/cur_data[1]``
+   * - func FF hold
+     - +7.0
+     - +2.0
+     - -5.5 (5 ``fused_*`` outputs)
+     - 128 pins fail (all lanes of slice 7), worst -3.1 at
+       ``u_slice_7/hist_data[48]``
+   * - shift SS setup
+     - +9,064.9
+     - +7,290.2
+     - +7,557.2
+     - not checked in shift
+   * - shift FF hold
+     - +7.0
+     - +32.5
+     - +4.8
+     - not checked in shift
+
+Against the run on the base (*Flat run on top rebuild 3*), the ECO's
+clock trims took the worst path across from -28.4 to -17.4 ps and the
+worst SS lane budget from -55.7 to -44.0 ps (slice 0 moved 12 ps later),
+while slice 7, trimmed later too, now misses its lanes' FF budget by up
+to 3.1 ps. The worst path across is ``hist_data[33]`` into
+``u_slice_0/history_west[33]``, which sign-off passes through the slice's
+timing model (setup +8.3 ps there over the whole top): flat timing reads
+this lane about 25 ps worse than the model does. In shift mode the top's
+hold passes here (+4.8 ps), with the port delays of ``scan_clk``
+referred to ``line_sideband[53]``; sign-off, which takes another reference
+register at FF, reads ``rst_n`` into the fusion reset synchronizer at
+-1.9 ps. The slices' ``rst`` inputs miss their SS budget on slices 5, 6
+and 7 (-16.6 to -31.8 ps).
+
+The lead of the forwarded clocks stays inside the interface table's
+ranges at every corner: ``clk_out_west`` 429.0, 325.1 and 266.2 ps,
+``clk_out_east`` 400.2, 296.9 and 237.2 ps at SS, TT and FF.
+
 Lane room in the slice and the top's clock paths to the slices
 ---------------------------------------------------------------
 

@@ -557,6 +557,36 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - DRC, LVS and routing clean
      - 2,639.7 (cells)
+   * - top rebuild 3, second ECO round with buffers
+     - ECO on sign-off's parasitics of the first round (67e7928): 10
+       buffers; detailed route did not converge (677 violations from the
+       fifteenth pass on), stopped when the machine ran out of memory
+     - cvf_top
+     - +6.9 (input)
+     - -
+     - +3.7 (input)
+     - -
+     - 677 (router)
+     - -
+   * - top rebuild 3, second ECO round of swaps
+     - ECO of threshold swaps alone (8d13d1d): 9 swaps, no wire changed
+     - cvf_top
+     - +6.9
+     - 0
+     - +4.3
+     - -
+     - -
+     - -
+   * - top sign-off on rebuild 3's swap round
+     - whole run (``cvf_top.rebuild3_eco2``), SIGNOFF OPEN: 28 pass, only
+       the ``ir`` row open (``tool:``)
+     - cvf_top
+     - +8.3 (func SS)
+     - -
+     - +0.5 (shift FF), +4.3 (func FF)
+     - -
+     - DRC, LVS and routing clean
+     - 2,639.7 (cells)
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

@@ -600,4 +600,15 @@ same netlist against the top's synthesized netlist of rebuild 3
   PASS: 4 capture patterns, 41291 flops each, equal to the synthesized netlist
   PASS: scan capture of cvf_top
 
-It simulated in 4,208 s. ``scan-fanout-top`` was not run on rebuild 3.
+It simulated in 4,208 s.
+
+``scan-fanout-top``, by its script on the same netlist with the slice of
+route 4 (commit af4f07b's scripts)::
+
+  PASS: cur_data, hist_data reach scan flop D pins only in cvf_slice, cvf_top
+  PASS: fanout of the cvf_top input ports
+
+Every data input of the top still reaches only scan flop ``D`` pins, the
+lanes through the slices' pins; ``scan_en`` reaches 2,763 scan flop ``SE``
+pins and 109 clock gate test enables of the top, and the slices'
+``scan_en`` pins.

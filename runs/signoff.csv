@@ -18,10 +18,10 @@ cvf_top,core_area_um2,196561
 cvf_top,die_area_um2,196610
 cvf_top,excepted_endpoints,4957
 cvf_top,exceptions,18
-cvf_top,hold_slack_ns,-0.00552
+cvf_top,hold_slack_ns,0.000472
 cvf_top,max_delays_ns,5.941
 cvf_top,period_ns,16
-cvf_top,power_mw,434.024
+cvf_top,power_mw,434.02
 cvf_top,setup_slack_ns,0.008253
 cvf_top,synth_cells,13296
 cvf_top,timed_endpoints,12068

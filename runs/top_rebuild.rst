@@ -607,3 +607,125 @@ in this session.
 
 Figures of this run: cell area 2,639.7 um2, power 434.0 mW, wire length
 216,626 um, 18 exceptions on 4,957 endpoints.
+
+Second ECO round on rebuild 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recipe of ``make top-eco2`` (flow of 67e7928) on
+``build/top3/results/asap7/cvf_top/eco``, with
+``TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.rebuild3_eco``, 8 threads,
+from 02:37 UTC. The recipe's commands were run by hand with
+``TOP_WORK=build/top3``, because the first round's stamp in that folder
+was made by the flow of 8d6c18e and make would have run it again.
+
+What the round read, on sign-off's parasitics of the first round's
+database:
+
+* Setup +6.9 ps and hold +3.7 ps in func mode, no slew or capacitance
+  violation.
+* Sign-off's FF reference, ``line_sideband[168]``, follows the flow's
+  reference ``u_refill_seq/hist_row[8]`` by 8.3 ps. Against it the session
+  read ``fused_disp[6]`` at -4.6 ps, ``fused_disp[0]`` -2.7,
+  ``fused_sol`` -2.4, ``fused_disp[1]`` -2.1, ``fused_sof`` -2.0, and
+  ``fused_conf[2]`` and ``fused_disp[7]`` +2.4 and +2.5. Sign-off had
+  read the first five 0.6 to 1.2 ps worse (-5.5, -3.6, -3.2, -3.0,
+  -2.9 ps).
+* From sign-off's shift-mode hold reports: ``u_fuse_reset_sync/reset_meta``
+  D at -1.9 ps and ``bc_wr_half[1]`` SI at +4.8 ps, both under the 5 ps
+  margin.
+
+It added 10 ``BUFx2``: 8 ahead of 7 output port buffers (two on
+``fused_disp[6]``, which read +4.5 ps after the first), and one ahead of
+each shift-mode endpoint. There was no clock trim and no repair. 229 nets
+lost their wires.
+
+Detailed routing did not converge:
+
+* First attempt, keeping the other wires: 999 violations after the first
+  pass (19 min), 692 after the second; in the third the router stopped at
+  a pin without access (DRT-1231, the SE pin of
+  ``u_ring_node/gen_gate[12].word[1]``).
+* The retry dropped the wires of that cell's nets and its neighbours'
+  (clock nets among them) and routed again: 10,179 violations after the
+  first pass, 956 after the fourth, 684 after the eleventh and 677 from the
+  fifteenth to the fifty-fifth. Metal spacing on M1 (252) and M2 (about
+  380) made most of them from the first attempt's first pass on, spread
+  over the whole die, while the first round had ended with none.
+* At 05:15 UTC the router was killed by the kernel (exit 137) when the
+  machine ran out of memory: two whole-die design-rule check sessions,
+  started alongside to find the violations, took the memory that it
+  needed. It would have ended with violations.
+
+What was checked for the cause: the design-rule check of the router
+(``check_drc``) around each of the 10 new cells, on the database as the
+round left it before routing, finds nothing. Over the whole die it finds
+229 markers on the first round's final database and 227 on the base's
+(in the band and the ring node), both of which pass sign-off's DRC and
+routing, so those markers do not tell the two apart. The cause of the M1
+and M2 spacing violations is not known.
+
+The second round became a round of threshold swaps alone, below, which
+changes no wire.
+
+Second ECO round of threshold swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same recipe with ``CVF_ECO_SWAPS_ONLY=1`` (flow of 8d13d1d, run by
+hand as above, 05:35 to 05:43 UTC with the final report and the GDS). It
+read the same input as the round with buffers and made 9 threshold swaps,
+L to R, with no cell moved and no wire changed:
+
+* The port buffers of ``fused_conf[2]``, ``fused_disp[0]``,
+  ``fused_disp[1]`` and ``fused_disp[6]`` (``output1120``,
+  ``output1638``, ``output1639``, ``output1644``).
+* Four clock buffers of the east gate's branch, ahead of its clock gate
+  (``u_east_gate/wire2315``, ``delaybuf_39`` to ``delaybuf_41``), which
+  clocks every ``fused_*`` register later; the design's worst setup and
+  hold stayed where they were.
+* ``input1096``, the buffer of ``rst_n`` on the shift-mode path that
+  sign-off reported at -1.9 ps. The path to ``bc_wr_half[1]`` SI has no
+  cell left to slow.
+
+Against sign-off's FF reference the session then read every output at
++5.6 ps or more (``fused_disp[6]`` from -4.6 to +6.6 ps), setup +6.9 ps
+and hold +4.3 ps in func mode. The shift-mode paths are not timed in the
+session; sign-off judges them.
+
+Top sign-off on rebuild 3's swap round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cvf_top.toml -D top_work=build/top3 -D
+top_variant=eco2 -j 8 --record --out build/signoff/cvf_top.rebuild3_eco2``
+(configuration of 8d13d1d, 05:42 to 06:26 UTC)::
+
+  SIGNOFF OPEN cvf_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but ``ir`` passes, DRC (2,627 s, 0 violations), LVS, routing
+(0 router violations), electrical, clocks, crossings, sdc, constrained,
+exceptions, equiv, gatesim, levels and goals among them. ``ir`` is the
+pending row whose reason starts with ``tool:`` (*Top static IR drop with
+split slice pins*): 5.49% at ``u_slice_0`` on VDD and 4.16% at
+``u_slice_7`` on VSS. The slack items that had failed, in the tool's
+words::
+
+  pass output_hold/func/FF | 0.004465 ns (at least 0), fused_sol$_DFF_P_/QN to fused_sol
+  pass hold/shift/FF | 0.000472 ns (at least 0), rst_n to u_fuse_reset_sync/reset_meta$_DFF_P_/D
+
+The others: setup +8.3 ps at func SS (``hist_data[33]`` into slice 0),
+hold +4.3 ps at func FF, port skew of ``clk_fuse`` 35.1 ps at SS against
+47.05 ps, clock slew 45.3 ps at TT against 60 ps. Figures: power
+434.0 mW on ``test=workload`` at TT, cell area 2,639.7 um2, wire length
+216,626 um, 208,404 vias; ``record`` wrote them to ``runs/signoff.csv``.
+The shift-mode hold of ``rst_n`` passes by 0.5 ps: the swap of its input
+buffer gave 2.4 ps, against the 5 ps margin that the round aims at for
+outputs, since no cell of that path was left to slow.
+
+The grid's current file shows where the check feeds a slice's current:
+at the centre node of each of the slice's M6 straps, whence it flows out
+to both sides, as in these lines of ``ir/VDD.current.csv`` at
+``u_slice_0``'s worst point (layer, x, y of both nodes, amperes)::
+
+  M6,150.7680,590.6550,M6,156.7200,590.6550,3.471e-03
+  M6,156.7200,590.6550,M6,159.7680,590.6550,4.229e-03
+  M6,150.7680,596.0550,M6,156.7200,596.0550,3.066e-03
+  M6,156.7200,596.0550,M6,159.7680,596.0550,3.603e-03
