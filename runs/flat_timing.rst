@@ -1020,6 +1020,52 @@ The lead of the forwarded clocks stays inside the interface table's
 ranges at every corner: ``clk_out_west`` 429.0, 325.1 and 266.2 ps,
 ``clk_out_east`` 400.2, 296.9 and 237.2 ps at SS, TT and FF.
 
+Flat run on the swap round of top rebuild 3
+-------------------------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild3_eco2
+TOP_SIGNOFF_RESULTS=build/top3/results/asap7/cvf_top/eco2`` with the
+top's SPEFs from its sign-off run (``build/signoff/cvf_top.rebuild3_eco2``)
+and the slice's from *Slice sign-off run 3*, commit 535f0cb. This is the
+database that gives ``SIGNOFF OPEN cvf_top`` with only the ``ir`` row
+open. ``flat-timing: FAIL``, on the slice budgets and the lanes alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +5.6
+     - -17.4 (127 endpoints)
+     - +12.9
+     - 1,029 of 2,336 pins fail, worst -44.0 at ``u_slice_0/cur_data[1]``
+   * - func FF hold
+     - +7.0
+     - +2.0
+     - +4.3
+     - 128 pins fail (the lanes of slice 7), worst -3.1 at
+       ``u_slice_7/hist_data[48]``
+   * - shift SS setup
+     - +9,064.9
+     - +7,290.2
+     - +7,557.2
+     - not checked in shift
+   * - shift FF hold
+     - +7.0
+     - +32.5
+     - +4.8
+     - not checked in shift
+
+The swaps mended the top's output hold at FF (-5.5 to +4.3 ps) and
+changed nothing else that flat timing reads. Lead D: ``clk_out_west``
+429.0, 325.1 and 266.2 ps, ``clk_out_east`` 401.1, 297.4 and 237.5 ps at
+SS, TT and FF, inside the interface table's ranges.
+
 Lane room in the slice and the top's clock paths to the slices
 ---------------------------------------------------------------
 

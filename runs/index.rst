@@ -598,4 +598,5 @@ route 3 and ECOs 1 and 2 are in *Top clock tree and routing*, ECOs 3 and 4
 in *Top routed ECO*, the top's sign-off runs in *Top sign-off run 1* (with
 run 2 after it), and the proof behind the LOCK exception in *Proof of the
 LOCK hold exception*. Slice routes 2 and 3 are in *Slice rebuild for the
-forwarded clocks*, and the top trials in *Top rebuild*.
+forwarded clocks*, the top trials in *Top rebuild*, and the clean build
+in *Release runs*.

@@ -244,3 +244,29 @@ On rebuild 3's routed database before its ECO
   2.350 mV (0.336%), ``u_pll/VSS`` 2.494 mV (0.356%), against 1.5%.
 * ``make clock-lead`` with the interface table's new ranges: PASS at SS,
   TT and FF on both ports (*Flat run on top rebuild 3*).
+
+On the signed-off database after both ECO rounds
+(``build/top3/results/asap7/cvf_top/eco2/6_final.odb``, commit 535f0cb's
+scripts):
+
+* ``make top-check-layout``: PASS. SLVT 15.0% of the top's 18,731 own
+  cells and 17.0% of the slice's 32,820; slice utilization 54.29%; the
+  PLL halo and the layers over it clean.
+* ``make top-check-pll-ir`` on its sign-off run
+  (``build/signoff/cvf_top.rebuild3_eco2``): PASS, ``u_pll/VDD``
+  2.350 mV (0.336%), ``u_pll/VSS`` 2.494 mV (0.356%).
+* ``make top-check-ir``: FAIL, it stops. OpenSTA's power at TT, with the
+  inputs at 0.1 transitions a cycle, gives ``u_pll`` an infinite
+  switching power and the top's own cells 353.4 mW, where the same check
+  read 8.5 mW on rebuild 2's database; the grid solver then returns
+  ``-nan`` for the average voltage of both rails, and the check ends on
+  that value::
+
+    Average voltage  : -nan V
+    Error: check_top_ir.tcl, 448 can't use non-numeric floating-point value as operand of "-"
+
+  Before this run the check subtracted the macros' power from the
+  design's and stopped one step earlier on the infinite value; it now
+  sums the top's own groups and fails on any that is not finite. The
+  cause of the infinite power has not been found, so the own check that
+  stands in for the ``ir`` row has no result on rebuild 3.

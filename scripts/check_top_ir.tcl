@@ -242,11 +242,26 @@ read_sdc $sdc
 estimate_parasitics -placement
 set_power_activity -input -activity $input_activity
 set design [sta::design_power [sta::cmd_scene]]
-set top_total [lindex $design 3]
-# Read the macro group, which follows a clock group in this OpenSTA
+# The groups' totals: sequential, combinational, clock (in this OpenSTA),
+# macro and pad, after the design's own. The top cells are every group but
+# the macros, whose power comes from the slices' sign-off run and the PLL's
+# data sheet below. On top rebuild 3 OpenSTA read the PLL's switching power
+# as infinite, so the top cells are summed rather than taken from the
+# design's total less the macros.
+set groups [expr {[llength $design] == 24 ? {4 8 12 20} : {4 8 16}}]
 set macro_total [lindex $design [expr {[llength $design] == 24 ? 19 : 15}]]
-puts [format "Top cells: %.3f mW from OpenSTA at TT, inputs at %.2f transitions a cycle, clocks from %s (macros' own Liberty %.3f mW)" \
-  [expr {1e3 * ($top_total - $macro_total)}] $input_activity $sdc [expr {1e3 * $macro_total}]]
+set top_total 0.0
+foreach group $groups {
+  set value [lindex $design [expr {$group + 3}]]
+  if {![string is double -strict $value] || $value != $value || abs($value) > 1e3} {
+    fail "OpenSTA gives the top cells' power group at $group as $value"
+    finish
+  }
+  set top_total [expr {$top_total + $value}]
+}
+puts [format "Top cells: %.3f mW from OpenSTA at TT, inputs at %.2f transitions a cycle, clocks from %s (macros' own Liberty %s mW)" \
+  [expr {1e3 * $top_total}] $input_activity $sdc \
+  [expr {[string is double -strict $macro_total] && abs($macro_total) < 1e3 ? [format %.3f [expr {1e3 * $macro_total}]] : $macro_total}]]
 
 # Power of the slices and the PLL
 if {[catch {exec python3 -c {

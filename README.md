@@ -9,19 +9,20 @@ and eight hardened copies of `cvf_slice`, each owning 8 disparity planes in
 eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 `clk_out_east`, carry the fusion clock to the neighbours on the data ports.
 
-![Routed top of rebuild 3, before its ECO: eight slices, the band with the PLL in the middle](runs/top_routed.png)
+![Routed top of rebuild 3 after its ECO rounds: eight slices, the band with the PLL in the middle](runs/top_routed.png)
 
 The design is **not signed off**. The slice gives `SIGNOFF PASS cvf_slice`
-(*Slice sign-off run 3*). The top was rebuilt from its RTL a third time
-with the flow fixes listed under Closed (*Top rebuild 3*, flow of c198d7b),
-routed with no violation, and repaired by the routed ECO (flow of
-8d6c18e). The sign-off run on the ECO's database
-(`build/signoff/cvf_top.rebuild3_eco`) ends in `SIGNOFF FAIL cvf_top`
-on slack alone: 5 `fused_*` outputs miss hold at FF by up to 5.5 ps, and
-one shift-mode hold path by 1.9 ps; every other check passes, among them
-DRC, LVS, routing, electrical, clocks, crossings, sdc and `levels`,
-and the `ir` row is pending. The picture above is rebuild 3 before its
-ECO, which changed 41 cells.
+(*Slice sign-off run 3*). The top, rebuilt from its RTL a third time (flow
+of c198d7b), routed with no violation and repaired by two routed ECO
+rounds, gives `SIGNOFF OPEN cvf_top (not signed off): 28 passed; open:
+ir` (`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d):
+every check passes but `ir`, whose pending row records that the tool
+feeds each slice's current in at the centre of its straps (5.49% VDD,
+4.16% VSS), with the project's own IR check standing in. Flat timing of
+both levels still fails: a history lane into slice 0 misses setup by
+17.4 ps, and the slice lane budgets are missed at SS on every slice (up
+to 44.0 ps) and at FF on slice 7 (3.1 ps). The picture above is that
+database.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -33,11 +34,13 @@ checkers, which synthesis drops).
 
 Slice figures come from *Slice sign-off run 3*, on the slice built by the
 flow of commit 2fb19b5 (slice route 4, whose netlist and timing views equal
-route 3's). Top figures come from *Top rebuild 3*, built by the flow of c198d7b and
-repaired by the ECO of 8d6c18e, and from the sign-off run on the ECO's
-database (`build/signoff/cvf_top.rebuild3_eco`, configuration of
-8d6c18e), with the run before the ECO (`build/signoff/cvf_top.rebuild3`)
-where named. Flat timing ran on the database before the ECO. Timing is setup at the
+route 3's). Top figures come from *Top rebuild 3*, built by the flow of
+c198d7b, repaired by the ECO of 8d6c18e and the round of threshold swaps
+of 8d13d1d, and from the sign-off run on that database
+(`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d), with
+earlier runs where named. Flat timing and the views come from the same
+database (*Flat run on the swap round of top rebuild 3*, commit 535f0cb).
+Timing is setup at the
 slow corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
 at the fast corner; before routing it uses estimated wires. At the top it
 rests on the slices' timing models, and everything rests on the
@@ -59,10 +62,10 @@ typical-only SRAM view.
 | Top after the clock tree | met | setup +0.37 ps, hold +7.35 ps (estimated wires); 12 leaves split; shift-mode trees 12.7 ps apart | Top rebuild 3 |
 | Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
 | Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
-| Top sign-off, routed | SIGNOFF PASS | FAIL on the ECO's database: every check but slack passes (`ir` pending); output hold -5.5 ps at FF on 5 `fused_*` outputs, shift hold -1.9 ps on one path; setup, func hold and port skew met. Before the ECO: setup -27.4 ps, output hold -22.2 ps, port skew 51.2 ps | `build/signoff/cvf_top.rebuild3_eco`; `build/signoff/cvf_top.rebuild3` |
-| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL on rebuild 3 before its ECO: setup across -28.4 ps, in the top -27.4 ps (func SS); hold across +8.5 ps, in the top -22.2 ps (func FF, `fused_*`); shift hold -5.1 ps in the top; lane budgets missed at SS on every slice by 5 to 56 ps (1,032 pins), met at FF (worst +3.9 ps); hold inside slices +7.0 ps | Flat run on top rebuild 3 |
-| Lead D of the forwarded clocks | in the interface table's range | west 425.2/322.3/264.4 ps, east 395.8/293.8/235.2 ps at SS/TT/FF on rebuild 3 before its ECO; the table gives each 15 ps either side | Flat run on top rebuild 3 |
-| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles); 4 capture patterns of 41,291 flops equal to the synthesized netlists | Scan simulation, Top rebuild 3 (ECO netlist) |
+| Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +8.3 ps, hold +4.3 ps (func FF), +0.5 ps (shift FF), output hold +4.5 ps, port skew 35.1 ps of 47.05, clock slew 45.3 ps of 60; DRC, LVS and routing clean; 434.0 mW, cell area 2,639.7 um2. The first ECO round alone failed on output hold (-5.5 ps) and shift hold (-1.9 ps) | `build/signoff/cvf_top.rebuild3_eco2`; `build/signoff/cvf_top.rebuild3_eco` |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL: setup across -17.4 ps (`hist_data[33]` into slice 0, 127 endpoints), in the top +12.9 ps, inside slices +5.6 ps (func SS); hold across +2.0 ps, in the top +4.3 ps, inside slices +7.0 ps (func FF); shift passes (hold +4.8 ps); lane budgets missed at SS on every slice, 1,029 pins, worst -44.0 ps, and at FF on slice 7's lanes, 128 pins, worst -3.1 ps | Flat run on the swap round of top rebuild 3 |
+| Lead D of the forwarded clocks | in the interface table's range | west 429.0/325.1/266.2 ps, east 401.1/297.4/237.5 ps at SS/TT/FF, inside the table's ranges | Flat run on the swap round of top rebuild 3 |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles) and the input fanout check passes on the signed-off netlist; 4 capture patterns of 41,291 flops equal to the synthesized netlists on the first ECO round's netlist | Scan simulation, Top rebuild 3 |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -91,11 +94,12 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS) |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses and is the database signed off |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`), and `top-eco2` mends by threshold swaps alone what a sign-off run of that database (`TOP_ECO2_SIGNOFF_DIR`) still reports; its database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
 | `make flat-timing`, `clock-lead` | both netlists in `sta` with each slice's SPEF: setup at SS and hold at FF in both modes, every slice port against its budget in all eight places, and the forwarded clocks' lead D at SS, TT and FF against the interface specification |
+| `make slice-lanes`, `slice-clock-paths` | the lanes' own slack inside the signed-off slice at SS and FF, the room it leaves for its lane budgets; the cell and wire delay of the top's clock path to each slice at SS and FF |
 | `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps`, `top-check-ir` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's; the top's static IR drop with each slice's load spread along its supply straps |
 | `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan checks on the placed levels |
 | `make views` | hand-off views of both levels and the PLL, with the slice budgets and a manifest, in `build/views` |
@@ -173,43 +177,52 @@ inputs changes.
   guide.
 - The hold exception on the PLL's `LOCK` is proved on a netlist (`make
   exceptions`, which `make exceptions-bad` shows failing).
+- Top timing closed in sign-off: every slack item of both modes at all
+  three corners passes on rebuild 3 after its two ECO rounds. The second
+  round (`make top-eco2`) reads a sign-off run of the first round's
+  database, takes the outputs' hold against the reference register that
+  sign-off names at FF, and mends by threshold swaps alone, so no wire
+  changes: four port buffers, four clock buffers of the east gate's
+  branch and the buffer of `rst_n`, 9 swaps in all.
+- The hand-off views rebuilt from that database with its manifest
+  (`make views`), the budget page and the integration guide's pin map
+  regenerated from them; `scan-fanout-top`, shift and random shift pass
+  on its netlist.
 
 ## Open
 
-- The top is not signed off. The sign-off run on rebuild 3's ECO
-  (`build/signoff/cvf_top.rebuild3_eco`) fails on slack only:
-  - output hold at FF: `fused_disp[6]` -5.5 ps and four more outputs
-    (18.2 ps in all). Their registers sit on the east gate's branch,
-    22.8 ps ahead of the register that sign-off takes as the outputs'
-    reference at FF. The ECO counted the reference's offset (6.8 ps) on
-    the database before its own clock trims, and sign-off's reference
-    lies a further 9.2 ps later, so the outputs that the ECO left without
-    a delay buffer miss.
-  - shift-mode hold at FF: `rst_n`, a tester input timed with a 0 ps
-    minimum in shift, into `u_fuse_reset_sync/reset_meta` by 1.9 ps; the
-    ECO repairs in func mode only.
-  The ECO's detailed route revisits the whole top (1 h 44 min), so a
-  second round did not fit in this session.
-- The slice lane budgets cannot all be met by any tree balance. Flat
-  timing on rebuild 3 (*Flat run on top rebuild 3*) shows that a lane
-  keeps about its slice's lead over the top's registers at SS and about
-  its lag behind them at FF, so the budgets (470 and 570 ps at most,
-  -40 ps at least) leave a window of almost nothing, while the slices
-  stand 1 to 39 ps later against the top at FF than at SS. At SS every
-  slice's lanes miss, by 5 to 56 ps; at FF all pass. The budgets have to
-  be derived again with the OCV of both trees and that corner spread,
-  and the slice closed against them.
+- The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
+  pending list stands. Tried again with signoff 1.6d on the final
+  database, the check still feeds each slice's current in at the centre
+  node of each M6 strap (5.49% VDD, 4.16% VSS at the slices), which the
+  current file shows (*Top sign-off on rebuild 3's swap round*).
+  `make top-check-ir` stands in.
+- Flat timing fails on the slice lane budgets and one lane path. On the
+  signed-off database a history lane into slice 0 misses setup by
+  17.4 ps in flat timing (127 endpoints across the edge), which sign-off
+  passes through the slice's timing model; the lane budgets are missed
+  at SS on every slice (1,029 pins, worst -44.0 ps) and at FF on slice
+  7's lanes (worst -3.1 ps). The budgets leave a window of almost nothing
+  (470 and 570 ps at most, -40 ps at least), while the top's clock paths
+  to the far slices carry 41 to 64 ps of wire, whose delay does not
+  scale with the corner, so those slices stand up to 39 ps later against
+  the top's registers at FF than at SS (*Lane room in the slice and the
+  top's clock paths to the slices*). Inside the slice the current lanes
+  keep +135.2 ps of setup at SS, the history lanes +14.5 ps. Closing this
+  takes new budgets or repeated clock legs to the far slices, or both,
+  and a slice and top rebuild.
+- The second ECO round that inserted buffers did not route clean (677
+  router violations, M1 and M2 spacing over the whole die, cause not
+  found); the round of threshold swaps replaced it. The shift-mode hold
+  of `rst_n` passes by 0.5 ps only.
 - The flow's hold repair at global route works on global route's clock
   estimate, which on the trial put the top's registers 43 ps later than
-  routing did and misjudged single slices by up to 22 ps. Rebuild 3 still
-  left the fused outputs' hold to the ECO for that reason.
-- `scan-fanout-top` has not run on rebuild 3; shift, random shift and
-  capture pass on its ECO netlist.
-- The hand-off views have not been rebuilt from rebuild 3.
-- The `ir` row of the pending list stands: tried again with signoff 1.6d,
-  the check still feeds each slice's current in on the centre line of its
-  M6 straps (5.49% VDD, 4.17% VSS at the slices).
-- Release 1.0 has not been made.
+  routing did and misjudged single slices by up to 22 ps.
+- Release 1.0 has not been made. A `make signoff` from a clean checkout
+  of 24fcc56 with an empty build folder signed the slice off again
+  (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
+  3*'s) and matched rebuild 3's global route; it had not finished
+  (*Clean build of 24fcc56*).
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
