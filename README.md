@@ -18,7 +18,8 @@ rounds, gives `SIGNOFF OPEN cvf_top (not signed off): 28 passed; open:
 ir` (`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d):
 every check passes but `ir`, whose pending row records that the tool
 feeds each slice's current in at the centre of its straps (5.49% VDD,
-4.16% VSS), with the project's own IR check standing in. Flat timing of
+4.16% VSS); the project's own IR check, which stood in for it, fails on
+this database. Flat timing of
 both levels still fails: a history lane into slice 0 misses setup by
 17.4 ps, and the slice lane budgets are missed at SS on every slice (up
 to 44.0 ps) and at FF on slice 7 (3.1 ps). The picture above is that
@@ -195,8 +196,12 @@ inputs changes.
   pending list stands. Tried again with signoff 1.6d on the final
   database, the check still feeds each slice's current in at the centre
   node of each M6 strap (5.49% VDD, 4.16% VSS at the slices), which the
-  current file shows (*Top sign-off on rebuild 3's swap round*).
-  `make top-check-ir` stands in.
+  current file shows (*Top sign-off on rebuild 3's swap round*). The
+  own check meant to stand in, `make top-check-ir`, passed on rebuild 2
+  but fails on rebuild 3: OpenSTA's propagated power gives the PLL an
+  infinite switching power and the grid solver returns no voltage
+  (*Layout checks on top rebuild 3*), so the row has no working stand-in
+  now.
 - Flat timing fails on the slice lane budgets and one lane path. On the
   signed-off database a history lane into slice 0 misses setup by
   17.4 ps in flat timing (127 endpoints across the edge), which sign-off
