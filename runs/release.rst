@@ -19,9 +19,12 @@ off, to see how far a clean build reproduces the recorded results.
   at 04:51 UTC): global route's report gives the same wire length
   (251,942 um), setup (-20.42 ps) and hold (+4.78 ps) as *Top rebuild 3*;
   only the run times differ.
+* The top's detailed route (1 h 55 min at 8 threads, beside the other
+  runs): 0 violations, 216,664 um, as rebuild 3's. The final stage's
+  netlist (``base/6_final.v``) is byte for byte rebuild 3's, and its
+  report gives the same setup, -27.41 ps.
 
-At 06:50 UTC it was in the top's detailed route. It ran at commit
-24fcc56, whose sign-off chain still held the second ECO round that
-inserts buffers, so its result would not be the signed-off flow's;
-nothing after global route is recorded here, and release 1.0 has not
-been made.
+It was stopped at 06:57 UTC in the partial sign-off run ahead of the
+first ECO round. It ran at commit 24fcc56, whose sign-off chain still
+held the second ECO round that inserts buffers, so what followed would
+not have been the signed-off flow; release 1.0 has not been made.

@@ -226,8 +226,9 @@ inputs changes.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
   of 24fcc56 with an empty build folder signed the slice off again
   (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
-  3*'s) and matched rebuild 3's global route; it had not finished
-  (*Clean build of 24fcc56*).
+  3*'s) and rebuilt the top up to its final stage with rebuild 3's netlist,
+  byte for byte; it was stopped ahead of the ECO rounds, whose flow has
+  changed since (*Clean build of 24fcc56*).
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
