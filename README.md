@@ -55,7 +55,7 @@ typical-only SRAM view.
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 3 |
 | Top cells | about 16,000 | 15,605 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,636.8 um2 routed | Top rebuild 3, placement and sign-off |
-| SLVT share | at most 32% | top 16.9% placed; slice 17.3% at the first full pass | Top rebuild 3, placement; layout checks of the first pass |
+| SLVT share | at most 32% | top 16.9% placed, 15.0% of 18,731 cells on the signed-off database; slice 17.0% of 32,820 | Top rebuild 3, placement; *Layout checks on top rebuild 3* |
 | Slice utilization | 52% | 52% placed, 54% routed | Slice rebuild, route 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
 | Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 3 |
