@@ -612,3 +612,15 @@ Every data input of the top still reaches only scan flop ``D`` pins, the
 lanes through the slices' pins; ``scan_en`` reaches 2,763 scan flop ``SE``
 pins and 109 clock gate test enables of the top, and the slices'
 ``scan_en`` pins.
+
+On the signed-off netlist, after the round of threshold swaps
+(``build/top3/results/asap7/cvf_top/eco2/6_final.v``, scripts of commit
+535f0cb), by the scripts behind the same targets: ``scan-top`` and
+``scan-top-random`` PASS (18 chains, 4,944 cycles), ``scan-fanout-top``
+PASS, and the capture run against the synthesized netlists, 05:59 to
+07:14 UTC::
+
+  PASS: 4 capture patterns, 41291 flops each, equal to the synthesized netlist
+  PASS: scan capture of cvf_top
+
+It simulated in 4,402 s.

@@ -66,7 +66,7 @@ typical-only SRAM view.
 | Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +8.3 ps, hold +4.3 ps (func FF), +0.5 ps (shift FF), output hold +4.5 ps, port skew 35.1 ps of 47.05, clock slew 45.3 ps of 60; DRC, LVS and routing clean; 434.0 mW, cell area 2,639.7 um2. The first ECO round alone failed on output hold (-5.5 ps) and shift hold (-1.9 ps) | `build/signoff/cvf_top.rebuild3_eco2`; `build/signoff/cvf_top.rebuild3_eco` |
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL: setup across -17.4 ps (`hist_data[33]` into slice 0, 127 endpoints), in the top +12.9 ps, inside slices +5.6 ps (func SS); hold across +2.0 ps, in the top +4.3 ps, inside slices +7.0 ps (func FF); shift passes (hold +4.8 ps); lane budgets missed at SS on every slice, 1,029 pins, worst -44.0 ps, and at FF on slice 7's lanes, 128 pins, worst -3.1 ps | Flat run on the swap round of top rebuild 3 |
 | Lead D of the forwarded clocks | in the interface table's range | west 429.0/325.1/266.2 ps, east 401.1/297.4/237.5 ps at SS/TT/FF, inside the table's ranges | Flat run on the swap round of top rebuild 3 |
-| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles) and the input fanout check passes on the signed-off netlist; 4 capture patterns of 41,291 flops equal to the synthesized netlists on the first ECO round's netlist | Scan simulation, Top rebuild 3 |
+| Top scan runs | every chain shifts, capture passes | on the signed-off netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | Scan simulation, Top rebuild 3 |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
 
 ## Using it
@@ -187,8 +187,8 @@ inputs changes.
   branch and the buffer of `rst_n`, 9 swaps in all.
 - The hand-off views rebuilt from that database with its manifest
   (`make views`), the budget page and the integration guide's pin map
-  regenerated from them; `scan-fanout-top`, shift and random shift pass
-  on its netlist.
+  regenerated from them; shift, random shift, `scan-fanout-top` and the
+  capture run pass on its netlist.
 
 ## Open
 
