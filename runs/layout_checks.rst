@@ -255,18 +255,28 @@ scripts):
 * ``make top-check-pll-ir`` on its sign-off run
   (``build/signoff/cvf_top.rebuild3_eco2``): PASS, ``u_pll/VDD``
   2.350 mV (0.336%), ``u_pll/VSS`` 2.494 mV (0.356%).
-* ``make top-check-ir``: FAIL, it stops. OpenSTA's power at TT, with the
-  inputs at 0.1 transitions a cycle, gives ``u_pll`` an infinite
-  switching power and the top's own cells 353.4 mW, where the same check
-  read 8.5 mW on rebuild 2's database; the grid solver then returns
-  ``-nan`` for the average voltage of both rails, and the check ends on
-  that value::
+* ``make top-check-ir``: FAIL. OpenSTA's power at TT, with the inputs at
+  0.1 transitions a cycle, first gave ``u_pll`` an infinite switching
+  power: its ``LOCK`` output has no clock, so OpenSTA took it as a source
+  with the inputs' activity over no period. The grid solver then returned
+  ``-nan`` and the check stopped on it (``Average voltage  : -nan V``).
+  The check now sums the top's own power groups and fails on any that is
+  not finite, and gives ``LOCK`` a density of zero (it changes only when
+  the PLL gains or loses lock). Run again (commit of this record)::
 
-    Average voltage  : -nan V
-    Error: check_top_ir.tcl, 448 can't use non-numeric floating-point value as operand of "-"
+    Top cells: 353.256 mW from OpenSTA at TT, inputs at 0.10 transitions a cycle, ...
+    FAIL: VDD worst: 169.64 mV = 24.234% at wire2162/VDD (84.4020, 625.5900) M1, over 1124990 pins, limit 2.0%
+    VDD slices: 3.43 to 6.02 mV over 8 slices
+    pass: VDD at u_pll/VDD: 6.05 mV = 0.864% at (153.7680, 313.5120) M1, limit 1.5%
+    FAIL: VSS worst: 478.75 mV = 68.392% at input1080/VSS (44.8200, 626.9400) M1, over 1124990 pins, limit 2.0%
+    VSS slices: 3.25 to 6.03 mV over 8 slices
+    pass: VSS at u_pll/VSS: 7.43 mV = 1.061% at (159.7680, 313.5120) M1, limit 1.5%
 
-  Before this run the check subtracted the macros' power from the
-  design's and stopped one step earlier on the infinite value; it now
-  sums the top's own groups and fails on any that is not finite. The
-  cause of the infinite power has not been found, so the own check that
-  stands in for the ``ir`` row has no result on rebuild 3.
+  With each slice's load spread along its straps the slices drop 3.25 to
+  6.03 mV (0.46 to 0.86%), as on rebuild 2. The misses are top cells at
+  the north edge (a repeater and a port buffer in the top row), under a
+  top-cell power of 353.3 mW, where the same check read 8.5 mW on
+  rebuild 2's database and sign-off's simulated workload gives the whole
+  top's own cells about 6.5 mW. OpenSTA's propagated activity reaches up
+  to 7.7e9 transitions a second on the PLL's divider inputs, more than the
+  clock's rate; why it grew so on rebuild 3 has not been found.

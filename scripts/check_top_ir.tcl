@@ -241,6 +241,11 @@ puts "Resistance from $platform/setRC.tcl, M8 and M9 at 0.01 kohm/um"
 read_sdc $sdc
 estimate_parasitics -placement
 set_power_activity -input -activity $input_activity
+# The PLL's LOCK output has no clock, so OpenSTA takes it as a source with
+# the inputs' activity over no period, an infinite density (top rebuild 3).
+# The flag changes only when the PLL gains or loses lock, which is rare
+# against any clock, so it is taken at a density of zero.
+set_power_activity -pins [get_pins u_pll/LOCK] -density 0
 set design [sta::design_power [sta::cmd_scene]]
 # The groups' totals: sequential, combinational, clock (in this OpenSTA),
 # macro and pad, after the design's own. The top cells are every group but

@@ -18,8 +18,9 @@ rounds, gives `SIGNOFF OPEN cvf_top (not signed off): 28 passed; open:
 ir` (`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d):
 every check passes but `ir`, whose pending row records that the tool
 feeds each slice's current in at the centre of its straps (5.49% VDD,
-4.16% VSS); the project's own IR check, which stood in for it, fails on
-this database. Flat timing of
+4.16% VSS); the project's own IR check, which stood in for it, puts the
+slices under 0.9% but fails on this database at top cells whose power it
+overestimates. Flat timing of
 both levels still fails: a history lane into slice 0 misses setup by
 17.4 ps, and the slice lane budgets are missed at SS on every slice (up
 to 44.0 ps) and at FF on slice 7 (3.1 ps). The picture above is that
@@ -198,10 +199,13 @@ inputs changes.
   node of each M6 strap (5.49% VDD, 4.16% VSS at the slices), which the
   current file shows (*Top sign-off on rebuild 3's swap round*). The
   own check meant to stand in, `make top-check-ir`, passed on rebuild 2
-  but fails on rebuild 3: OpenSTA's propagated power gives the PLL an
-  infinite switching power and the grid solver returns no voltage
-  (*Layout checks on top rebuild 3*), so the row has no working stand-in
-  now.
+  and fails on rebuild 3. With each slice's load spread along its straps
+  the slices drop 0.46 to 0.86%, but top cells in the top row miss
+  (24.2% VDD, 68.4% VSS) under OpenSTA's propagated activity, which puts
+  the top's own cells at 353 mW, against 8.5 mW on rebuild 2 and about
+  6.5 mW in sign-off's workload (*Layout checks on top rebuild 3*). The
+  cause of that estimate has not been found, so the row has no passing
+  stand-in now.
 - Flat timing fails on the slice lane budgets and one lane path. On the
   signed-off database a history lane into slice 0 misses setup by
   17.4 ps in flat timing (127 endpoints across the edge), which sign-off
