@@ -280,3 +280,58 @@ scripts):
   top's own cells about 6.5 mW. OpenSTA's propagated activity reaches up
   to 7.7e9 transitions a second on the PLL's divider inputs, more than the
   clock's rate; why it grew so on rebuild 3 has not been found.
+
+The IR check's power and its Liberty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes, each from a run on the swap round's database and its
+sign-off run (``build/signoff/cvf_top.rebuild3_eco2``):
+
+* The top cells now take the power that the sign-off run gave each of them
+  (``power/instances.tsv``, its simulated workload at TT, 6.533 mW over
+  1,124,981 cells) instead of OpenSTA's propagated activity. The check
+  fails on a line that it cannot read, a power that is not a finite number
+  from 0 to 1 W, a top cell that the file does not list, a listed cell that
+  the database does not hold, or a cell whose master differs.
+  With that power alone the check still failed, at other top cells:
+  ``u_ring_node/_4285_`` 244.49 mV VDD (34.9%), ``input1081`` 466.16 mV
+  VSS, and ``u_pll/VSS`` 2.28%, where the sign-off run's own voltage file
+  reads 0.85 mV and 2.45 mV at those two cells.
+* Scratch sessions on the same database, power, resistance and bump
+  squares found the cause. With the pins of the net turned into wires and
+  the bumps made its pins, the drop stayed at 379 mV at ``wire1972`` (a
+  ``BUFx16f`` of 0.19 uW); with one thread it did not change; with no
+  Liberty read in the session it fell to 37.8 mV worst, against the sign-off
+  run's 38.5 mV at slice 0's pin centre (slice pins as built). The grid
+  solver does not keep to the set power of a cell that has a view. The check
+  now reads no Liberty and sets each layer's resistance on the technology
+  from the kit's ``setRC.tcl`` values (ohm a square from kohm/um at the
+  layer's minimum width, ohm a cut), with M8 and M9 at 0.01 kohm/um as
+  before. Rebuild 2's pass was read with Liberty loaded, so it carries the
+  same fault.
+
+``make top-check-ir TOP_IR_ODB=build/top3/results/asap7/cvf_top/eco2/6_final.odb
+TOP_IR_RUN=build/signoff/cvf_top.rebuild3_eco2`` (commit of this record):
+PASS::
+
+    Top cells: 6.533 mW over 1124981 cells from build/signoff/cvf_top.rebuild3_eco2/power/instances.tsv (1124990 rows)
+    pass: VDD worst: 5.43 mV = 0.775% at FILLER_1545_2831/VDD (152.9280, 417.6900) M1, over 1124990 pins, limit 2.0%
+    VDD slices: 2.82 to 3.78 mV over 8 slices
+    pass: VDD at u_pll/VDD: 2.21 mV = 0.315% at (153.7680, 313.5120) M1, limit 1.5%
+    pass: VSS worst: 7.99 mV = 1.142% at delaybuf_60_clk_fuse/VSS (138.1860, 314.8200) M1, over 1124990 pins, limit 2.0%
+    VSS slices: 2.48 to 3.64 mV over 8 slices
+    pass: VSS at u_pll/VSS: 2.28 mV = 0.326% at (159.7680, 313.5120) M1, limit 1.5%
+
+With one line of the power file set to ``nan``
+(``TOP_IR_POWER`` on a doctored copy), the check fails as it should::
+
+    FAIL: .../badpower/power/instances.tsv: cannot use the line: u_addr_gen/_05658_  AO21x1_ASAP7_75t_R  ...  nan
+    FAIL count: 1
+
+The sign-off command's ``ir`` check was run again on the same database
+with signoff 1.6d (``signoff run signoff/cvf_top.toml -D top_work=build/top3
+--only ir``, ``build/signoff/cvf_top.ir_retry_1226``, 556 s). It reads the
+same figures as before, ``drop/VDD: 5.4937 % (at most 2), 38.5 mV at
+u_slice_0 (156.72, 593.355)`` and ``drop/VSS: 4.1647 %, 29.2 mV at
+u_slice_7 (156.72, 33.309)``, at the slices' pin centres, so the ``ir``
+row stays open with this check standing in.

@@ -56,15 +56,13 @@ if {[setting TOP_IR_PHASE ""] eq "export"} {
 
 set split [setting TOP_IR_SPLIT 1]
 set slice_lef [setting TOP_IR_SLICE_LEF build/top/slice/cvf_slice.lef]
-set slice_lib [file join [file dirname $slice_lef] cvf_slice_typical.lib]
 set bumps [setting TOP_IR_BUMPS signoff/cvf_top.bumps.toml]
 set slice_report [setting TOP_IR_SLICE_REPORT build/signoff/cvf_slice.full/report.json]
-set sdc [setting TOP_IR_SDC flow/top/cvf_top.sdc]
+set power_tsv [setting TOP_IR_POWER build/signoff/cvf_top.full/power/instances.tsv]
 set limit_pct [setting TOP_IR_LIMIT 2.0]
 set pll_limit_pct [setting TOP_IR_PLL_LIMIT 1.5]
 set supply 0.7
 set pll_power [expr {3.0e-3 * $supply}]
-set input_activity [setting TOP_IR_ACTIVITY 0.1]
 set bump_size [setting TOP_IR_BUMP_SIZE 2.0]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -73,7 +71,7 @@ puts "Work folder $work"
 flush stdout
 
 # Check the inputs
-foreach path [list $top_odb $slice_lef $slice_lib $bumps $slice_report $sdc views/pll/cvf_pll.lef views/pll/cvf_pll_tt.lib] {
+foreach path [list $top_odb $slice_lef $bumps $slice_report $power_tsv views/pll/cvf_pll.lef] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -104,20 +102,6 @@ if {$split} {
   puts $message
   set slice_lef $work/cvf_slice_split.lef
 }
-
-# Read the typical corner
-# Sign-off judges power and IR drop at the typical corner unless its
-# configuration names another, and the top's configuration does not.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach path [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
-      read_liberty $path
-    }
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_*.lib]
-}
-read_liberty views/pll/cvf_pll_tt.lib
-read_liberty $slice_lib
 
 # Rebuild the top from DEF
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -198,75 +182,140 @@ if {$unconnected} {
   fail "$unconnected supply pins are not on their rail"
 }
 
-# Check every cell with signal pins has a typical view
-# Taps and other cells without signal pins draw no power and have none.
-set missing {}
-foreach library [[ord::get_db] getLibs] {
-  foreach cell [$library getMasters] {
-    set name [$cell getName]
-    set signals 0
-    foreach mterm [$cell getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals && [llength [get_lib_cells -quiet */$name]] == 0 && $name ni $missing} {
-      lappend missing $name
-    }
-  }
-}
-set used_missing {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name in $missing && $name ni $used_missing} {
-    lappend used_missing $name
-  }
-}
-foreach name $used_missing {
-  fail "no typical Liberty for $name"
-}
 if {$failures} {
   finish
 }
 
 # Layer resistance
-# The kit's values, with M8 and M9 at 0.01 kohm/um (0.4 ohm a square at the
+# The kit's values from its setRC.tcl (kohm/um for a layer at its minimum
+# width, kohm for a cut), set on the technology's layers as ohm a square
+# and ohm a cut, with M8 and M9 at 0.01 kohm/um (0.4 ohm a square at the
 # minimum width), which the kit leaves at zero and sign-off fills in.
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-puts "Resistance from $platform/setRC.tcl, M8 and M9 at 0.01 kohm/um"
-
-# Power of the top cells
-read_sdc $sdc
-estimate_parasitics -placement
-set_power_activity -input -activity $input_activity
-# The PLL's LOCK output has no clock, so OpenSTA takes it as a source with
-# the inputs' activity over no period, an infinite density (top rebuild 3).
-# The flag changes only when the PLL gains or loses lock, which is rare
-# against any clock, so it is taken at a density of zero.
-set_power_activity -pins [get_pins u_pll/LOCK] -density 0
-set design [sta::design_power [sta::cmd_scene]]
-# The groups' totals: sequential, combinational, clock (in this OpenSTA),
-# macro and pad, after the design's own. The top cells are every group but
-# the macros, whose power comes from the slices' sign-off run and the PLL's
-# data sheet below. On top rebuild 3 OpenSTA read the PLL's switching power
-# as infinite, so the top cells are summed rather than taken from the
-# design's total less the macros.
-set groups [expr {[llength $design] == 24 ? {4 8 12 20} : {4 8 16}}]
-set macro_total [lindex $design [expr {[llength $design] == 24 ? 19 : 15}]]
-set top_total 0.0
-foreach group $groups {
-  set value [lindex $design [expr {$group + 3}]]
-  if {![string is double -strict $value] || $value != $value || abs($value) > 1e3} {
-    fail "OpenSTA gives the top cells' power group at $group as $value"
-    finish
+# The session reads no Liberty. With the cells' TT Liberty loaded, the
+# solver read up to 69% of drop at buffers that the sign-off run gives
+# under 1 uW (top rebuild 3's swap round); with the same grid, power and
+# resistance and no Liberty it read the worst drop within 1 mV of the
+# sign-off run's own figure (37.8 against 38.5 mV, at slice 0's pin centre
+# with the slice pins as built). So the solver does not keep to the power
+# set below for a cell that has a view.
+set tech [ord::get_db_tech]
+set rc_values [dict create M8 0.01 M9 0.01]
+set rc_file [open $platform/setRC.tcl]
+while {[gets $rc_file line] >= 0} {
+  if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name value]} {
+    if {![string is double -strict $value] || $value <= 0.0} {
+      fail "$platform/setRC.tcl: cannot use the line: $line"
+      continue
+    }
+    dict set rc_values $name $value
   }
-  set top_total [expr {$top_total + $value}]
 }
-puts [format "Top cells: %.3f mW from OpenSTA at TT, inputs at %.2f transitions a cycle, clocks from %s (macros' own Liberty %s mW)" \
-  [expr {1e3 * $top_total}] $input_activity $sdc \
-  [expr {[string is double -strict $macro_total] && abs($macro_total) < 1e3 ? [format %.3f [expr {1e3 * $macro_total}]] : $macro_total}]]
+close $rc_file
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL" || ![dict exists $rc_values $name]} {
+    fail "no resistance for $name in $platform/setRC.tcl"
+    continue
+  }
+  set value [dict get $rc_values $name]
+  if {[string match M* $name]} {
+    $layer setResistance [expr {$value * 1000.0 * [$layer getWidth] / double($dbu)}]
+  } else {
+    $layer setResistance [expr {$value * 1000.0}]
+  }
+}
+if {$failures} {
+  finish
+}
+puts [format "Resistance from %s, M8 and M9 at 0.01 kohm/um: M1 %.3f ohm a square, V1 %.1f ohm a cut" \
+  $platform/setRC.tcl [[$tech findLayer M1] getResistance] [[$tech findLayer V1] getResistance]]
+
+# Power of the top cells, from the top's sign-off run
+# Each top cell gets the power that the sign-off run gave it (its
+# instances.tsv, from its own simulated workload at TT). OpenSTA's
+# propagated activity, which this check used before, put the top's own cells
+# at 353 mW on top rebuild 3 against about 6.5 mW in sign-off's workload,
+# so the drop that it read there at top-row cells was not the design's.
+# Slices and the PLL get their power below. A row that cannot be read, a
+# power that is not a finite number from 0 to 1 W, a top cell that the run
+# does not list, or a listed cell that the database does not hold fails.
+set power_rows 0
+set top_total 0.0
+set listed [dict create]
+if {[catch {open $power_tsv} tsv]} {
+  fail "cannot read $power_tsv: $tsv"
+  finish
+}
+if {[gets $tsv header] < 0 || $header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+  fail "$power_tsv: header [string map {\t |} $header]"
+  close $tsv
+  finish
+}
+while {[gets $tsv line] >= 0} {
+  set fields [split $line "\t"]
+  set watts [lindex $fields 5]
+  if {[llength $fields] != 6 || ![string is double -strict $watts] || $watts != $watts
+      || $watts < 0.0 || $watts > 1.0} {
+    fail "$power_tsv: cannot use the line: $line"
+    if {$failures > 10} break
+    continue
+  }
+  dict set listed [lindex $fields 0] [list [lindex $fields 1] $watts]
+  incr power_rows
+}
+close $tsv
+if {$failures} {
+  finish
+}
+set unlisted 0
+set mismatched 0
+set applied 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {$master in {cvf_slice cvf_pll}} {
+    dict unset listed $name
+    continue
+  }
+  set signals 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {![dict exists $listed $name]} {
+    if {$signals} {
+      incr unlisted
+      if {$unlisted <= 10} {
+        fail "$name ($master) has no power in $power_tsv"
+      }
+    }
+    continue
+  }
+  lassign [dict get $listed $name] cell watts
+  dict unset listed $name
+  if {$cell ne $master} {
+    incr mismatched
+    if {$mismatched <= 10} {
+      fail "$name is $master in the database and $cell in $power_tsv"
+    }
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set top_total [expr {$top_total + $watts}]
+  incr applied
+}
+if {$unlisted} {
+  fail "$unlisted top cells have no power in $power_tsv"
+}
+if {[dict size $listed]} {
+  fail "[dict size $listed] instances of $power_tsv are not in the database, first [lindex [dict keys $listed] 0]"
+}
+if {$failures} {
+  finish
+}
+puts [format "Top cells: %.3f mW over %d cells from %s (%d rows)" \
+  [expr {1e3 * $top_total}] $applied $power_tsv $power_rows]
 
 # Power of the slices and the PLL
 if {[catch {exec python3 -c {

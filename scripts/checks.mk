@@ -41,8 +41,10 @@ top-bumps:
 # Static IR drop of the top with each slice's load spread along its supply pins
 # Override TOP_IR_ODB for another database and TOP_IR_BUMPS for its bump
 # list. TOP_IR_SPLIT=0 keeps the slice abstract as built, which loads each
-# slice at its pin centres as the sign-off check does.
+# slice at its pin centres as the sign-off check does. The top cells take
+# the power that the sign-off run TOP_IR_RUN gave each of them.
 TOP_IR_ODB   ?= $(TOP_SIGNOFF_RESULTS)/6_final.odb
+TOP_IR_POWER ?= $(TOP_IR_RUN)/power/instances.tsv
 TOP_IR_BUMPS ?= signoff/cvf_top.bumps.toml
 TOP_IR_SPLIT ?= 1
 TOP_IR_WORK  ?= build/ircheck/top
@@ -50,6 +52,6 @@ TOP_IR_WORK  ?= build/ircheck/top
 .PHONY: top-check-ir
 
 top-check-ir:
-	cd $(CHECKS_ROOT) && TOP_IR_ODB=$(TOP_IR_ODB) TOP_IR_BUMPS=$(TOP_IR_BUMPS) \
+	cd $(CHECKS_ROOT) && TOP_IR_ODB=$(TOP_IR_ODB) TOP_IR_BUMPS=$(TOP_IR_BUMPS) TOP_IR_POWER=$(TOP_IR_POWER) \
 	  TOP_IR_SPLIT=$(TOP_IR_SPLIT) TOP_IR_WORK=$(TOP_IR_WORK) \
 	  openroad -no_splash -exit -threads 4 scripts/check_top_ir.tcl
