@@ -79,8 +79,13 @@ the slice configuration does not allow (``unloaded``).
 
 For development, ``make flat-dev-copy`` copies the top's current
 ``4_cts.odb`` (or ``FLAT_DEV_SOURCE``) into ``build/flat/dev``, and ``make flat-timing-dev`` writes a
-netlist and the placement estimate from that copy and runs the same sessions
-into ``build/flat/dev_runs``. Every result there is marked ``ESTIMATE`` (or
+netlist and an estimate of the top's parasitics from that copy and runs the
+same sessions into ``build/flat/dev_runs``. The estimate is the placement
+estimate with clock wires on M5, as the tree stage takes them, or, with
+``FLAT_DEV_GUIDES`` naming a global route's ``route.guide`` (and that
+stage's ``5_1_grt.odb`` as the source), global route's estimate on the
+flow's routing layers. The estimates recorded below before top rebuild 4
+took clock wires at the kit's default of 51 ohm/um. Every result there is marked ``ESTIMATE`` (or
 ``FAIL-ESTIMATE``) and the target exits non-zero. ``FLAT_DEV_SPEF=none``
 leaves the top nets without parasitics. ``FLAT_SESSIONS``,
 ``FLAT_SKIP_SLICE_SPEF`` and ``FLAT_BUDGET_OVERRIDE`` select sessions, leave

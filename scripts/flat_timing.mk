@@ -136,15 +136,20 @@ clock-lead:
 	$(call flat_run,$(FLAT_WORK)/lead,$(FLAT_LEAD_SESSIONS),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_SS),$(FLAT_TOP_SPEF_TT),$(FLAT_TOP_SPEF_FF),FLAT_LEAD_ONLY=1)
 
 # Development runs on a copy of the top's clock-tree database
-# The top has no routing there, so its parasitics are the placement estimate
-# of OpenROAD and every result is marked as an estimate. With
-# FLAT_DEV_SPEF=none the top nets get no parasitics at all. TT sessions are
-# left out: the estimate stands for no corner, so one asked for by
-# FLAT_DEV_SESSIONS gets no top SPEF and fails.
+# The top has no routing there, so its parasitics are an estimate of
+# OpenROAD and every result is marked as an estimate: the placement
+# estimate with clock wires on M5, as the tree stage takes them, or, with
+# FLAT_DEV_GUIDES set to a global route's guides (route.guide beside
+# 5_1_grt.odb, with that database as FLAT_DEV_SOURCE), global route's
+# estimate on the flow's routing layers. With FLAT_DEV_SPEF=none the top
+# nets get no parasitics at all. TT sessions are left out: the estimate
+# stands for no corner, so one asked for by FLAT_DEV_SESSIONS gets no top
+# SPEF and fails.
 FLAT_DEV        := $(FLAT_WORK)/dev
 FLAT_DEV_SOURCE ?= build/top/results/asap7/cvf_top/base/4_cts.odb
+FLAT_DEV_GUIDES ?=
 FLAT_DEV_DB     := $(FLAT_DEV)/4_cts.odb
-FLAT_DEV_SPEF   ?= $(FLAT_DEV)/top_placement.spef
+FLAT_DEV_SPEF   ?= $(FLAT_DEV)/top_estimate.spef
 FLAT_DEV_RUNS   ?= $(FLAT_WORK)/dev_runs
 FLAT_DEV_SESSIONS ?= $(filter-out %:TT,$(FLAT_SESSIONS))
 
@@ -153,9 +158,11 @@ FLAT_DEV_TOP_SPEF = $(if $(filter none,$(FLAT_DEV_SPEF)),,$(FLAT_DEV_SPEF))
 flat-dev-copy:
 	mkdir -p $(FLAT_DEV)
 	cp $(FLAT_DEV_SOURCE) $(FLAT_DEV_DB)
-	sha256sum $(FLAT_DEV_SOURCE) $(FLAT_DEV_DB) > $(FLAT_DEV)/4_cts.sha256
+	rm -f $(FLAT_DEV)/route.guide
+	$(if $(FLAT_DEV_GUIDES),cp $(FLAT_DEV_GUIDES) $(FLAT_DEV)/route.guide)
+	sha256sum $(FLAT_DEV_SOURCE) $(FLAT_DEV_DB) $(FLAT_DEV_GUIDES) > $(FLAT_DEV)/4_cts.sha256
 
-# Write the netlist without physical cells, and the placement estimate
+# Write the netlist without physical cells, and the estimate
 define FLAT_DEV_TCL
 read_db $(FLAT_DEV_DB)
 foreach library {$(FLAT_LIBS_SS)} {
@@ -177,18 +184,27 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $$physical $(FLAT_DEV)/4_cts.v
 source $(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement -spef_file $(FLAT_DEV)/top_placement.spef
+if {[file exists $(FLAT_DEV)/route.guide]} {
+  source flow/top/pre_global_route.tcl
+  read_guides $(FLAT_DEV)/route.guide
+  puts "Estimate: global route, $(FLAT_DEV)/route.guide"
+  estimate_parasitics -global_routing -spef_file $(FLAT_DEV)/top_estimate.spef
+} else {
+  set_wire_rc -clock -layer M5
+  puts "Estimate: placement, clock wires on M5"
+  estimate_parasitics -placement -spef_file $(FLAT_DEV)/top_estimate.spef
+}
 endef
 
 $(FLAT_DEV_DB):
 	@echo "flat-timing-dev: no $(FLAT_DEV_DB), run make flat-dev-copy first"; exit 1
 
-$(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef &: $(FLAT_DEV_DB)
+$(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_estimate.spef &: $(FLAT_DEV_DB)
 	$(file >$(FLAT_DEV)/write_views.tcl,$(FLAT_DEV_TCL))
 	$(FLAT_OPENROAD) -no_splash -no_init -threads $(FLAT_THREADS) -exit $(FLAT_DEV)/write_views.tcl \
 	  > $(FLAT_DEV)/write_views.log 2>&1 || (tail -n 20 $(FLAT_DEV)/write_views.log; exit 1)
 
-flat-timing-dev: $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_placement.spef
+flat-timing-dev: $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_estimate.spef
 	$(call flat_run,$(FLAT_DEV_RUNS),$(FLAT_DEV_SESSIONS),$(FLAT_DEV)/4_cts.v,$(FLAT_DEV_TOP_SPEF),,$(FLAT_DEV_TOP_SPEF),FLAT_ALLOW_NO_TOP_SPEF=1 FLAT_TOP_SPEF_ESTIMATED=1)
 
 # Lane slack inside the signed-off slice at SS and FF

@@ -2,8 +2,9 @@
 #
 # One corner a session: the slice's routed database, sign-off's parasitics
 # of that corner and the slice's functional SDC, whose port budgets set the
-# slack. For each lane group the worst setup and hold slack over all its
-# pins is the room that the slice leaves for a change of that budget: a
+# slack. For each lane group, and for the broadcasts and the reset from
+# the band, the worst setup and hold slack over all its pins is the room
+# that the slice leaves for a change of that budget: a
 # larger maximum input budget takes setup slack, a lower minimum takes hold
 # slack. Written to SLICE_LANES_OUT.
 
@@ -22,12 +23,12 @@ puts $out "Database $::env(SLICE_LANES_ODB)"
 puts $out "Parasitics $::env(SLICE_LANES_SPEF)"
 puts $out "Constraints $::env(SLICE_LANES_SDC)"
 puts $out ""
-puts $out [format "%-12s %-6s %6s %12s  %s" group check pins "worst (ps)" "worst pin"]
+puts $out [format "%-14s %-6s %6s %12s  %s" group check pins "worst (ps)" "worst pin"]
 
 proc lane_row {out group direction side} {
-  set ports [get_ports ${group}\[*\]]
+  set ports [get_ports $group]
   if {![llength $ports]} {
-    error "No ports $group\[*\]"
+    error "No ports $group"
   }
   if {$direction eq "input"} {
     set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -48,9 +49,9 @@ proc lane_row {out group direction side} {
     }
   }
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  puts $out [format "%-12s %-6s %6d %12.1f  %s" $group $check [llength $ports] $worst $worst_pin]
+  puts $out [format "%-14s %-6s %6d %12.1f  %s" $group $check [llength $ports] $worst $worst_pin]
 }
-foreach {group direction} {cur_data input hist_data input fused_data output} {
+foreach {group direction} {cur_data[*] input hist_data[*] input fused_data[*] output bc_* input rst input} {
   foreach side {max min} {
     lane_row $out $group $direction $side
   }

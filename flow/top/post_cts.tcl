@@ -195,7 +195,9 @@ proc ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
 
-# Balance each slice against the top's registers at both corners
+# Repeat the long clock legs to the slices, then balance each slice
+# against the top's registers at both corners
+source [file join [file dirname $::env(POST_CTS_TCL)] slice_clock_legs.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] slice_balance.tcl]
 
 # Balance the two trees in shift mode

@@ -172,6 +172,39 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   if {!$changed} break
 }
+# Trim each slice by the threshold of its delay buffers
+# A delay buffer moves its slice by about 22 ps at the slow corner, too
+# coarse for the few picoseconds that separate setup at slow from hold at
+# fast on the lanes. At the slow corner the same buffer in RVT is about
+# 7 ps slower and in SLVT about 4 ps faster (the Liberty tables at a light
+# load), and RVT's delay falls more from slow to fast, so
+# for each buffer of a slice's chain the stage keeps the flavour that makes
+# the slice's margin largest.
+set ::trim_cells {BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
+proc set_master {inst cell} {
+  replace_cell [get_cells [$inst getName]] $cell
+  estimate_parasitics -placement
+}
+foreach slice $slices {
+  set margin [lindex [slice_margins $slice] 2]
+  foreach buffer [delay_chain $slice] {
+    set best [[$buffer getMaster] getName]
+    foreach cell $::trim_cells {
+      if {$cell eq $best} continue
+      set before [[$buffer getMaster] getName]
+      set_master $buffer $cell
+      set next [lindex [slice_margins $slice] 2]
+      if {$next > $margin + 0.5} {
+        set margin $next
+        set best $cell
+      } else {
+        set_master $buffer $before
+      }
+    }
+  }
+  report_slice $slice "trimmed ([join [lmap buffer [delay_chain $slice] {[$buffer getMaster] getName}] {, }])"
+}
+
 puts "Slices after the balance:"
 foreach slice $slices {
   report_slice $slice "balanced"

@@ -134,10 +134,12 @@ TOP_ORFS_BACKEND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOM
                    NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)'
 
 TOP_CTS_INPUTS = $(TOP_PLACED) $(TOP_BACKEND) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/cvf_top.sdc \
-                 $(TOP_ROOT)/flow/top/pre_cts.tcl $(TOP_ROOT)/flow/top/post_cts.tcl $(TOP_ROOT)/flow/top/slice_balance.tcl \
+                 $(TOP_ROOT)/flow/top/pre_cts.tcl $(TOP_ROOT)/flow/top/post_cts.tcl \
+                 $(TOP_ROOT)/flow/top/slice_clock_legs.tcl $(TOP_ROOT)/flow/top/slice_balance.tcl \
                  $(TOP_VIEWS)/cvf_slice_slow.lib $(TOP_VIEWS)/cvf_slice_fast.lib $(TOP_VIEWS)/cvf_slice_slow.latency \
                  $(TOP_ROOT)/views/pll/cvf_pll_ss.lib $(TOP_ROOT)/views/pll/cvf_pll_ff.lib
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_ROOT)/flow/top/pre_global_route.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_ROOT)/flow/top/pre_global_route.tcl \
+                 $(TOP_ROOT)/flow/top/post_global_route.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_MEND_INPUTS = $(TOP_STAMPS)/route.sha256 $(TOP_ROOT)/flow/top/route_mend.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/mend.sha256 $(TOP_ROOT)/flow/top/final_report.tcl $(TOP_VIEWS)/cvf_slice.gds
