@@ -105,13 +105,14 @@ as the top's do. Each lane budget is the specification's delay at the die
 edge plus an allowance for the top's path to the slice's edge. The clock
 tree stage places each slice's mean register arrival between 5 ps ahead of
 and 15 ps after the mean over the top's registers (*Clock tree* in the
-top's flow). The allowance of 70 ps covers the top's port buffer and wire,
-which *Flat run 3* measured at 23 to 45 ps at the slow corner, and the
-balance.
+top's flow). The first allowance of 70 ps covered the top's port buffer
+and wire, which *Flat run 3* measured at 23 to 45 ps at the slow corner,
+and the balance; the allowances now in force are derived again below from
+flat timing on the signed-off top.
 
 The minima follow from the forwarded clocks. A neighbour register is clocked
 within 30 ps of the top's mean arrival, so an input can change 30 ps before
-it, and 10 ps of margin make -40 ps. The top's port buffer adds its own
+it, and 10 ps of margin made the first minimum -40 ps (now -45 ps, below). The top's port buffer adds its own
 delay, at least 8 ps at FF, so a slice clocked up to 15 ps after the top's
 registers still sees its inputs no earlier than its minimum. An output must
 hold for the neighbour's 30 ps window and 20 ps hold time, and 30 ps more
@@ -175,21 +176,64 @@ with *Slice sign-off run 3*'s parasitics, one corner a session):
      - +141.5
      - +5.9
      - the maximum, by up to 135 ps
+   * - ``bc_*`` in
+     - +192.7
+     - +5.6
+     - the maximum, by up to 185 ps
+   * - ``rst`` in
+     - +221.7
+     - +14.5
+     - the maximum, by up to 215 ps
 
-The current lanes can take a wider maximum as the slice stands. The
-history lanes cannot: they go straight to their capture registers through
-hold padding for the -40 ps minimum (nine hold buffers, 262 ps at SS, on
-``hist_data[33]``, the worst), so their window can widen only if part of
-that padding moves into the top, where
-the lane's spread then counts against the top's share instead, or if the
-top's tree narrows the spread. Either way the slice is built and signed
-off again and the top rebuilt on its views; neither has been done.
+The current lanes, the broadcasts and the reset can take a wider maximum
+as the slice stands. The history lanes cannot as built: they go straight
+to their capture registers through hold padding for the -40 ps minimum
+(nine ``BUFx2`` in RVT, 262 ps at SS, on ``hist_data[33]``, the worst).
+That padding is what SLVT changes. RVT's ``BUFx2`` slows by a factor of 1.9
+from FF to SS in the Liberty tables, SLVT's by 1.7, and with the lanes'
+613 buffers swapped to SLVT in a session of its own (``make slice-lanes
+SLICE_LANES_WHATIF_SLVT=1``) the history lanes read +118.8 ps of setup at
+SS and -21.0 ps of hold at FF: about 4 ps of setup for each ps of hold.
+Padding in SLVT up to the same hold therefore leaves the history lanes
+some 60 ps more of setup, enough for a wider window on both sides.
+
+Derived again from these figures
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing on the signed-off top (*Flat run on the swap round of top
+rebuild 3*) measured what the first derivation left out. An input port's
+delay counts from the top's reference register, whose late derate put the
+launching edge 43 ps after the top's mean arrival at SS (637.5 against
+594.0 ps on ``hist_data[33]``), and the port buffer and wire took 20 to
+45 ps more; a history lane of a slice level with the top's registers
+therefore kept about -1.6 ps against its 570 ps. The broadcasts and the
+reset to the far slices came up to 35 ps over 500 ps, and slice 7's lanes
+up to 3.1 ps inside the -40 ps minimum at FF. The budgets are now:
+
+* current lanes 540 ps (140 ps for the top), history lanes 600 ps (100 ps
+  for the top), each with a minimum of -45 ps: the neighbours' 30 ps
+  window and 15 ps for the balance and margin;
+* broadcasts and the reset 560 ps, minimum 0 ps; the chain inputs keep
+  500 ps;
+* the fused lane keeps 450 ps and -80 ps, which flat timing met with
+  89 ps or more at SS and 47 ps or more at FF.
+
+The slice pads its history lanes in SLVT (``flow/common/post_cts.tcl``):
+the tree stage swaps every buffer of each history lane to SLVT and then
+adds ``BUFx2`` in SLVT ahead of each capture register that is short of the
+flow's 10 ps hold margin at FF, one at a time while its setup at SS keeps
+22 ps. The flow's own hold repair, asked to use SLVT alone, padded a few
+lanes to +36 ps and left others 6 ps short, so the stage places the
+padding itself. The slice is built and signed off again on these budgets
+(*Slice rebuild on the derived budgets*), and the top on its views.
 
 The broadcast leaves a register in the band and crosses the trunk on M7 to
 the farthest slice (about 300 um, 65 ps at 50 ps per 240 um) with its
 repeaters and the fanout to eight slices, about 220 ps with the register's
-clock-to-output. Its budget of 500 ps leaves the top about 280 ps of margin
-and the slice 411 ps for one register at its north edge. The broadcast
+clock-to-output. Its first budget of 500 ps was to leave the top about
+280 ps of margin, yet flat timing read the far slices' broadcasts and
+reset up to 35 ps over it (above), so it is now 560 ps, which leaves the
+slice 351 ps for one register at its north edge. The broadcast
 cannot arrive before the band register's clock-to-output and the trunk, so
 its minimum stays 0 ps.
 
@@ -205,23 +249,29 @@ its minimum stays 0 ps.
      - Left in the slice (ps)
    * - ``cur_data`` in
      - 400
-     - 70
-     - 470
-     - -40
-     - 441
+     - 140
+     - 540
+     - -45
+     - 371
    * - ``hist_data`` in
      - 500
-     - 70
-     - 570
-     - -40
-     - 341
+     - 100
+     - 600
+     - -45
+     - 311
    * - ``fused_data`` out
      - 380
      - 70
      - 450
      - -80
      - 461
-   * - ``bc_*``, ``rst``, ``scan_in`` in
+   * - ``bc_*``, ``rst`` in
+     - band register
+     - up to 560
+     - 560
+     - 0
+     - 351
+   * - ``scan_in`` in
      - band register
      - up to 500
      - 500

@@ -1077,7 +1077,8 @@ Lane room in the slice and the top's clock paths to the slices
 Two reports read after *Flat run on top rebuild 3*, to find what a new
 set of lane budgets could take.
 
-``make slice-lanes`` (commit of this record; the signed-off slice,
+``make slice-lanes`` (run again at 0b7b23b with the broadcasts and the
+reset added, the lane figures unchanged; the signed-off slice,
 ``build/slice/results/asap7/cvf_slice/eco/6_final.odb``, with *Slice
 sign-off run 3*'s parasitics and the slice's functional constraints, one
 corner a session) gives the lanes' own slack inside the slice:
@@ -1102,6 +1103,14 @@ corner a session) gives the lanes' own slack inside the slice:
      - +141.5
      - +5.9
      - ``fused_data[5]``, ``fused_data[52]``
+   * - ``bc_*`` in
+     - +192.7
+     - +5.6
+     - ``bc_rd_addr[6]``, ``bc_rd_en[3]``
+   * - ``rst`` in
+     - +221.7
+     - +14.5
+     - ``rst``
 
 ``hist_data[33]`` reaches its capture register ``history_west[33]``
 through nine ``BUFx2`` hold buffers and its input buffer, 284 ps at SS,
@@ -1193,3 +1202,61 @@ middle slices' delay lies in buffer chains near the root. Repeating those
 legs, or spreading the delay buffers along them, would make the far
 slices' clock scale with the corner as the top's registers do; the flow
 has not been changed for it.
+
+Flat run on top rebuild 4
+-------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild4
+FLAT_TOP_RESULTS=build/top4/results/asap7/cvf_top/base`` with the top's
+SPEFs from a partial sign-off run of that database (``signoff run
+signoff/cvf_top.toml -D top_work=build/top4 -D top_variant=base --only
+parasitics``, ``build/signoff/cvf_top.rebuild4_base_par``), the slice of
+*Slice sign-off run 3* with its SPEFs, and the slice budgets derived
+again at the commit of this record (*Slice port budgets*: lanes 540 and
+600 ps, minima -45 ps, broadcasts and reset 560 ps), which that slice was
+not closed against. This is the routed base of *Top rebuild 4*, before any
+ECO. ``flat-timing: FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +5.6
+     - -21.7 (196 endpoints)
+     - -27.6 (1)
+     - 259 of 2,336 pins fail, worst -31.2 at ``u_slice_5/hist_data[35]``:
+       the history lanes of slices 0, 5, 6 and 7 and 2 of slice 2, and one
+       broadcast of slice 0 (-3.8 ps)
+   * - func FF hold
+     - +7.0
+     - +10.7
+     - -10.6 (22)
+     - all pass, worst +9.1 at slice 7's lanes
+   * - shift SS setup
+     - +9,064.9
+     - +7,283.7
+     - +7,555.0
+     - not checked in shift
+   * - shift FF hold
+     - +7.0
+     - +22.4
+     - -5.7 (3)
+     - not checked in shift
+
+The current lanes keep +9.0 ps or more at SS against 540 ps, the
+broadcasts +30.6 ps or more on slices 1 to 7, the reset +28.8 ps or more;
+against the first budgets (470, 570, 500 ps) the current lanes of slices
+5 to 7 would miss by about 60 ps. The worst path across is
+``hist_data[424]`` into ``u_slice_6/history_west[40]`` (-21.7 ps), through
+a top hold buffer that global route added (29.6 ps) and the slice's nine
+RVT hold buffers. The top's own misses are those that the ECO round mends
+on every rebuild: the address generator path at SS and the port-fed
+registers at FF. The lead D stays inside the interface table's ranges at
+SS, TT and FF (``clk_out_west`` 424.9, 321.7 and 263.9 ps,
+``clk_out_east`` 397.5, 294.9 and 236.3 ps).

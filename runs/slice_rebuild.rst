@@ -191,3 +191,30 @@ build/signoff/cvf_slice.full`` on the ECO's database of route 4 (commit
 
 Its figures equal run 2's: setup +5.6 ps, hold +3.8 ps, 53.2 mW, cell area
 4,492.8 um2, 216,313 um of wire.
+
+Slice rebuild on the derived budgets
+------------------------------------
+
+The slice budgets were derived again from flat timing on the signed-off
+top (*Slice port budgets*): current lanes 540 ps and history lanes
+600 ps at most, both -45 ps at least, broadcasts and the reset 560 ps,
+the chain inputs 500 ps, the fused lane 450 and -80 ps as before. The tree
+stage now pads the history lanes in SLVT (``flow/common/post_cts.tcl``).
+The slice was built again from the floorplan in a folder of its own
+(``make slice-views SLICE_WORK=/var/cache/cvf-build/slice2``, 6 threads,
+from 09:34 UTC, synthesis unchanged), beside the top's rebuild 4, so that
+the slice of *Slice sign-off run 3* stays in place for the records that
+read it.
+
+* Tree stage: 552 buffers of the history lanes swapped to SLVT and 264
+  ``BUFx2`` in SLVT added ahead of their capture registers, no lane left
+  short of the 10 ps hold margin; after the stage's repair setup -0.14 ps
+  and hold +9.91 ps on the placement estimate (route 4's tree stage:
+  -7.35 and +9.91 ps).
+* Global route: no overflow (19.47%); its repair ended at -15.1 ps of
+  setup (19 endpoints, the test enable of a clock gate in the history
+  window worst) and added 246 hold buffers, the history lanes' capture
+  registers last among them (+6.1 ps at ``history_west[25]``).
+* Detailed route: 217,249 um in 41 min 48 s. Final report: setup
+  -7.61 ps (TNS -9.74 ps, inside the history window's read path), hold
+  +3.12 ps.

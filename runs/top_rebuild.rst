@@ -729,3 +729,120 @@ to both sides, as in these lines of ``ir/VDD.current.csv`` at
   M6,156.7200,590.6550,M6,159.7680,590.6550,4.229e-03
   M6,150.7680,596.0550,M6,156.7200,596.0550,3.066e-03
   M6,156.7200,596.0550,M6,159.7680,596.0550,3.603e-03
+
+Top rebuild 4: repeated clock legs and trimmed delay buffers
+------------------------------------------------------------
+
+A rebuild from rebuild 3's placement (``build/top4``, the same synthesis,
+floorplan and placement, copied with their stamps) with the tree stage of
+commit 0b7b23b, 8 threads, from 08:13 to 10:41 UTC. The tree stage's
+database was made while ``slice_balance.tcl`` still carried a branch for a
+balance on global route's parasitics and its comment, both dropped before
+the commit; the stage's stamp was written again by hand, since the
+placement-estimate path that ran is the one committed. Three earlier starts
+of the tree and global route stages stopped on errors of that branch
+(``can't read "::block"``, then ``EST-0104 inconsistent parasitics state``
+twice) and are not counted.
+
+* Clock legs: 2 repeaters, ``cvf_leg_0`` in the channel between slices 2
+  and 1 on the 148 um leg from ``wire2313`` to slice 0, and ``cvf_leg_1``
+  in the channel between slices 6 and 5 on the 152 um leg from
+  ``wire2314`` to slice 7. Five legs that cross one slice with no channel
+  between (86 to 111 um, from the band to the first channels, and 75 and
+  81 um to slices 1 and 6) keep their span.
+* Balance and trim: delay buffers 2 (SL, SL) at slice 0, 2 (R, L) at
+  slice 1, 1 SL at slices 2 to 5, 3 L at slice 6, 1 L at slice 7. After the
+  stage's repair: setup +1.56 ps, hold +7.35 ps, 1,256 hold buffers.
+* Global route: no overflow (5.85%), 252,048 um. Its repair ended at
+  -24.1 ps of setup (47 endpoints, the history lanes of slice 0 worst)
+  and added 636 hold buffers, against 20 on rebuild 3, many of them on
+  the lanes of slices 5 to 7 ahead of their port buffers.
+* Detailed route: 0 violations after 1 h 41 min, 217,188 um; the mend
+  found nothing. Final report: setup -27.59 ps on one endpoint
+  (``u_addr_gen/a1_ty_high[18]`` from ``u_frame_ctrl/trans[16]``, the path
+  of rebuild 3), hold -7.98 ps (``cur_valid`` into ``frame_active`` at FF),
+  no slew, capacitance or fanout violation.
+
+Flat timing on this base (*Flat run on top rebuild 4*) reads the slices'
+mean register arrival against the top's at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Slice
+     - SS, rebuild 3 base (ps)
+     - FF, rebuild 3 base (ps)
+     - SS, rebuild 4 (ps)
+     - FF, rebuild 4 (ps)
+   * - 0
+     - -56.0
+     - -21.1
+     - -40.0
+     - -10.4
+   * - 1
+     - -23.3
+     - -4.4
+     - -20.6
+     - -5.1
+   * - 2
+     - -7.3
+     - -4.3
+     - -14.8
+     - -6.5
+   * - 3
+     - -5.4
+     - -4.1
+     - -12.8
+     - -6.9
+   * - 4
+     - -10.3
+     - -8.6
+     - -16.3
+     - -10.3
+   * - 5
+     - -34.5
+     - -14.2
+     - -34.3
+     - -11.0
+   * - 6
+     - -35.0
+     - -3.3
+     - -33.6
+     - -5.9
+   * - 7
+     - -45.6
+     - -6.7
+     - -32.8
+     - -2.9
+
+The repeaters moved slices 0 and 7 16 and 13 ps later at SS, and cut how
+much later a far slice stands at FF than at SS by 3 to 9 ps for slices 0,
+1, 6 and 7 (slice 7 from 38.9 to 29.9 ps); slice 5's grew by 3 ps. Two
+things remain:
+
+* Every slice stands 13 to 40 ps ahead of the top's registers at SS while
+  its lanes keep 9 to 17 ps of hold at FF. The balance weighs setup at SS
+  as the slice's timing model reads it, and flat timing reads a lane's
+  setup at SS worse than the model, since the model's arcs hold the
+  slice's own clock insertion without its early derate. The placement
+  estimate itself was not the cause: flat timing on the tree stage's
+  database with clock wires on M5 (``make flat-timing-dev
+  FLAT_DEV_CLOCK_LAYER=M5``) put the slices within 10 ps of the routed
+  figures at SS (slice 1 10 ps, the others 6 ps or less), while clock
+  wires on M7 put the far slices up to 21 ps further off.
+* Slices 5 to 7 still stand 23 to 30 ps further ahead at SS than at FF.
+  ``make slice-clock-paths`` on this base shows the wire that they share:
+  the 114 um leg of ``clknet_1_0_0_clk_fuse_root`` across slice 4 carries
+  20.3 ps to them (0.6 ps to slice 4, which sits at its driver), the
+  79 um of ``net2313`` across slice 5 13.3 ps to slices 6 and 7, and the
+  repeated leg to slice 7 9.5 ps more. No channel lies under those spans.
+
+What follows: the balance now takes setup at SS 20 ps short of the
+model's figure (``flow/top/slice_balance.tcl``), an offset chosen from
+this base's figures (about 8 ps later at FF), and the slice pads its history
+lanes in SLVT on derived budgets (*Slice rebuild on the derived budgets*),
+which takes the top hold buffers that global route put on the lanes of
+slices 5 to 7 off the critical side: on this base the worst path across,
+``hist_data[424]`` into ``u_slice_6/history_west[40]`` at -21.7 ps, runs
+through one such buffer (29.6 ps) and the slice's nine RVT hold buffers.

@@ -138,7 +138,8 @@ clock-lead:
 # Development runs on a copy of the top's clock-tree database
 # The top has no routing there, so its parasitics are an estimate of
 # OpenROAD and every result is marked as an estimate: the placement
-# estimate with clock wires on M5, as the tree stage takes them, or, with
+# estimate with clock wires on M5, as the tree stage takes them (or on
+# FLAT_DEV_CLOCK_LAYER), or, with
 # FLAT_DEV_GUIDES set to a global route's guides (route.guide beside
 # 5_1_grt.odb, with that database as FLAT_DEV_SOURCE), global route's
 # estimate on the flow's routing layers. With FLAT_DEV_SPEF=none the top
@@ -148,6 +149,7 @@ clock-lead:
 FLAT_DEV        := $(FLAT_WORK)/dev
 FLAT_DEV_SOURCE ?= build/top/results/asap7/cvf_top/base/4_cts.odb
 FLAT_DEV_GUIDES ?=
+FLAT_DEV_CLOCK_LAYER ?= M5
 FLAT_DEV_DB     := $(FLAT_DEV)/4_cts.odb
 FLAT_DEV_SPEF   ?= $(FLAT_DEV)/top_estimate.spef
 FLAT_DEV_RUNS   ?= $(FLAT_WORK)/dev_runs
@@ -190,8 +192,8 @@ if {[file exists $(FLAT_DEV)/route.guide]} {
   puts "Estimate: global route, $(FLAT_DEV)/route.guide"
   estimate_parasitics -global_routing -spef_file $(FLAT_DEV)/top_estimate.spef
 } else {
-  set_wire_rc -clock -layer M5
-  puts "Estimate: placement, clock wires on M5"
+  set_wire_rc -clock -layer $(FLAT_DEV_CLOCK_LAYER)
+  puts "Estimate: placement, clock wires on $(FLAT_DEV_CLOCK_LAYER)"
   estimate_parasitics -placement -spef_file $(FLAT_DEV)/top_estimate.spef
 }
 endef
@@ -209,9 +211,12 @@ flat-timing-dev: $(FLAT_DEV)/4_cts.v $(FLAT_DEV)/top_estimate.spef
 
 # Lane slack inside the signed-off slice at SS and FF
 # The room that the slice as built leaves for a change of its lane budgets
-# (doc/plan.rst, Slice port budgets). One session a corner.
+# (doc/plan.rst, Slice port budgets). One session a corner. With
+# SLICE_LANES_WHATIF_SLVT=1 the history rows are read again with the
+# lanes' buffers swapped to SLVT in the session.
 SLICE_LANES_WORK ?= build/slice_lanes
 SLICE_LANES_ODB  ?= build/slice/results/asap7/cvf_slice/eco/6_final.odb
+SLICE_LANES_WHATIF_SLVT ?= 0
 
 .PHONY: slice-lanes
 slice-lanes:
@@ -226,6 +231,7 @@ slice-lanes:
 	  done; \
 	  SLICE_LANES_LIBS="$$libs" SLICE_LANES_ODB=$(SLICE_LANES_ODB) SLICE_LANES_SPEF=$$spef \
 	  SLICE_LANES_SDC=flow/slice/cvf_slice.sdc SLICE_LANES_CORNER=$$corner \
+	  SLICE_LANES_WHATIF_SLVT=$(SLICE_LANES_WHATIF_SLVT) \
 	  SLICE_LANES_OUT=$(SLICE_LANES_WORK)/$$corner.rpt \
 	    openroad -no_splash -no_init -exit -threads 2 scripts/slice_lanes.tcl > $(SLICE_LANES_WORK)/$$corner.log 2>&1 \
 	    || { echo "FAIL: slice-lanes at $$corner, see $(SLICE_LANES_WORK)/$$corner.log"; exit 1; }; \

@@ -56,5 +56,41 @@ foreach {group direction} {cur_data[*] input hist_data[*] input fused_data[*] ou
     lane_row $out $group $direction $side
   }
 }
+
+# What-if: the history lanes' buffers in SLVT
+# With SLICE_LANES_WHATIF_SLVT=1 every buffer of the chain from each
+# hist_data pin to its first non-buffer load (the input buffer and the hold
+# buffers) is swapped to its SLVT twin in this session only, and the
+# history rows are read again. Nothing is written back.
+if {[info exists ::env(SLICE_LANES_WHATIF_SLVT)] && $::env(SLICE_LANES_WHATIF_SLVT)} {
+  set swapped 0
+  set lengths {}
+  foreach port [get_ports {hist_data[*]}] {
+    set net [get_nets [get_full_name $port]]
+    set length 0
+    while {$length < 32} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} break
+      set cell [get_cells -of_objects $loads]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} break
+      if {$flavour ne "SL"} {
+        replace_cell $cell ${stem}SL
+        incr swapped
+      }
+      incr length
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    lappend lengths $length
+  }
+  if {!$swapped} {
+    error "What-if: no buffer on the history lanes to swap"
+  }
+  puts $out ""
+  puts $out "What-if: $swapped buffers of the history lanes in SLVT (chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] buffers)"
+  foreach side {max min} {
+    lane_row $out hist_data\[*\] input $side
+  }
+}
 close $out
 puts "Wrote $::env(SLICE_LANES_OUT)"

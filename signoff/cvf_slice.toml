@@ -1,10 +1,14 @@
 include = "signoff/cvf_slice.limits.toml"
 design = "designs/cvf_slice.json"
 
+# Slice build folder, for a run on another build of the slice
+[vars]
+slice_work = "build/slice"
+
 [files]
-synth = "build/slice/results/asap7/cvf_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/cvf_slice/eco/6_final.odb"
-gds = "build/slice/results/asap7/cvf_slice/eco/6_final.gds"
+synth = "$slice_work/results/asap7/cvf_slice/base/1_2_yosys.v"
+odb = "$slice_work/results/asap7/cvf_slice/eco/6_final.odb"
+gds = "$slice_work/results/asap7/cvf_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,22 +32,22 @@ load_ff = 3
 [[timing.port]]
 name = "cur_data*"
 modes = ["func"]
-input_ns = [-0.04, 0.47]
+input_ns = [-0.045, 0.54]
 
 [[timing.port]]
 name = "hist_data*"
 modes = ["func"]
-input_ns = [-0.04, 0.57]
+input_ns = [-0.045, 0.6]
 
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "rst"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "scan_in*"

@@ -131,6 +131,74 @@ report_tns
 
 # Repair setup and hold, then legalize
 repair_timing_helper
+
+# Pad the history lanes with SLVT buffers
+# A history lane runs from its pin through the input buffer and the hold
+# buffers straight to its capture register, so its padding for the
+# minimum budget takes most of its setup window at SS. The flow's hold
+# buffer is BUFx2 in RVT, whose delay falls by a factor of 1.9 from SS to
+# FF in the Liberty tables; SLVT's falls by 1.7. On the slice of Slice
+# sign-off run 3 (make slice-lanes SLICE_LANES_WHATIF_SLVT=1), swapping the
+# lanes' 613 buffers to SLVT took the history lanes' setup at SS from
+# +14.5 to +118.8 ps and their hold at FF from +3.8 to -21.0 ps, about
+# 4 ps of setup for each ps of hold. Here every buffer of each history
+# lane is swapped to SLVT, and each lane short of the flow's hold margin
+# at the fast corner gets more BUFx2 in SLVT ahead of its capture
+# register, one at a time, while its setup at the slow corner keeps the
+# same margin. The flow's own hold repair, asked to use SLVT alone, padded
+# a few lanes to +36 ps and left others 6 ps short.
+set hist_ports [get_ports -quiet {hist_data[*]}]
+if {[llength $hist_ports]} {
+  set lane_margin $::env(HOLD_SLACK_MARGIN)
+  set swapped 0
+  set lanes {}
+  foreach port $hist_ports {
+    set net [get_nets [get_full_name $port]]
+    for {set length 0} {$length < 32} {incr length} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} break
+      set cell [get_cells -of_objects $loads]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} break
+      if {$flavour ne "SL"} {
+        replace_cell $cell ${stem}SL
+        incr swapped
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 931 "History lane [get_full_name $port] ends on [llength $loads] loads."
+    }
+    lappend lanes [list $port $loads]
+  }
+  if {!$swapped} {
+    utl::error FLW 930 "No buffer on the history lanes to swap to SLVT."
+  }
+  estimate_parasitics -placement
+  set added 0
+  set short 0
+  foreach lane $lanes {
+    lassign $lane port end
+    for {set count 0} {$count < 8} {incr count} {
+      set hold [get_property [find_timing_paths -from $port -to $end -path_delay min -scenes fast] slack]
+      set setup [get_property [find_timing_paths -from $port -to $end -path_delay max -scenes slow] slack]
+      if {$hold >= $lane_margin} break
+      if {$setup < 22.0 + $::env(SETUP_SLACK_MARGIN)} {
+        puts [format "History lane %s: hold %.1f ps left, setup %.1f ps" [get_full_name $port] $hold $setup]
+        incr short
+        break
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $end] -load_pins $end \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hist_pad_$added -net_name hist_pad_net_$added
+      incr added
+      estimate_parasitics -placement
+    }
+  }
+  puts "History lanes: $swapped buffers swapped to SLVT, $added BUFx2 in SLVT added, $short lanes left short"
+}
 detailed_placement
 check_placement -verbose
 

@@ -37,19 +37,28 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_fuse]
 
 # Current and history lanes from the west edge
-# Each budget is the specification's delay at the die edge plus 70 ps for
-# the top's path to the slice. The minimum takes the neighbours' 30 ps
-# window and 10 ps of margin, because the top clocks each slice 0 to 20 ps
-# ahead of its own registers. A wider history budget left no room for the
-# hold buffers that this minimum needs, which cost 2.5 times as much delay
-# at SS as they give at FF.
-set_input_delay {*}$outside -max 470 [get_ports {cur_data[*]}]
-set_input_delay {*}$outside -min -40 [get_ports {cur_data[*]}]
-set_input_delay {*}$outside -max 570 [get_ports {hist_data[*]}]
-set_input_delay {*}$outside -min -40 [get_ports {hist_data[*]}]
+# Each budget is the specification's delay at the die edge plus an
+# allowance for the top's share, which flat timing measured (Slice port
+# budgets in the specification): the port buffer and wire, the late derate
+# of the top's reference register and the balance, 140 ps for the current
+# lanes and 100 ps for the history lanes, whose padding binds inside the
+# slice. The minimum takes the neighbours' 30 ps window and 15 ps for the
+# slices' balance against the top's registers and margin: flat timing read
+# slice 7's lanes up to 3.1 ps earlier than the first minimum of -40 ps.
+# The history lanes are padded with SLVT buffers (flow/common/post_cts.tcl),
+# which give up less setup at SS for their hold at FF than the flow's RVT
+# hold buffers.
+set_input_delay {*}$outside -max 540 [get_ports {cur_data[*]}]
+set_input_delay {*}$outside -min -45 [get_ports {cur_data[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {hist_data[*]}]
+set_input_delay {*}$outside -min -45 [get_ports {hist_data[*]}]
 
 # Broadcast, reset and scan inputs from the band
-set_input_delay {*}$outside -max 500 [get_ports $band_inputs]
+# The broadcasts and the reset cross the trunk from the band; flat timing
+# measured the top's share to the far slices up to 35 ps over the first
+# budget of 500 ps, so they keep 560 ps. The chain inputs keep 500 ps.
+set_input_delay {*}$outside -max 560 [get_ports {bc_* rst}]
+set_input_delay {*}$outside -max 500 [get_ports [lsearch -all -inline -not -regexp $band_inputs {^(bc_\*|rst)$}]]
 set_input_delay {*}$outside -min 0 [get_ports $band_inputs]
 
 # Fused lane to the east edge

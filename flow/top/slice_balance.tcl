@@ -15,8 +15,9 @@
 # Each delay buffer ahead of a slice's clk pin moves the slice by about
 # 22 ps at the slow corner and 14 ps at the fast one. For each slice this
 # stage keeps the number of buffers that makes the worse of two margins
-# largest: the worst setup slack at the slow corner, and the worst hold
-# slack at the fast corner less the flow's hold margin, each over the
+# largest: the worst setup slack at the slow corner less an offset for the
+# slice model (below), and the worst hold slack at the fast corner less
+# the flow's hold margin, each over the
 # paths through the slice's data pins (the scan pins left out, since shift
 # runs at 10 ns). The slices share the tree's last nets, so a buffer that
 # takes one slice's pin off a net moves its neighbours a little: the
@@ -31,6 +32,17 @@ set ::delay_cell BUFx12_ASAP7_75t_L
 set ::delay_count 0
 set ::dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::hold_margin_ps [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+
+# Setup at the slow corner is read 20 ps short of the slice model's figure
+# The model times a path into a slice by arcs that hold the slice's own
+# clock insertion without its early derate, so flat timing reads the lanes'
+# setup at SS worse than the model does (25 ps on rebuild 3's
+# hist_data[33]). On rebuild 4 the balance on the model left every slice
+# 13 to 40 ps ahead of the top's registers at SS in flat timing, with 9 to
+# 17 ps of hold to spare on the lanes at FF: the point where the two
+# margins match in flat timing lies about 8 ps later at FF, which a setup
+# offset of 20 ps gives (each ps later at FF is about 1.6 ps at SS).
+set ::setup_offset_ps 20.0
 
 set slices [lsort [lmap cell [get_cells -filter "ref_name == cvf_slice" *] {get_full_name $cell}]]
 if {[llength $slices] != 8} {
@@ -64,7 +76,7 @@ proc slice_margins {slice} {
   if {$setup > 1e8 || $hold > 1e8} {
     utl::error FLW 966 "No timed path through the data pins of $slice."
   }
-  return [list $setup $hold [expr {min($setup, $hold - $::hold_margin_ps)}]]
+  return [list $setup $hold [expr {min($setup - $::setup_offset_ps, $hold - $::hold_margin_ps)}]]
 }
 
 # Add a delay buffer right at a slice's clk pin
