@@ -218,3 +218,47 @@ read it.
 * Detailed route: 217,249 um in 41 min 48 s. Final report: setup
   -7.61 ps (TNS -9.74 ps, inside the history window's read path), hold
   +3.12 ps.
+* Routed ECO: the 16 slew violations that routing left on inputs in the
+  gate table (325 to 334 ps against 320 ps) sent the ECO's slew repair to
+  insert four ``BUFx16f`` in RVT; one of them, ``u_gather/wire9959``,
+  drives 103 loads over 68.9 fF, whose far end sees 239 ps of slew, and
+  after routing the ECO's final report read -24.9 ps of setup
+  (``u_gather/parity_s8[0]`` to ``u_gather/twist_s9[49]``, TNS -93.6 ps).
+  The slice was not signed off; its sign-off run was stopped at its start.
+
+``make slice-lanes`` on this ECO's database with the flow's own extraction
+(one RC set serves every corner on this kit), against the derived budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``cur_data`` in (540, -45 ps)
+     - +36.4
+     - +6.0
+   * - ``hist_data`` in (600, -45 ps)
+     - +14.3
+     - +6.4
+   * - ``fused_data`` out (450, -80 ps)
+     - +142.1
+     - +7.0
+   * - ``bc_*`` in (560, 0 ps)
+     - +132.3
+     - +5.5
+   * - ``rst`` in (560, 0 ps)
+     - +162.3
+     - +13.8
+
+The history lanes keep the room of *Slice sign-off run 3* (+14.5 and
++3.8 ps) inside a window 35 ps wider. Global route's repair put 246 RVT
+hold buffers back, among them on the history lanes' capture registers, so
+the SLVT padding kept less than the what-if's 60 ps.
+
+The slew repair now keeps the top's margin of 20% at global route
+(``SLEW_MARGIN`` in the slice's backend settings), and the slice was built
+again from its tree stage in another folder
+(``make slice-views SLICE_WORK=/var/cache/cvf-build/slice3``, from 11:28
+UTC).

@@ -846,3 +846,27 @@ which takes the top hold buffers that global route put on the lanes of
 slices 5 to 7 off the critical side: on this base the worst path across,
 ``hist_data[424]`` into ``u_slice_6/history_west[40]`` at -21.7 ps, runs
 through one such buffer (29.6 ps) and the slice's nine RVT hold buffers.
+
+Top rebuild 5: the balance offset, on the slice padded in SLVT
+--------------------------------------------------------------
+
+The top built again from synthesis (``build/top5``, 8 threads, from 11:29
+UTC) on the views of the slice built on the derived budgets
+(``TOP_SLICE_VIEWS=/var/cache/cvf-build/slice2/views``, *Slice rebuild on
+the derived budgets*), with the balance's setup offset of 20 ps (flow of
+commit 2a52924). That slice's own ECO left an internal setup miss
+(-24.9 ps in the gather), which does not touch its port arcs; the slice
+that is to be signed off is built again beside it, so this rebuild tests
+the top's side.
+
+* Tree stage: the same two leg repeaters as rebuild 4; delay buffers
+  2 (R, SL) at slice 0, 3 (SL, SL, L) at slice 1, 1 at slices 2 to 5
+  (SL, SL, L, R), 4 (SL, SL, SL, L) at slice 6 and 2 (SL, SL) at slice 7.
+  Against rebuild 4 the model's setup at SS now reads +20.3 to +34.4 ps
+  through each slice's data pins and its hold at FF +5.5 to +17.6 ps. After
+  the stage's repair: setup +1.56 ps, hold +7.35 ps, 1,269 hold buffers.
+* Global route: no overflow (5.84%), 252,067 um. Its repair ended at
+  +0.73 ps of setup (``u_slice_0/hist_data[33]``) and added 21 hold
+  buffers (-0.62 ps left at ``u_slice_7/hist_data[16]``), against
+  -24.1 ps and 636 hold buffers on rebuild 4; 4 delay buffers ahead of
+  port-fed registers. Detailed routing started at 11:57 UTC.

@@ -20,6 +20,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # the slice keeps a margin above the SDC's own uncertainty.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+# Slew is repaired 20% inside the limit on global route's parasitics, as
+# at the top: the build on the derived budgets came out of detailed routing
+# with 16 inputs in the gate table at 325 to 334 ps against the 320 ps
+# limit, and the routed ECO's slew repair then put a BUFx16f ahead of 103
+# loads in the gather, which left setup at -24.9 ps (*Slice rebuild on the
+# derived budgets*).
+export SLEW_MARGIN        = 20
 
 
 # Finish
