@@ -587,6 +587,45 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - DRC, LVS and routing clean
      - 2,639.7 (cells)
+   * - top rebuild 4, tree and global route
+     - leg repeaters and threshold trim (0b7b23b) on rebuild 3's placement;
+       three earlier starts stopped on a dropped branch's errors
+     - cvf_top
+     - -24.1 (global route)
+     - -
+     - +9.0 (global route)
+     - 0 (5.85%)
+     - -
+     - -
+   * - top rebuild 4, route and final
+     - routed in 1 h 41 min; flat timing FAIL (every slice ahead of the
+       top's registers at SS)
+     - cvf_top
+     - -27.6 (final)
+     - -27.6
+     - -8.0 (final)
+     - 0
+     - 0 (router)
+     - -
+   * - slice route 5
+     - budgets derived again, history lanes padded in SLVT (slice2):
+       ECO slew repair left -24.9 ps; not signed off
+     - cvf_slice
+     - -7.6 (final), -24.9 (ECO)
+     - -93.6 (ECO)
+     - +3.1 (final)
+     - 0
+     - 0 (router)
+     - -
+   * - top rebuild 5, tree and global route
+     - balance offset of 20 ps on slice route 5's views
+     - cvf_top
+     - +0.7 (global route)
+     - 0
+     - -0.6 (global route)
+     - 0 (5.84%)
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
@@ -599,4 +638,7 @@ in *Top routed ECO*, the top's sign-off runs in *Top sign-off run 1* (with
 run 2 after it), and the proof behind the LOCK exception in *Proof of the
 LOCK hold exception*. Slice routes 2 and 3 are in *Slice rebuild for the
 forwarded clocks*, the top trials in *Top rebuild*, and the clean build
-in *Release runs*.
+in *Release runs*. Top rebuilds 4 and 5 are in *Top rebuild 4: repeated clock
+legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
+the slice padded in SLVT*, slice route 5 in *Slice rebuild on the derived
+budgets*.

@@ -18,13 +18,23 @@ rounds, gives `SIGNOFF OPEN cvf_top (not signed off): 28 passed; open:
 ir` (`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d):
 every check passes but `ir`, whose pending row records that the tool
 feeds each slice's current in at the centre of its straps (5.49% VDD,
-4.16% VSS); the project's own IR check, which stood in for it, puts the
-slices under 0.9% but fails on this database at top cells whose power it
-overestimates. Flat timing of
-both levels still fails: a history lane into slice 0 misses setup by
-17.4 ps, and the slice lane budgets are missed at SS on every slice (up
-to 44.0 ps) and at FF on slice 7 (3.1 ps). The picture above is that
-database.
+4.16% VSS, read again with signoff 1.6d). The project's own IR check,
+which stands in for that row, passes on this database (0.775% VDD,
+1.142% VSS worst, the slices 0.35 to 0.54%) since it takes each top
+cell's power from the sign-off run and reads no Liberty in the solver's
+session (*The IR check's power and its Liberty*). Flat timing of both
+levels still fails on that database: a history lane into slice 0 misses
+setup by 17.4 ps, and the slice lane budgets are missed.
+
+Those budgets have since been derived again from flat timing (lanes 540
+and 600 ps in, minima -45 ps, broadcasts and reset 560 ps), and the slice
+now pads its history lanes with SLVT buffers; the flow at the head of the
+repository builds that slice and a top whose tree repeats the far slices'
+clock legs and balances the slices with an offset for the slice model.
+Those builds are in progress (*Slice rebuild on the derived budgets*,
+*Top rebuild 5*); none of them is signed off yet, and the figures below
+come from the signed-off databases named in each row. The picture above
+is rebuild 3's signed-off database.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -65,6 +75,7 @@ typical-only SRAM view.
 | Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
 | Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
 | Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +8.3 ps, hold +4.3 ps (func FF), +0.5 ps (shift FF), output hold +4.5 ps, port skew 35.1 ps of 47.05, clock slew 45.3 ps of 60; DRC, LVS and routing clean; 434.0 mW, cell area 2,639.7 um2. The first ECO round alone failed on output hold (-5.5 ps) and shift hold (-1.9 ps) | `build/signoff/cvf_top.rebuild3_eco2`; `build/signoff/cvf_top.rebuild3_eco` |
+| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.49% VDD, 4.16% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.775% VDD, 1.142% VSS, the slices 0.35 to 0.54%, PLL 0.315/0.326% | `build/signoff/cvf_top.ir_retry_1226`; *The IR check's power and its Liberty* |
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL: setup across -17.4 ps (`hist_data[33]` into slice 0, 127 endpoints), in the top +12.9 ps, inside slices +5.6 ps (func SS); hold across +2.0 ps, in the top +4.3 ps, inside slices +7.0 ps (func FF); shift passes (hold +4.8 ps); lane budgets missed at SS on every slice, 1,029 pins, worst -44.0 ps, and at FF on slice 7's lanes, 128 pins, worst -3.1 ps | Flat run on the swap round of top rebuild 3 |
 | Lead D of the forwarded clocks | in the interface table's range | west 429.0/325.1/266.2 ps, east 401.1/297.4/237.5 ps at SS/TT/FF, inside the table's ranges | Flat run on the swap round of top rebuild 3 |
 | Top scan runs | every chain shifts, capture passes | on the signed-off netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | Scan simulation, Top rebuild 3 |
@@ -101,8 +112,8 @@ Other targets:
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
 | `make flat-timing`, `clock-lead` | both netlists in `sta` with each slice's SPEF: setup at SS and hold at FF in both modes, every slice port against its budget in all eight places, and the forwarded clocks' lead D at SS, TT and FF against the interface specification |
-| `make slice-lanes`, `slice-clock-paths` | the lanes' own slack inside the signed-off slice at SS and FF, the room it leaves for its lane budgets; the cell and wire delay of the top's clock path to each slice at SS and FF |
-| `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps`, `top-check-ir` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's; the top's static IR drop with each slice's load spread along its supply straps |
+| `make slice-lanes`, `slice-clock-paths` | the lanes', broadcasts' and reset's own slack inside the signed-off slice at SS and FF, the room it leaves for its budgets (with `SLICE_LANES_WHATIF_SLVT=1`, again with the history lanes' buffers in SLVT); the cell and wire delay of the top's clock path to each slice at SS and FF |
+| `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps`, `top-check-ir` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's; the top's static IR drop with each slice's load spread along its supply straps and each top cell at the power of the top's sign-off run (`TOP_IR_RUN`) |
 | `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan checks on the placed levels |
 | `make views` | hand-off views of both levels and the PLL, with the slice budgets and a manifest, in `build/views` |
 | `make signoff` | every level from a clean build to GDS, the sign-off run of each, every own check above and the views |
@@ -191,42 +202,58 @@ inputs changes.
   regenerated from them; shift, random shift, `scan-fanout-top` and the
   capture run pass on its netlist.
 
+- The own IR check stands in for the `ir` row and passes on the signed-off
+  top: it spreads each slice's load along its straps, gives each top cell
+  the power of the top's sign-off run, reads no Liberty in the solver's
+  session, and fails on an unreadable or non-finite power line (seen on a
+  doctored file).
+- The slice budgets derived again from flat timing on the signed-off top,
+  with the slice's own room measured for lanes, broadcasts and reset
+  (`make slice-lanes`), and the history lanes padded in SLVT in the slice's
+  tree stage.
+
 ## Open
 
 - The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
   pending list stands. Tried again with signoff 1.6d on the final
   database, the check still feeds each slice's current in at the centre
   node of each M6 strap (5.49% VDD, 4.16% VSS at the slices), which the
-  current file shows (*Top sign-off on rebuild 3's swap round*). The
-  own check meant to stand in, `make top-check-ir`, passed on rebuild 2
-  and fails on rebuild 3. With each slice's load spread along its straps
-  the slices drop 0.46 to 0.86%, but top cells in the top row miss
-  (24.2% VDD, 68.4% VSS) under OpenSTA's propagated activity, which puts
-  the top's own cells at 353 mW, against 8.5 mW on rebuild 2 and about
-  6.5 mW in sign-off's workload (*Layout checks on top rebuild 3*). The
-  cause of that estimate has not been found, so the row has no passing
-  stand-in now.
-- Flat timing fails on the slice lane budgets and one lane path. On the
-  signed-off database a history lane into slice 0 misses setup by
-  17.4 ps in flat timing (127 endpoints across the edge), which sign-off
-  passes through the slice's timing model; the lane budgets are missed
-  at SS on every slice (1,029 pins, worst -44.0 ps) and at FF on slice
-  7's lanes (worst -3.1 ps). The budgets leave a window of almost nothing
-  (470 and 570 ps at most, -40 ps at least), while the top's clock paths
-  to the far slices carry 41 to 64 ps of wire, whose delay does not
-  scale with the corner, so those slices stand up to 39 ps later against
-  the top's registers at FF than at SS (*Lane room in the slice and the
-  top's clock paths to the slices*). Inside the slice the current lanes
-  keep +135.2 ps of setup at SS, the history lanes +14.5 ps. Closing this
-  takes new budgets or repeated clock legs to the far slices, or both,
-  and a slice and top rebuild.
+  current file shows (*Top sign-off on rebuild 3's swap round*). The own
+  check that stands in, `make top-check-ir`, passes on that database with
+  each slice's load spread along its straps and each top cell at the power
+  of the sign-off run (*The IR check's power and its Liberty*); it had
+  failed there while its solver session read the cells' Liberty, which
+  made the solver ignore the set power of those cells.
+- Flat timing fails on the signed-off database: a history lane into slice
+  0 misses setup by 17.4 ps in flat timing (127 endpoints across the
+  edge), which sign-off passes through the slice's timing model, and the
+  first lane budgets (470 and 570 ps at most, -40 ps at least) are missed
+  at SS on every slice and at FF on slice 7. The cause was measured: the
+  top's input delays count from a reference register whose late derate
+  alone takes 43 ps at SS, which the first budgets left out, and the far
+  slices' clock legs are long wires, so those slices stand further ahead of
+  the top's registers at SS than at FF. The budgets were derived again
+  (lanes 540 and 600 ps, minima -45 ps, broadcasts and reset 560 ps), the
+  slice pads its history lanes in SLVT (about 4 ps of setup at SS for each
+  ps of hold at FF), the tree stage repeats the clock legs in the channels
+  and trims each slice's delay buffers by threshold, and the balance takes
+  setup 20 ps short of the slice model. On top rebuild 4 (legs and trim,
+  the old slice) flat timing still failed (-21.7 ps across at SS, 259
+  budget pins); top rebuild 5 on the padded slice reached global route at
+  +0.7 ps of setup with 21 hold buffers, where rebuild 4 had -24.1 ps and
+  636. Neither the rebuilt slice nor rebuild 5 is signed off yet.
 - The second ECO round that inserted buffers did not route clean (677
   router violations, M1 and M2 spacing over the whole die, cause not
   found); the round of threshold swaps replaced it. The shift-mode hold
   of `rst_n` passes by 0.5 ps only.
 - The flow's hold repair at global route works on global route's clock
   estimate, which on the trial put the top's registers 43 ps later than
-  routing did and misjudged single slices by up to 22 ps.
+  routing did and misjudged single slices by up to 22 ps. On rebuild 4 it
+  padded the lanes of slices 5 to 7 at the top (636 hold buffers), which
+  cost their setup at SS.
+- The slices 5 to 7 stand 23 to 30 ps further ahead of the top's registers
+  at SS than at FF on rebuild 4: the 114 um leg across slice 4 and the
+  79 um leg across slice 5 have no channel for a repeater.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
   of 24fcc56 with an empty build folder signed the slice off again
   (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
