@@ -262,3 +262,21 @@ The slew repair now keeps the top's margin of 20% at global route
 again from its tree stage in another folder
 (``make slice-views SLICE_WORK=/var/cache/cvf-build/slice3``, from 11:28
 UTC).
+
+Slice route 6
+~~~~~~~~~~~~~
+
+The same build from the tree stage on, with the slew margin
+(``make slice-views SLICE_WORK=/var/cache/cvf-build/slice3``, commit
+905332f's backend settings, 6 threads, from 11:28 UTC, the floorplan and
+placement of slice route 5 copied with their stamps):
+
+* Tree stage: the same 552 swaps and 264 SLVT ``BUFx2`` as route 5.
+* Global route: no overflow (19.47%); the slew repair found 4 violations
+  on global route's parasitics and inserted 5 buffers; setup -15.1 ps,
+  243 hold buffers.
+* Detailed route: 217,208 um in 44 min 39 s, with top rebuild 5 routing
+  beside it. Final report: setup -6.11 ps (TNS -8.88 ps), hold +1.18 ps,
+  no slew violation.
+* Routed ECO: no slew or capacitance violation to mend; threshold swaps
+  for setup, as on route 4.
