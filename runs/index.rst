@@ -617,6 +617,16 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0
      - 0 (router)
      - -
+   * - slice route 6
+     - slice route 5 with the slew margin at global route (slice3): ECO of
+       threshold swaps; sign-off run 4 ``SIGNOFF PASS cvf_slice``
+     - cvf_slice
+     - +7.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 4,510.1 (cells)
    * - top rebuild 5, tree and global route
      - balance offset of 20 ps on slice route 5's views
      - cvf_top
@@ -640,5 +650,5 @@ LOCK hold exception*. Slice routes 2 and 3 are in *Slice rebuild for the
 forwarded clocks*, the top trials in *Top rebuild*, and the clean build
 in *Release runs*. Top rebuilds 4 and 5 are in *Top rebuild 4: repeated clock
 legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
-the slice padded in SLVT*, slice route 5 in *Slice rebuild on the derived
-budgets*.
+the slice padded in SLVT*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
+derived budgets*.

@@ -1,17 +1,17 @@
 name,figure,value
 cvf_slice,bench_sustained_pixels_per_cycle,1
-cvf_slice,cell_area_um2,4492.8
+cvf_slice,cell_area_um2,4510.13
 cvf_slice,core_area_um2,18752.9
 cvf_slice,die_area_um2,19539.5
 cvf_slice,excepted_endpoints,0
 cvf_slice,exceptions,2
-cvf_slice,hold_slack_ns,0.003786
+cvf_slice,hold_slack_ns,0.004559
 cvf_slice,period_ns,0.941
-cvf_slice,power_mw,53.1728
-cvf_slice,setup_slack_ns,0.005583
+cvf_slice,power_mw,53.3026
+cvf_slice,setup_slack_ns,0.007939
 cvf_slice,synth_cells,27738
 cvf_slice,timed_endpoints,20648
-cvf_slice,wire_length_um,216313
+cvf_slice,wire_length_um,217203
 cvf_top,bench_sustained_pixels_per_cycle,1
 cvf_top,cell_area_um2,2639.71
 cvf_top,core_area_um2,196561

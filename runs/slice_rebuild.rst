@@ -280,3 +280,44 @@ placement of slice route 5 copied with their stamps):
   no slew violation.
 * Routed ECO: no slew or capacitance violation to mend; threshold swaps
   for setup, as on route 4.
+* Views written from the ECO's database at 14:10 UTC.
+
+Slice sign-off run 4
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cvf_slice.toml -D slice_work=build/slice3 -j 6
+--record --out build/signoff/cvf_slice.run4`` on slice route 6's ECO
+database (configuration of commit 905332f with the derived budgets)::
+
+   SIGNOFF PASS cvf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +7.9 ps and hold +4.6 ps over both modes and corners, 53.3 mW,
+cell area 4,510.1 um2, 217,200 um of wire; ``record`` wrote the figures to
+``runs/signoff.csv``. ``make slice-lanes`` with this run's parasitics
+reads the room against the derived budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``cur_data`` in (540, -45 ps)
+     - +35.1
+     - +5.6
+   * - ``hist_data`` in (600, -45 ps)
+     - +12.7
+     - +5.9
+   * - ``fused_data`` out (450, -80 ps)
+     - +145.2
+     - +5.8
+   * - ``bc_*`` in (560, 0 ps)
+     - +130.8
+     - +4.6
+   * - ``rst`` in (560, 0 ps)
+     - +160.6
+     - +14.2
+
+This slice is not yet in the top: *Top rebuild 5* runs on slice route 5's
+views, whose port arcs come from the same tree stage and budgets.

@@ -31,9 +31,12 @@ and 600 ps in, minima -45 ps, broadcasts and reset 560 ps), and the slice
 now pads its history lanes with SLVT buffers; the flow at the head of the
 repository builds that slice and a top whose tree repeats the far slices'
 clock legs and balances the slices with an offset for the slice model.
-Those builds are in progress (*Slice rebuild on the derived budgets*,
-*Top rebuild 5*); none of them is signed off yet, and the figures below
-come from the signed-off databases named in each row. The picture above
+The slice built that way gives `SIGNOFF PASS cvf_slice` too (*Slice
+sign-off run 4*, `build/signoff/cvf_slice.run4`: setup +7.9 ps, hold
++4.6 ps, 53.3 mW); the top on it is not built yet, and *Top rebuild 5*,
+on the views of an earlier build of that slice, was routing at this
+commit. Unless a row says otherwise, the figures below come from the
+signed-off top and the slice inside it (*Slice sign-off run 3*). The picture above
 is rebuild 3's signed-off database.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
@@ -70,7 +73,7 @@ typical-only SRAM view.
 | Slice utilization | 52% | 52% placed, 54% routed | Slice rebuild, route 3 |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
 | Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 3 |
-| Slice budgets in their own block | met | lanes 470/570 ps in, 450 ps out, chain outputs 600 ps, minima -40/-80 ps: met in the slice's sign-off | Slice sign-off run 3 |
+| Slice budgets in their own block | met | first budgets (lanes 470/570 ps in, 450 ps out, chain outputs 600 ps, minima -40/-80 ps): met in run 3; derived budgets (lanes 540/600 ps, minima -45 ps, broadcasts and reset 560 ps): met in run 4, history lanes +12.7 ps at SS and +5.9 ps at FF | Slice sign-off runs 3 and 4 |
 | Top after the clock tree | met | setup +0.37 ps, hold +7.35 ps (estimated wires); 12 leaves split; shift-mode trees 12.7 ps apart | Top rebuild 3 |
 | Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
 | Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
@@ -241,7 +244,8 @@ inputs changes.
   the old slice) flat timing still failed (-21.7 ps across at SS, 259
   budget pins); top rebuild 5 on the padded slice reached global route at
   +0.7 ps of setup with 21 hold buffers, where rebuild 4 had -24.1 ps and
-  636. Neither the rebuilt slice nor rebuild 5 is signed off yet.
+  636. The rebuilt slice is signed off (run 4); the top on it is not
+  built yet.
 - The second ECO round that inserted buffers did not route clean (677
   router violations, M1 and M2 spacing over the whole die, cause not
   found); the round of threshold swaps replaced it. The shift-mode hold
