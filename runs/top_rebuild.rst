@@ -871,7 +871,7 @@ the top's side.
   -24.1 ps and 636 hold buffers on rebuild 4; 4 delay buffers ahead of
   port-fed registers. Detailed routing started at 11:57 UTC.
 * Detailed routing, beside slice route 6 and its sign-off run, had come
-  down to 2 violations by 14:07 UTC and to 1 by 14:17 UTC, and was still
-  on that one in its 46th pass at 14:41 UTC, when this record was
-  written; its final stage, the partial sign-off and the flat run chained
-  after it had not run.
+  down to 2 violations by 14:07 UTC and to 1 by 14:17 UTC, and ended its
+  46th pass with 0 at about 14:50 UTC. Its final stage, the partial
+  sign-off and the flat run chained after it had not finished when this
+  record was written.
