@@ -872,6 +872,14 @@ the top's side.
   port-fed registers. Detailed routing started at 11:57 UTC.
 * Detailed routing, beside slice route 6 and its sign-off run, had come
   down to 2 violations by 14:07 UTC and to 1 by 14:17 UTC, and ended its
-  46th pass with 0 at about 14:50 UTC. Its final stage, the partial
-  sign-off and the flat run chained after it had not finished when this
-  record was written.
+  46th pass with 0 at about 14:50 UTC (2 h 39 min, 217,200 um). Final
+  report (14:57 UTC): setup -6.30 ps (TNS -6.48 ps), against -27.59 ps on
+  rebuild 4; the worst hold, -11.82 ps, is ``scan_in[1]`` into slice 0's
+  chain input, which the flow's constraints time in func mode with
+  ``scan_en`` left free and sign-off's hold at 0. The partial sign-off run
+  extracted its parasitics (``build/signoff/cvf_top.rebuild5_base_par``).
+  The flat run chained after it stopped at its own input check: the
+  slice's SPEF was the flow's own extraction, which the run cannot tie to
+  the slice's database (``flat-timing: FAIL, parasitics of another
+  layout``), so it was started again on a partial sign-off run of that
+  slice's parasitics.
