@@ -33,9 +33,10 @@ repository builds that slice and a top whose tree repeats the far slices'
 clock legs and balances the slices with an offset for the slice model.
 The slice built that way gives `SIGNOFF PASS cvf_slice` too (*Slice
 sign-off run 4*, `build/signoff/cvf_slice.run4`: setup +7.9 ps, hold
-+4.6 ps, 53.3 mW); the top on it is not built yet, and *Top rebuild 5*,
-on the views of an earlier build of that slice, was routing at this
-commit. Unless a row says otherwise, the figures below come from the
++4.6 ps, 53.3 mW); the top on it is not built yet. *Top rebuild 5*, on
+the views of an earlier build of that slice, routed with no violation
+and reads -6.30 ps of setup in its final report (rebuild 4: -27.59 ps);
+it has had no ECO round or sign-off run. Unless a row says otherwise, the figures below come from the
 signed-off top and the slice inside it (*Slice sign-off run 3*). The picture above
 is rebuild 3's signed-off database.
 
