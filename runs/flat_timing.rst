@@ -1260,3 +1260,81 @@ on every rebuild: the address generator path at SS and the port-fed
 registers at FF. The lead D stays inside the interface table's ranges at
 SS, TT and FF (``clk_out_west`` 424.9, 321.7 and 263.9 ps,
 ``clk_out_east`` 397.5, 294.9 and 236.3 ps).
+
+Flat run on top rebuild 5
+-------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild5 FLAT_SESSIONS="func:SS
+func:FF"`` on *Top rebuild 5*'s routed base, with its parasitics from a
+partial sign-off run (``build/signoff/cvf_top.rebuild5_base_par``) and
+slice route 5's netlist with the parasitics of a partial sign-off run of
+that slice (``build/signoff/cvf_slice.slice2_par``), the derived budgets
+of commit 2a52924. Slice route 5 is the slice whose views the top was
+built on; its ECO left the -24.9 ps gather path that slice route 6 does
+not have. Only the two func sessions ran. ``flat-timing: FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - -24.9 (56, slice route 5's gather path)
+     - -0.2 (1)
+     - -6.3 (1)
+     - 201 pins fail, worst -20.0 at ``u_slice_5/hist_data[16]``: history
+       lanes of slices 5 to 7 (and 2 of slice 2), current lanes of slices 6
+       and 7 by 4.5 ps or less
+   * - func FF hold
+     - +6.7
+     - -4.4 (67)
+     - -10.9 (22)
+     - 156 pins fail, worst -9.9 at ``u_slice_0/cur_data[45]``: the lanes
+       of slice 0, and slice 7's history lanes by 1.8 ps or less
+
+Against rebuild 4 the worst path across at SS went from -21.7 to -0.2 ps.
+The slices' mean register arrival against the top's (594.9 ps at SS,
+358.0 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22
+
+   * - Slice
+     - SS (ps)
+     - FF (ps)
+   * - 0
+     - 0.0
+     - +15.4
+   * - 1
+     - -14.3
+     - +2.3
+   * - 2
+     - -13.5
+     - -6.8
+   * - 3
+     - -14.5
+     - -8.0
+   * - 4
+     - -11.9
+     - -9.3
+   * - 5
+     - -22.7
+     - -8.0
+   * - 6
+     - -21.2
+     - +5.7
+   * - 7
+     - -19.8
+     - +7.6
+
+The offset moved the slices later by 5 to 40 ps at SS, but slice 0 now
+stands 15.4 ps after the top's registers at FF and misses its lanes'
+minimum there, while slices 5 to 7 still stand about 20 ps ahead at SS:
+their spread between the corners (14 to 27 ps) is what no balance of one
+delay chain can meet. The top's own misses are those that its ECO rounds
+mend.
