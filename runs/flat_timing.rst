@@ -1332,7 +1332,8 @@ The slices' mean register arrival against the top's (594.9 ps at SS,
      - -19.8
      - +7.6
 
-The offset moved the slices later by 5 to 40 ps at SS, but slice 0 now
+Against rebuild 4 the offset moved slices 0 and 5 to 7 later by 12 to
+40 ps at SS and slice 1 by 6 ps, and left slices 2 to 4 within 4 ps; slice 0 now
 stands 15.4 ps after the top's registers at FF and misses its lanes'
 minimum there, while slices 5 to 7 still stand about 20 ps ahead at SS:
 their spread between the corners (14 to 27 ps) is what no balance of one
