@@ -245,8 +245,11 @@ inputs changes.
   the old slice) flat timing still failed (-21.7 ps across at SS, 259
   budget pins); top rebuild 5 on the padded slice reached global route at
   +0.7 ps of setup with 21 hold buffers, where rebuild 4 had -24.1 ps and
-  636. The rebuilt slice is signed off (run 4); the top on it is not
-  built yet.
+  636; routed, its flat func run reads -0.2 ps across at SS (rebuild 4:
+  -21.7 ps) but still misses budgets (201 pins at SS, worst -20.0 ps on
+  slices 5 to 7, which stand 14 to 27 ps further ahead at SS than at FF;
+  156 at FF, slice 0's lanes) (*Flat run on top rebuild 5*). The rebuilt
+  slice is signed off (run 4); the top on it is not built yet.
 - The second ECO round that inserted buffers did not route clean (677
   router violations, M1 and M2 spacing over the whole die, cause not
   found); the round of threshold swaps replaced it. The shift-mode hold
