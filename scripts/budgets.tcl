@@ -47,58 +47,28 @@ foreach kind {setup hold} {
 # Read the budgets from the slice's sign-off configuration
 # Only [[timing.port]] and [[allow]] tables are read. A line inside them that
 # is not understood fails the run, so that a new key is never skipped silently.
-proc toml_value {text} {
-  set text [string trim $text]
-  if {[regexp {^"(.*)"$} $text -> inner]} {
-    return $inner
-  }
-  if {[regexp {^\[(.*)\]$} $text -> inner]} {
-    set values {}
-    foreach item [split $inner ,] {
-      set item [string trim $item]
-      if {$item eq ""} continue
-      lappend values [toml_value $item]
-    }
-    return $values
-  }
-  if {[string is double -strict $text] || $text in {true false}} {
-    return $text
-  }
-  error "unreadable value '$text'"
-}
-
+source [file join [file dirname [info script]] slice_config.tcl]
 set budget_entries {}
 set allowed_unread {}
-set table ""
-set entry {}
-set channel [open $slice_config]
-set lines [split [read $channel] \n]
-close $channel
-lappend lines {[end]}
-foreach text $lines {
-  set text [string trim [regsub {\s+#.*$} $text ""]]
-  if {$text eq "" || [string index $text 0] eq "#"} continue
-  if {[string index $text 0] eq "\["} {
-    if {$table eq "timing.port"} {
-      lappend budget_entries $entry
-    } elseif {$table eq "allow" && [dict exists $entry what] && [dict get $entry what] eq "unread_input"} {
-      lappend allowed_unread {*}[dict get $entry names]
+lassign [::slice_config::tables $slice_config {timing.port allow}] tables problems
+foreach message $problems {
+  problem $message
+}
+foreach item $tables {
+  lassign $item table entry
+  if {$table eq "timing.port"} {
+    set known 1
+    foreach key [dict keys $entry] {
+      if {$key ni {name modes input_ns output_ns driver load_ff optional against both_edges}} {
+        problem "unknown key '$key' under \[\[timing.port\]\] in $slice_config"
+        set known 0
+      }
     }
-    set table [string trim $text {[]}]
-    set entry {}
-    continue
-  }
-  if {$table ni {timing.port allow}} continue
-  if {![regexp {^(\w+)\s*=\s*(.+)$} $text -> key value]} {
-    problem "unparsed line in $slice_config: '$text'"
-    continue
-  }
-  if {$table eq "timing.port" && $key ni {name modes input_ns output_ns driver load_ff optional against both_edges}} {
-    problem "unknown key '$key' under \[\[timing.port\]\] in $slice_config"
-    continue
-  }
-  if {[catch {dict set entry $key [toml_value $value]} message]} {
-    problem "$slice_config: $message"
+    if {$known} {
+      lappend budget_entries $entry
+    }
+  } elseif {[dict exists $entry what] && [dict get $entry what] eq "unread_input"} {
+    lappend allowed_unread {*}[dict get $entry names]
   }
 }
 progress "[llength $budget_entries] port entries read from $slice_config"
@@ -183,31 +153,14 @@ set flat_mean [expr {[llength $every] ? [tcl::mathop::+ {*}$every] / [llength $e
 progress "mean arrival of $budget_clock: [ps $reference_mean] ps as the top's SDC takes it, [ps $flat_mean] ps over every register"
 
 # Worst arrival or required time of the budget clock at a leaf pin
-# Clock-network tags are skipped, so only data paths count. Data of other
-# clocks is noted in other_clocks, so that a port timed only by another
-# clock is not taken for one with no timed path.
+# Data of other clocks is noted in other_clocks, so that a port timed only
+# by another clock is not taken for one with no timed path.
+source [file join [file dirname [info script]] path_times.tcl]
 proc pin_time {pin side kind} {
   global other_clocks
-  set best ""
-  set vertex [lindex [$pin vertices] end]
-  foreach edge {rise fall} {
-    set paths [$vertex path_iterator $edge $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {\(clock (?:prop|ideal)\)} [$path tag]]} continue
-      if {![regexp {^\S+ \S+ \S+ (\S+) [v^]} [$path tag] -> clock]} continue
-      if {$clock ne $::budget_clock} {
-        dict set other_clocks $clock 1
-        continue
-      }
-      set time [expr {$kind eq "arrival" ? [$path arrival] : [$path required]}]
-      if {abs($time) > 1e-3} continue
-      set worse [expr {($kind eq "arrival") == ($side eq "max")}]
-      if {$best eq "" || ($worse ? $time > $best : $time < $best)} {
-        set best $time
-      }
-    }
-    $paths finish
+  lassign [::path_times::worst $pin $side $kind $::budget_clock] best others
+  foreach clock $others {
+    dict set other_clocks $clock 1
   }
   return $best
 }

@@ -28,6 +28,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 
+# The balance reads the slice's mean insertion delay at each corner from its
+# views, and its port budgets and uncertainties from the slice's sign-off
+# configuration and constraints.
+export CVF_SLICE_VIEWS  = $(SLICE_VIEWS)
+export CVF_SLICE_CONFIG = $(PROJECT_ROOT)/signoff/cvf_slice.toml
+export CVF_SLICE_SDC    = $(PROJECT_ROOT)/flow/slice/cvf_slice.sdc
+
 # Repair margins
 # Slew is repaired to 20% inside the limit on global route's parasitics:
 # with no margin, two chain inputs of rebuild 2 came out of detailed routing

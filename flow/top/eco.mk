@@ -9,7 +9,8 @@
 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl
+                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                 $(TOP_ROOT)/signoff/cvf_slice.toml
 
 # Parasitics for the ECO
 # A sign-off run of the base database extracts each corner as sign-off
@@ -33,7 +34,7 @@ TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco2
 TOP_ECO2_SIGNOFF_DIR ?=
 TOP_ECO2_SWAPS_ONLY ?= 1
 TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
                     timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
 

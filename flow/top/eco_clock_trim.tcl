@@ -2,31 +2,32 @@
 
 # Sourced by eco_repair.tcl on the extracted top, before any repair. A lane
 # runs from a port through its port buffer to a slice pin, so nothing but
-# the clocks moves its slack: on top rebuild 3 the history lanes of slice 0
-# missed setup by up to 2.7 ps at SS in sign-off, through a port buffer and
-# nothing else. The delay buffers ahead of a slice's clk pin come in three
-# thresholds with one layout, so a swap moves the slice by a few ps without
-# a new wire. For each slice whose lanes keep under 5 ps of setup at the
-# slow corner, the buffers are swapped one at a time to the next slower
-# threshold (SL, then L, then R) while its lanes keep 15 ps of hold at the
-# fast corner; for a slice whose lanes keep under 5 ps of hold, to the next
-# faster one while they keep 15 ps of setup.
+# the clocks moves its margin against the slice's port budgets. The delay
+# buffers ahead of a slice's clk pin come in three thresholds with one
+# layout, so a swap moves the slice by a few ps without a new wire: SLVT
+# to RVT is about 10 ps later at SS and 4 ps at FF, SLVT to LVT about a
+# third of that. For each slice the trim tries every mix of R, L and SL
+# over its delay buffers and keeps the one whose worse lane budget margin,
+# at SS or at FF (slice_budgets.tcl), is largest, as long as the setup at
+# slow and the hold at fast that the slice model gives through the lanes
+# stay where they were or above zero.
+# The first trim read the slice model's lane slacks, which hold the slice's
+# own room against its budgets; on rebuild 5 the budgets of slices 5 to 7
+# failed by up to 20 ps at SS where the model's setup kept 14 to 26 ps.
 
-set trim_margin_ps 5.0
-set trim_room_ps 15.0
 set thresholds {SL L R}
+source [file join [file dirname [info script]] slice_budgets.tcl]
 
-proc lane_slacks {slice} {
-  set pins {}
-  foreach pin [get_pins $slice/*] {
-    set name [get_property $pin lib_pin_name]
-    if {[string match cur_data* $name] || [string match hist_data* $name] || [string match fused_data* $name]} {
-      lappend pins $pin
+proc set_mix {slice mix} {
+  foreach buffer [delay_chain $slice] cell $mix {
+    if {[[$buffer getMaster] getName] ne $cell} {
+      replace_cell [get_cells [$buffer getName]] $cell
     }
   }
-  if {![llength $pins]} {
-    utl::error FLW 972 "No lane pins on $slice."
-  }
+}
+
+proc model_slacks {slice} {
+  set pins [lmap item [dict get $::budget_pins $slice] {lindex $item 0}]
   set slacks {}
   foreach {side scene} {max slow min fast} {
     set worst 1e9
@@ -38,56 +39,44 @@ proc lane_slacks {slice} {
   return $slacks
 }
 
-proc clock_delays {slice} {
-  set buffers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${slice}_clock_delay_* [$inst getName]]} {
-      lappend buffers $inst
-    }
-  }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+proc trim_margin {slice} {
+  lassign [budget_margins $slice] slow fast
+  return [list [expr {min($slow, $fast)}] $slow $fast]
 }
 
-# Swap one buffer of a slice one threshold in a direction
-# Returns the buffer and its cell before the swap, or nothing when none can.
-proc swap_one {slice step} {
-  foreach inst [clock_delays $slice] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} continue
-    set index [expr {[lsearch -exact $::thresholds $flavour] + $step}]
-    if {$index < 0 || $index >= [llength $::thresholds]} continue
-    set target ${stem}[lindex $::thresholds $index]
-    replace_cell [get_cells [$inst getName]] $target
-    puts "Clock trim: [$inst getName] from $master to $target"
-    return [list [$inst getName] $master]
-  }
-  return {}
-}
-
-foreach cell [lsort [lmap cell [get_cells -filter "ref_name == cvf_slice" *] {get_full_name $cell}]] {
-  lassign [lane_slacks $cell] setup hold
-  puts [format "Slice %s lanes: setup %.1f ps at slow, hold %.1f ps at fast" $cell $setup $hold]
-  if {$setup < $trim_margin_ps && $hold > $trim_room_ps} {
-    set step 1
-  } elseif {$hold < $trim_margin_ps && $setup > $trim_room_ps} {
-    set step -1
-  } else {
+foreach slice $slices {
+  set buffers [delay_chain $slice]
+  set count [llength $buffers]
+  if {!$count} {
+    puts "Clock trim: $slice has no delay buffer at its clk pin"
     continue
   }
-  while {[llength [set swapped [swap_one $cell $step]]]} {
-    lassign [lane_slacks $cell] next_setup next_hold
-    puts [format "Slice %s lanes after the swap: setup %.1f ps, hold %.1f ps" $cell $next_setup $next_hold]
-    if {min($next_setup, $next_hold) < min($setup, $hold) - 0.1} {
-      lassign $swapped name master
-      replace_cell [get_cells $name] $master
-      puts "Clock trim: $name back to $master"
-      break
+  set start [lmap buffer $buffers {[$buffer getMaster] getName}]
+  lassign [model_slacks $slice] setup_before hold_before
+  lassign [trim_margin $slice] margin slow fast
+  puts [format "Slice %s lanes against their budgets: %.1f ps at slow, %.1f ps at fast (%s)" \
+    $slice $slow $fast [join $start {, }]]
+  set best [list $margin $start]
+  for {set rvt 0} {$rvt <= $count} {incr rvt} {
+    for {set lvt 0} {$rvt + $lvt <= $count} {incr lvt} {
+      set mix [concat [lrepeat $rvt BUFx12_ASAP7_75t_R] [lrepeat $lvt BUFx12_ASAP7_75t_L] \
+                 [lrepeat [expr {$count - $rvt - $lvt}] BUFx12_ASAP7_75t_SL]]
+      set_mix $slice $mix
+      set next [lindex [trim_margin $slice] 0]
+      if {$next <= [lindex $best 0] + 0.5} continue
+      lassign [model_slacks $slice] setup hold
+      if {$setup < min(0.0, $setup_before) || $hold < min(0.0, $hold_before)} continue
+      set best [list $next $mix]
     }
-    set setup $next_setup
-    set hold $next_hold
-    if {($step > 0 && ($setup >= $trim_margin_ps || $hold <= $trim_room_ps))
-        || ($step < 0 && ($hold >= $trim_margin_ps || $setup <= $trim_room_ps))} break
   }
+  set_mix $slice [lindex $best 1]
+  lassign [trim_margin $slice] margin slow fast
+  foreach buffer $buffers before $start {
+    if {[[$buffer getMaster] getName] ne $before} {
+      puts "Clock trim: [$buffer getName] from $before to [[$buffer getMaster] getName]"
+    }
+  }
+  puts [format "Slice %s lanes after the trim: %.1f ps at slow, %.1f ps at fast" $slice $slow $fast]
 }
 
 # Keep the port registers within the port skew limit

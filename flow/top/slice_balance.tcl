@@ -15,11 +15,9 @@
 # Each delay buffer ahead of a slice's clk pin moves the slice by about
 # 22 ps at the slow corner and 14 ps at the fast one. For each slice this
 # stage keeps the number of buffers that makes the worse of two margins
-# largest: the worst setup slack at the slow corner less an offset for the
-# slice model (below), and the worst hold slack at the fast corner less
-# the flow's hold margin, each over the
-# paths through the slice's data pins (the scan pins left out, since shift
-# runs at 10 ns). The slices share the tree's last nets, so a buffer that
+# largest: the slice's worst port budget margin at the slow corner and at
+# the fast one (below), over its data pins (the scan pins left out, since
+# shift runs at 10 ns). The slices share the tree's last nets, so a buffer that
 # takes one slice's pin off a net moves its neighbours a little: the
 # stage passes over all eight until no buffer is added or taken away.
 # Every slice keeps at least one buffer right at its pin, so that its clk
@@ -31,25 +29,17 @@
 set ::delay_cell BUFx12_ASAP7_75t_L
 set ::delay_count 0
 set ::dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set ::hold_margin_ps [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
 
-# Setup at the slow corner is read 20 ps short of the slice model's figure
-# The model times a path into a slice by arcs that hold the slice's own
-# clock insertion without its early derate, so flat timing reads the lanes'
-# setup at SS worse than the model does (25 ps on rebuild 3's
-# hist_data[33]). On rebuild 4 the balance on the model left every slice
-# 13 to 40 ps ahead of the top's registers at SS in flat timing, with 9 to
-# 17 ps of hold to spare on the lanes at FF: the point where the two
-# margins match in flat timing lies about 8 ps later at FF, which a setup
-# offset of 20 ps gives (each ps later at FF is about 1.6 ps at SS).
-set ::setup_offset_ps 20.0
+# The objective: the slice port budgets, as flat timing checks them
+# The balance first read setup and hold through the slice model, with
+# setup taken 20 ps short of the model's figure. The model holds the
+# slice's own room against its budgets, which differs from group to group,
+# so on rebuild 5 it left slices 5 to 7 short of their history lanes'
+# budget at SS by up to 20 ps, with 14 to 26 ps of model setup to spare.
+# The stage now reads the lanes' budgets themselves (slice_budgets.tcl).
+source [file join [file dirname [info script]] slice_budgets.tcl]
 
-set slices [lsort [lmap cell [get_cells -filter "ref_name == cvf_slice" *] {get_full_name $cell}]]
-if {[llength $slices] != 8} {
-  utl::error FLW 961 "Found [llength $slices] slices, expected 8."
-}
-
-# The data pins of each slice
+# The data pins of each slice, for the model's slacks in the reports
 set ::data_pins [dict create]
 foreach slice $slices {
   set pins {}
@@ -61,7 +51,8 @@ foreach slice $slices {
   dict set ::data_pins $slice $pins
 }
 
-# The worst setup slack at slow and hold slack at fast through a slice's pins
+# The model's worst setup at slow and hold at fast through a slice's pins,
+# reported beside the budgets, and the balance's margin
 # Slacks come in the constraints' unit, ps.
 proc slice_margins {slice} {
   set pins [dict get $::data_pins $slice]
@@ -76,7 +67,14 @@ proc slice_margins {slice} {
   if {$setup > 1e8 || $hold > 1e8} {
     utl::error FLW 966 "No timed path through the data pins of $slice."
   }
-  return [list $setup $hold [expr {min($setup - $::setup_offset_ps, $hold - $::hold_margin_ps)}]]
+  lassign [budget_margins $slice] slow fast
+  return [list $setup $hold [expr {min($slow, $fast)}] $slow $fast]
+}
+
+# The balance's margin of a slice: the worse of its budget margins
+proc balance_margin {slice} {
+  lassign [budget_margins $slice] slow fast
+  return [expr {min($slow, $fast)}]
 }
 
 # Add a delay buffer right at a slice's clk pin
@@ -93,24 +91,6 @@ proc add_delay {slice} {
     -location [list $x $y] -buffer_name ${slice}_clock_delay_$delay_count -net_name ${slice}_clock_delayed_$delay_count
   incr delay_count
   estimate_parasitics -placement
-}
-
-# The delay buffers ahead of a slice's clk pin, nearest the pin first
-proc delay_chain {slice} {
-  set chain {}
-  set iterm [[sta::sta_to_db_inst [get_cells $slice]] findITerm clk]
-  while {1} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match ${slice}_clock_delay_* [$driver getName]]} break
-    lappend chain $driver
-    set iterm [$driver findITerm A]
-  }
-  return $chain
 }
 
 # Take away the delay buffer right at a slice's clk pin
@@ -130,9 +110,9 @@ proc remove_delay {slice} {
 }
 
 proc report_slice {slice label} {
-  lassign [slice_margins $slice] setup hold worse
-  puts [format "Slice %s %s: %d delay buffers, setup %.1f ps at slow, hold %.1f ps at fast, margin %.1f ps" \
-    $slice $label [llength [delay_chain $slice]] $setup $hold $worse]
+  lassign [slice_margins $slice] setup hold worse slow fast
+  puts [format "Slice %s %s: %d delay buffers, model setup %.1f ps at slow, hold %.1f ps at fast; budgets %.1f ps at slow (%s), %.1f ps at fast (%s)" \
+    $slice $label [llength [delay_chain $slice]] $setup $hold $slow [dict get $::worst_pins slow] $fast [dict get $::worst_pins fast]]
   return $worse
 }
 
@@ -148,12 +128,12 @@ foreach slice $slices {
 for {set pass 0} {$pass < 4} {incr pass} {
   set changed 0
   foreach slice $slices {
-    set margin [lindex [slice_margins $slice] 2]
+    set margin [balance_margin $slice]
     # Add buffers while each one helps
     set added 0
     while {[llength [delay_chain $slice]] < 16} {
       add_delay $slice
-      set next [lindex [slice_margins $slice] 2]
+      set next [balance_margin $slice]
       if {$next > $margin + 1.0} {
         set margin $next
         incr added
@@ -167,7 +147,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {!$added} {
       while {[llength [delay_chain $slice]] > 1} {
         remove_delay $slice
-        set next [lindex [slice_margins $slice] 2]
+        set next [balance_margin $slice]
         if {$next > $margin + 1.0} {
           set margin $next
           incr removed
@@ -184,36 +164,59 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   if {!$changed} break
 }
-# Trim each slice by the threshold of its delay buffers
+# Trim each slice by the thresholds of its delay buffers
 # A delay buffer moves its slice by about 22 ps at the slow corner, too
-# coarse for the few picoseconds that separate setup at slow from hold at
-# fast on the lanes. At the slow corner the same buffer in RVT is about
-# 7 ps slower and in SLVT about 4 ps faster (the Liberty tables at a light
-# load), and RVT's delay falls more from slow to fast, so
-# for each buffer of a slice's chain the stage keeps the flavour that makes
-# the slice's margin largest.
-set ::trim_cells {BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
-proc set_master {inst cell} {
-  replace_cell [get_cells [$inst getName]] $cell
-  estimate_parasitics -placement
+# coarse for the few picoseconds that separate the budgets at slow and at
+# fast. The three thresholds of BUFx12 share a layout, and their delays
+# scale differently from slow to fast: RVT is slower than SLVT at both
+# corners and falls more from slow to fast, so each RVT buffer in place
+# of an SLVT one moves the slice later at SS by more than at FF and widens
+# the window between the two budgets. On rebuild 5 the history lanes of
+# slices 5 to 7 had no window left at all: their clocks come over 32 to
+# 54 ps of wire, which does not scale, against 17 to 23 ps for slices 2
+# to 4. For each slice the stage tries one buffer fewer, as many and one
+# more than the count above, each with every mix of R, L and SL (the
+# order along the chain matters little, since the buffers abut), and keeps
+# the best margin; a mix that does no better than 0.5 ps over a plainer one
+# (fewer buffers, then fewer RVT) is not taken.
+proc set_chain {slice count mix} {
+  while {[llength [delay_chain $slice]] < $count} {
+    add_delay $slice
+  }
+  while {[llength [delay_chain $slice]] > $count} {
+    remove_delay $slice
+  }
+  set swapped 0
+  foreach buffer [delay_chain $slice] cell $mix {
+    if {[[$buffer getMaster] getName] ne $cell} {
+      replace_cell [get_cells [$buffer getName]] $cell
+      set swapped 1
+    }
+  }
+  # A swap leaves the estimated parasitics stale (EST-0104 otherwise)
+  if {$swapped} {
+    estimate_parasitics -placement
+  }
 }
 foreach slice $slices {
-  set margin [lindex [slice_margins $slice] 2]
-  foreach buffer [delay_chain $slice] {
-    set best [[$buffer getMaster] getName]
-    foreach cell $::trim_cells {
-      if {$cell eq $best} continue
-      set before [[$buffer getMaster] getName]
-      set_master $buffer $cell
-      set next [lindex [slice_margins $slice] 2]
-      if {$next > $margin + 0.5} {
-        set margin $next
-        set best $cell
-      } else {
-        set_master $buffer $before
+  set start [llength [delay_chain $slice]]
+  set best ""
+  for {set count [expr {max(1, $start - 1)}]} {$count <= min(16, $start + 1)} {incr count} {
+    for {set rvt 0} {$rvt <= $count} {incr rvt} {
+      for {set lvt 0} {$rvt + $lvt <= $count} {incr lvt} {
+        set mix [concat [lrepeat $rvt BUFx12_ASAP7_75t_R] [lrepeat $lvt BUFx12_ASAP7_75t_L] \
+                   [lrepeat [expr {$count - $rvt - $lvt}] BUFx12_ASAP7_75t_SL]]
+        set_chain $slice $count $mix
+        set margin [balance_margin $slice]
+        if {$best eq "" || $margin > [lindex $best 0] + 0.5} {
+          set best [list $margin $count $mix]
+        }
       }
     }
   }
+  lassign $best margin count mix
+  set_chain $slice $count $mix
+  estimate_parasitics -placement
   report_slice $slice "trimmed ([join [lmap buffer [delay_chain $slice] {[$buffer getMaster] getName}] {, }])"
 }
 

@@ -9,8 +9,12 @@ TOP_VIEWS   := $(TOP_WORK)/slice
 
 include $(TOP_ROOT)/flow/common/dont_use.mk
 
+# The flow reads the slice views that this build copied (SLICE_VIEWS), so
+# that a build in another TOP_WORK times and merges the slice it was given:
+# without it, top rebuilds 4 and 5 read the models, latencies and GDS of
+# the slice in build/top/slice.
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-           NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)'
+           NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' SLICE_VIEWS=$(TOP_VIEWS)
 
 # Slice views
 # The top reads the views that the slice build writes from its routed ECO:
@@ -131,12 +135,15 @@ TOP_BACKEND   = $(TOP_ROOT)/flow/top/backend.mk
 TOP_PLACED    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 TOP_ORFS_BACKEND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOME=$(TOP_WORK) \
-                   NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)'
+                   NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)' \
+                   SLICE_VIEWS=$(TOP_VIEWS)
 
 TOP_CTS_INPUTS = $(TOP_PLACED) $(TOP_BACKEND) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/cvf_top.sdc \
                  $(TOP_ROOT)/flow/top/pre_cts.tcl $(TOP_ROOT)/flow/top/post_cts.tcl \
                  $(TOP_ROOT)/flow/top/slice_clock_legs.tcl $(TOP_ROOT)/flow/top/slice_balance.tcl \
+                 $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                  $(TOP_VIEWS)/cvf_slice_slow.lib $(TOP_VIEWS)/cvf_slice_fast.lib $(TOP_VIEWS)/cvf_slice_slow.latency \
+                 $(TOP_VIEWS)/cvf_slice_fast.latency $(TOP_ROOT)/signoff/cvf_slice.toml $(TOP_ROOT)/flow/slice/cvf_slice.sdc \
                  $(TOP_ROOT)/views/pll/cvf_pll_ss.lib $(TOP_ROOT)/views/pll/cvf_pll_ff.lib
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 $(TOP_ROOT)/flow/top/pre_global_route.tcl \
                  $(TOP_ROOT)/flow/top/post_global_route.tcl
