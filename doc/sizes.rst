@@ -103,9 +103,9 @@ Slice port budgets
 The slice's port delays count from the mean clock arrival at its registers,
 as the top's do. Each lane budget is the specification's delay at the die
 edge plus an allowance for the top's path to the slice's edge. The clock
-tree stage places each slice's mean register arrival between 5 ps ahead of
-and 15 ps after the mean over the top's registers (*Clock tree* in the
-top's flow). The first allowance of 70 ps covered the top's port buffer
+tree stage places each slice's mean register arrival where its lanes'
+worse budget margin, at SS or at FF, is largest (*Balancing the slices on
+their budgets*, below). The first allowance of 70 ps covered the top's port buffer
 and wire, which *Flat run 3* measured at 23 to 45 ps at the slow corner,
 and the balance; the allowances now in force are derived again below from
 flat timing on the signed-off top.
@@ -294,6 +294,41 @@ outside, so about 540 ps with 10 ps,
 and the slice's own path from its last flop took 227 ps of the 311 ps that
 it now keeps (*Slice sign-off run 2*). The first budget of 440 ps left the
 top 289 ps short (*Top rebuild*).
+
+Balancing the slices on their budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane's margin against its budget at SS is M + B_max less the lane's
+latest arrival, and at FF its earliest arrival less M + B_min, with M the
+slice's mean register arrival. The two sum to a window that the slice's
+clock position only shares out: the budgets' width (645 ps for the
+history lanes), less the spread of the lane's arrival from SS to FF (the
+port's 530 ps, the reference register's derated spread and the port
+buffer), plus the spread of M from SS to FF. Wire in a slice's clock path
+does not scale from SS to FF and cell delay does, so the slices whose
+clocks come over long legs (0, 6 and 7) have the narrowest windows. A
+hold buffer on a lane costs it about twice as much at SS as it gives at
+FF.
+
+The top's clock tree stage (``flow/top/slice_balance.tcl`` with
+``slice_budgets.tcl``) therefore reads each slice's lane margins against
+these budgets in the flow's session, as flat timing reads them but at the
+slice's pin, and keeps the number and the thresholds of the delay buffers
+ahead of the slice's clk pin that make the worse of the two largest. Two
+corrections make the session's figures those of sign-off: M is the
+arrival at the clk pin, midway between early and late, plus the mean
+insertion delay that the slice's views give at that corner; and the
+lanes' arrivals move by the offset between the port reference that the
+constraints take in a session with both corners (the register nearest the
+mean at both at once) and the one that sign-off takes at each corner (the
+register nearest that corner's mean), 11.8 ps at SS and 18.9 ps at FF on
+rebuild 5. On rebuild 5's routed base with sign-off's parasitics, the
+session's margins of slices 0 to 3 came within 4 ps of its flat run. The
+broadcasts and the reset are left out of the balance: they run through
+the top's logic, whose placement estimate reads them far worse than
+routed. The routed ECO's clock trim (``flow/top/eco_clock_trim.tcl``)
+searches the thresholds of the same buffers again on the extracted
+database, keeping the model's lane slacks where they were or above zero.
 
 Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, and
 every output carries 3 fF. In ``func`` mode ``scan_en`` is held low. The
