@@ -883,3 +883,67 @@ the top's side.
   the slice's database (``flat-timing: FAIL, parasitics of another
   layout``), so it was started again on a partial sign-off run of that
   slice's parasitics.
+
+A correction to rebuilds 4 and 5. ``make`` with another ``TOP_WORK``
+copied the named slice views into that folder, but the flow's stages read
+the slice's Liberty, latencies and GDS from ``SLICE_VIEWS``, whose default
+stayed ``build/top/slice`` (slice run 3's views, the slice of rebuild 3):
+``read_liberty -corner slow /work/main/build/top/slice/cvf_slice_slow.lib``
+in rebuild 5's tree log. Both rebuilds were therefore timed and merged on
+slice run 3, not on the views named above. The abstracts are the same
+file (same pins and blockages), and the mean insertion delays differ by
+0.2 ps or less; the models' lane arcs differ, as slice route 5 padded its
+history lanes in SLVT. ``top.mk`` now passes ``SLICE_VIEWS`` to every
+stage (commit c9a31d0).
+
+Top rebuild 6: the slices balanced on their lane budgets
+---------------------------------------------------------
+
+The top built again from synthesis (``build/top6``, 8 threads, from 15:35
+UTC) on the views of the signed-off slice route 6
+(``TOP_SLICE_VIEWS=/var/cache/cvf-build/slice3/views``, *Slice sign-off
+run 4*), with the flow of commit c9a31d0: the tree stage balances each
+slice on the worse of its lanes' budget margins at SS and FF, read as flat
+timing reads them with sign-off's port reference at each corner
+(doc *Balancing the slices on their budgets*).
+
+Two measurements on rebuild 5 led to it:
+
+* Its lanes' window. In a session on rebuild 5's routed base with its
+  sign-off parasitics, the lanes' budget margins at SS and FF of each
+  slice were read from the arrivals at the slice pins; the history lanes
+  of slices 5 to 7 carried hold buffers (27, 54 and 36 lanes, and 42 to
+  64 current lanes), each about 30 ps at SS against 15 ps at FF, and
+  without them the window (the two margins' sum) was still the narrowest
+  there. The history lanes' window follows the wire in each slice's clock
+  path (``make slice-clock-paths``: 57.6 ps of wire to slice 0 and 44 to
+  54 ps to slices 6 and 7, against 17 to 23 ps to slices 2 to 4).
+* Its port reference. The constraints' helper, in a session with both
+  corners, takes the register nearest the mean at both at once
+  (``u_addr_gen/row_x[3]``); sign-off takes the register nearest each
+  corner's mean, 11.8 ps later at SS and 18.9 ps later at FF. The flow's
+  session read every lane's margins 12 to 19 ps short of sign-off's until
+  the budgets moved the arrivals by that offset; with it, slices 0 to 3
+  read within 4 ps of *Flat run on top rebuild 5*.
+
+* Tree stage: the new objective moved slices 0, 1, 5, 6 and 7 and kept
+  the rest; the search over thresholds took slice 0 to (R, L), slice 1 to
+  three L, slice 6 to three R. Budget margins at SS / FF after the
+  balance (placement estimate, clock wires on M5): slice 0 +5.8/+7.9,
+  1 +9.4/+7.8, 2 +15.1/+7.4, 3 +15.5/+12.9, 4 +13.4/+15.0, 5 +10.7/+5.8,
+  6 +10.2/+8.5, 7 +5.7/+2.8; the model's hold at FF through each slice's
+  pins +10.8 ps or more. After the stage's repair (17 min 35 s): setup
+  +1.56 ps, hold +7.35 ps, 1,247 hold buffers.
+* Global route, first run: no overflow (5.84%), 251,940 um; repair to
+  setup +2.06 ps, hold +2.58 ps, 44 hold buffers and 5 delay buffers on
+  port-fed registers. Read again on the placement estimate, the hold
+  buffers stood ahead of the port buffers of slices 5 to 7's lanes
+  (``hold4828`` on ``hist_data[397]``, 29.8 ps at SS) and left those
+  slices' history lanes 17.7 to 22.8 ps short of their budget at SS,
+  where the tree stage had left +5.7 to +10.7 ps. Detailed routing, started
+  on it at 16:31 UTC, was stopped after 4 minutes.
+* The global route stage now keeps the flow's repair off the lanes: the
+  nets on both sides of each lane's port buffer (2,048 nets) are
+  dont_touch during the stage's repair and released after it
+  (``pre_global_route.tcl``, ``post_global_route.tcl``). Global route
+  started again at 16:34 UTC.

@@ -13,6 +13,13 @@
 # 60 ps. Slice pins are left to the flow's repair, since a buffer there
 # costs the lane's setup.
 
+# Release the lane nets that pre_global_route.tcl kept from the repair
+if {![info exists ::cvf_lane_nets] || ![llength $::cvf_lane_nets]} {
+  utl::error FLW 985 "No lane nets from pre_global_route.tcl."
+}
+unset_dont_touch [get_nets $::cvf_lane_nets]
+puts "Lane nets released: [llength $::cvf_lane_nets]"
+
 set margin_ps 20.0
 set setup_floor_ps 60.0
 set hold_cell BUFx2_ASAP7_75t_R
