@@ -248,8 +248,13 @@ if {$signoff_dir ne ""} {
 }
 
 # Pass the database through when nothing fails
+# A level's clock trim (below) still runs: it swaps thresholds only, and the
+# top's slice lanes can miss their budgets with every slack met.
 if {$setup_ps >= 0 && $hold_ps >= 0 && $electrical == 0 && $short_outputs == 0 && ![dict size $other_misses]} {
-  puts "Nothing to repair; the routed database passes unchanged"
+  if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
+    source $::env(CVF_ECO_CLOCK_TCL)
+  }
+  puts "Nothing to repair; the routed database passes with no wire changed"
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
