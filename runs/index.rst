@@ -636,6 +636,16 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0 (5.84%)
      - -
      - -
+   * - top rebuild 6, tree and global route
+     - balance on the lane budgets, lanes kept from global route's repair,
+       on slice route 6's views
+     - cvf_top
+     - +2.1 (global route)
+     - 0
+     - -2.0 (global route)
+     - 0 (5.84%)
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
@@ -650,5 +660,6 @@ LOCK hold exception*. Slice routes 2 and 3 are in *Slice rebuild for the
 forwarded clocks*, the top trials in *Top rebuild*, and the clean build
 in *Release runs*. Top rebuilds 4 and 5 are in *Top rebuild 4: repeated clock
 legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
-the slice padded in SLVT*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
+the slice padded in SLVT*, rebuild 6 in *Top rebuild 6: the slices balanced
+on their lane budgets*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
 derived budgets*.

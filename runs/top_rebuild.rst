@@ -947,3 +947,11 @@ Two measurements on rebuild 5 led to it:
   dont_touch during the stage's repair and released after it
   (``pre_global_route.tcl``, ``post_global_route.tcl``). Global route
   started again at 16:34 UTC.
+* Global route, second run (lanes kept from the repair): no overflow,
+  the same 44 hold buffers' count, now on the top's own registers, and 2
+  delay buffers on port-fed registers; setup +2.06 ps and hold -1.97 ps
+  on global route's parasitics. Read on the placement estimate, no lane
+  carries a hold buffer, and the lanes' budget margins at SS / FF are
+  slice 0 +5.6/+7.5, 1 +8.9/+7.5, 2 +14.8/+7.0, 3 +15.2/+12.5,
+  4 +13.0/+14.7, 5 +10.3/+5.4, 6 +9.7/+8.2, 7 +5.4/+2.4 ps. Detailed
+  routing started at about 16:45 UTC.
