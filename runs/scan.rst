@@ -624,3 +624,23 @@ PASS, and the capture run against the synthesized netlists, 05:59 to
   PASS: scan capture of cvf_top
 
 It simulated in 4,402 s.
+
+Slice route 6
+-------------
+
+On the netlist of the signed-off slice route 6
+(``build/slice3/results/asap7/cvf_slice/eco/6_final.v``, *Slice sign-off
+run 4*), by the scripts behind ``scan-slice``, ``scan-slice-random``,
+``scan-fanout-slice`` and ``scan-capture-slice`` (commit c9a31d0), 17:17
+to 17:31 UTC::
+
+  chain 0: 2408 flops, 0 lockup latches, 2408 inversions (0 in inverters), polarity 0
+  chain 1: 2408 flops, 0 lockup latches, 2408 inversions (0 in inverters), polarity 0
+  PASS: 2 chains shift their traced length and polarity (4944 cycles, longest 2408)
+  PASS: scan shift of cvf_slice                       (fixed and random inputs)
+  PASS: cur_data, hist_data reach scan flop D pins only in cvf_slice
+  PASS: fanout of the cvf_slice input ports
+  PASS: 8 capture patterns, 4816 flops each, equal to the synthesized netlist
+  PASS: scan capture of cvf_slice
+
+The capture run simulated in 696 s.
