@@ -955,3 +955,35 @@ Two measurements on rebuild 5 led to it:
   slice 0 +5.6/+7.5, 1 +8.9/+7.5, 2 +14.8/+7.0, 3 +15.2/+12.5,
   4 +13.0/+14.7, 5 +10.3/+5.4, 6 +9.7/+8.2, 7 +5.4/+2.4 ps. Detailed
   routing started at about 16:45 UTC.
+* Detailed routing reached 0 violations in its 34th pass (2 h 38 min,
+  peak 21.2 GB, 217,009 um); the final report (19:29 UTC) reads setup
+  +10.15 ps, TNS 0, against -6.30 ps on rebuild 5. The partial sign-off
+  run extracted its parasitics (``build/signoff/cvf_top.rebuild6_base_par``,
+  3 minutes).
+* The routed ECO (``make top-eco`` on those parasitics) first stopped in
+  its clock trim: the session reads the written SDC, whose input delays
+  name their reference register, and the lane budgets looked for the one
+  that the constraints' helper chooses on reading the flow's SDC (FLW-0970).
+  The trim now enters the written SDC's register there
+  (``eco_clock_trim.tcl``). Its input on sign-off's parasitics: setup
+  +10.2 ps, hold -2.1 ps, no slew or capacitance miss; sign-off's port
+  reference within 1.2 ps of the constraints' at both corners. Lane budget
+  margins at SS / FF before and after the threshold trim:
+
+  ======  ===============  ===============  =========================
+  Slice   Before (ps)      After (ps)       Delay buffers after
+  ======  ===============  ===============  =========================
+  0       -0.2 / +4.6      -0.2 / +4.6      R, L
+  1       +3.9 / +4.2      +3.9 / +4.2      L, L, L
+  2       +0.0 / +13.4     +10.9 / +10.1    R (was SL)
+  3       +16.9 / +4.2     +11.0 / +6.4     SL (was L)
+  4       +13.8 / +7.0     +8.1 / +9.0      SL (was L)
+  5       +7.4 / -1.5      +7.4 / -1.5      SL, SL
+  6       +2.6 / +4.6      +2.6 / +4.6      R, R, R
+  7       -0.7 / -2.3      -0.7 / -2.3      L, SL
+  ======  ===============  ===============  =========================
+
+  Routed, the windows (the two margins' sum) came out 3 to 11 ps
+  narrower than on the placement estimate for slices 0, 1, 5, 6 and 7,
+  and slice 7's is -3.0 ps, which no position meets; slice 5 has no
+  faster threshold left.

@@ -16,6 +16,17 @@
 # failed by up to 20 ps at SS where the model's setup kept 14 to 26 ps.
 
 set thresholds {SL L R}
+# The session read the written SDC of the database, whose clk_fuse input
+# delays name their reference register outright, where slice_budgets.tcl
+# looks for the one that the constraints' helper chose on reading the
+# flow's SDC: it is entered there as the helper would have.
+set channel [open $::env(CVF_ECO_BASE)/6_final.sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_input_delay .*-clock \[get_clocks \{clk_fuse\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+    set ::clock_arrival::chosen(clk_fuse,$name) [sta::find_pin $name]
+  }
+}
+close $channel
 source [file join [file dirname [info script]] slice_budgets.tcl]
 
 proc set_mix {slice mix} {
