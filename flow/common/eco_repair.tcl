@@ -290,8 +290,8 @@ if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
 # combinational cells of the path that sign-off reports. On top rebuild 3
 # the second round, which inserted 10 buffers, did not route clean.
 if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
-  if {$setup_ps < 0 || $hold_ps < 0 || $electrical > 0} {
-    utl::error FLW 979 "A round of threshold swaps alone repairs no setup, hold, slew or capacitance violation."
+  if {$setup_ps < 0 || $electrical > 0} {
+    utl::error FLW 979 "A round of threshold swaps alone repairs no setup, slew or capacitance violation."
   }
   set slower {SL L L R}
   # Swap one cell a step slower; returns its cell before, or nothing
@@ -383,6 +383,55 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     }
     puts [format "Output %s: hold %.1f ps against sign-off's reference, %.1f ps after the swaps" \
       $port $slack [output_hold_ps $port]]
+  }
+  # Hold misses of this mode at register inputs: the combinational cells of
+  # the worst path, from the endpoint back, one step slower at a time while
+  # the endpoint keeps 5 ps of setup at slow. On top rebuild 6 a round that
+  # inserted hold buffers did not route clean (669 violations after three
+  # passes, M1 and M2 spacing over the whole die, as on rebuild 3), and the
+  # misses left for it were a few ps at registers fed by input ports
+  # besides the outputs above.
+  # The endpoints are listed first: a swap updates the timing, and a path
+  # found before it can no longer be expanded (a crash on rebuild 6).
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[get_ports -quiet $name] eq "" && $name ni $hold_ends} {
+      lappend hold_ends $name
+    }
+  }
+  foreach end_name $hold_ends {
+    set endpoint [get_pins $end_name]
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin direction] eq "output" && [get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    set slack [get_property $path slack]
+    foreach name [lreverse $cells] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      while {1} {
+        set now [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0] slack]
+        if {$now >= $hold_margin_ps} break
+        set before [swap_slower $inst]
+        if {$before eq ""} break
+        set late [find_timing_paths -to $endpoint -path_delay max -scenes slow]
+        if {$late ne "" && [get_property $late slack] < $hold_margin_ps} {
+          replace_cell [get_cells $name] $before
+          puts "Threshold swap: $name back to $before, setup of $end_name"
+          break
+        }
+        incr swaps
+      }
+    }
+    set now [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0] slack]
+    puts [format "Hold at %s: %.1f ps, %.1f ps after the swaps" $end_name $slack $now]
   }
   # The other modes' misses: each combinational cell of the path one step slower
   dict for {endpoint cells} $other_cells {

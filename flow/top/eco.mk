@@ -18,6 +18,13 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.t
 # them. Without it the ECO reads the flow's single extraction.
 TOP_ECO_SPEF_DIR ?=
 TOP_ECO_INPUTS += $(if $(TOP_ECO_SPEF_DIR),$(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SPEF_DIR)/FF.spef)
+
+# A first round of threshold swaps alone
+# TOP_ECO_SWAPS_ONLY=1 makes the first round mend by swaps only, keeping
+# every wire: on top rebuild 6 the first round that inserted hold buffers
+# did not route clean (669 violations after three passes).
+TOP_ECO_SWAPS_ONLY ?= 0
+TOP_ECO_INPUTS += $(TOP_STAMPS)/eco.swaps
 TOP_ECO_SPEFS = $(if $(TOP_ECO_SPEF_DIR),CVF_ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF_DIR))/SS.spef CVF_ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF_DIR))/FF.spef)
 
 # Second round
@@ -56,10 +63,13 @@ endef
 .PHONY: top-eco top-eco2
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/final.done top-force
+	@echo "$(TOP_ECO_SWAPS_ONLY)" > $(TOP_STAMPS)/eco.swaps.new
+	@if cmp -s $(TOP_STAMPS)/eco.swaps.new $(TOP_STAMPS)/eco.swaps; then rm -f $(TOP_STAMPS)/eco.swaps.new; \
+	else mv $(TOP_STAMPS)/eco.swaps.new $(TOP_STAMPS)/eco.swaps; fi
 	$(call top_hash,$(TOP_ECO_INPUTS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
-	$(call top_eco_round,eco,$(TOP_RESULTS),$(TOP_ECO_SPEFS))
+	$(call top_eco_round,eco,$(TOP_RESULTS),$(TOP_ECO_SPEFS) CVF_ECO_SWAPS_ONLY=$(TOP_ECO_SWAPS_ONLY))
 	touch $@
 
 $(TOP_STAMPS)/eco2.sha256: $(TOP_STAMPS)/eco.done top-force
