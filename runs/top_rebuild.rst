@@ -987,3 +987,21 @@ Two measurements on rebuild 5 led to it:
   narrower than on the placement estimate for slices 0, 1, 5, 6 and 7,
   and slice 7's is -3.0 ps, which no position meets; slice 5 has no
   faster threshold left.
+* The routed ECO round (19:34 UTC) added 18 hold buffers and 5 delay
+  buffers ahead of output ports for its input misses (fused outputs up to
+  -6.3 ps against sign-off's reference at FF, ``line_valid[0]`` -1.59 ps,
+  ``u_frame_ctrl/frame_active`` -1.31 ps); 158 nets lost their wires.
+  Detailed routing read 840, 671 and 669 violations after its first three
+  passes (M1 253 and M2 392 metal spacing over the die at the first, as on
+  rebuild 3's buffer round) and was stopped at 20:25 UTC.
+* The first round was run again as a round of threshold swaps alone
+  (``make top-eco TOP_ECO_SWAPS_ONLY=1``, commit of this record's flow),
+  which now also mends func-mode hold misses at register inputs by slower
+  thresholds along their path while the endpoint keeps 5 ps of setup: 22
+  swaps (the five output buffers of the fused lanes and a clock buffer of
+  the east gate's branch, 3 trim swaps of slice delay buffers, an
+  ``AND3x1`` and the port buffer ahead of ``line_valid[0]``), no wire
+  changed. On the base's sign-off parasitics it reads setup +10.15 ps,
+  hold +0.39 ps; ``line_valid[0]`` -1.5 to +6.5 ps and ``frame_active``
+  +0.8 to +7.4 ps; every fused output 5 ps or more against sign-off's FF
+  reference. The lane budgets are those of the trim above.
