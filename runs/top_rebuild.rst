@@ -995,7 +995,7 @@ Two measurements on rebuild 5 led to it:
   passes (M1 253 and M2 392 metal spacing over the die at the first, as on
   rebuild 3's buffer round) and was stopped at 20:25 UTC.
 * The first round was run again as a round of threshold swaps alone
-  (``make top-eco TOP_ECO_SWAPS_ONLY=1``, commit of this record's flow),
+  (``make top-eco TOP_ECO_SWAPS_ONLY=1``, commit 34c6a40),
   which now also mends func-mode hold misses at register inputs by slower
   thresholds along their path while the endpoint keeps 5 ps of setup: 22
   swaps (the five output buffers of the fused lanes and a clock buffer of

@@ -28,17 +28,23 @@ setup by 17.4 ps, and the slice lane budgets are missed.
 
 Those budgets have since been derived again from flat timing (lanes 540
 and 600 ps in, minima -45 ps, broadcasts and reset 560 ps), and the slice
-now pads its history lanes with SLVT buffers; the flow at the head of the
-repository builds that slice and a top whose tree repeats the far slices'
-clock legs and balances the slices with an offset for the slice model.
-The slice built that way gives `SIGNOFF PASS cvf_slice` too (*Slice
-sign-off run 4*, `build/signoff/cvf_slice.run4`: setup +7.9 ps, hold
-+4.6 ps, 53.3 mW); the top on it is not built yet. *Top rebuild 5*, on
-the views of an earlier build of that slice, routed with no violation
-and reads -6.30 ps of setup in its final report (rebuild 4: -27.59 ps);
-it has had no ECO round or sign-off run. Unless a row says otherwise, the figures below come from the
-signed-off top and the slice inside it (*Slice sign-off run 3*). The picture above
-is rebuild 3's signed-off database.
+now pads its history lanes with SLVT buffers. The slice built that way
+gives `SIGNOFF PASS cvf_slice` (*Slice sign-off run 4*,
+`build/signoff/cvf_slice.run4`: setup +7.9 ps, hold +4.6 ps, 53.3 mW);
+its scan chains shift and capture (*Slice route 6* in *Scan
+simulation*). The top's tree stage now balances each slice on its lanes'
+budget margins at SS and FF, read with the port reference that sign-off
+takes at each corner, and global route keeps its repair off the lanes
+(*Balancing the slices on their budgets*). *Top rebuild 6*, on that
+slice (flow of commit 34c6a40), routed with no
+violation and reads +10.15 ps of setup in its final report; a first
+routed ECO of threshold swaps alone brings its hold to +0.39 ps on
+sign-off's parasitics. Its sign-off and flat runs are recorded in
+*Top rebuild 6*. Rebuilds 4 and 5 were timed on slice run 3's views
+whatever slice they were given, which `top.mk` now prevents. Unless a row
+says otherwise, the figures below come from the signed-off top and the
+slice inside it (*Slice sign-off run 3*). The picture above is rebuild
+3's signed-off database.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -111,7 +117,7 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS) |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`), and `top-eco2` mends by threshold swaps alone what a sign-off run of that database (`TOP_ECO2_SIGNOFF_DIR`) still reports; its database is the one signed off |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone), and `top-eco2` mends by threshold swaps alone what a sign-off run of that database (`TOP_ECO2_SIGNOFF_DIR`) still reports; its database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
@@ -216,6 +222,12 @@ inputs changes.
   (`make slice-lanes`), and the history lanes padded in SLVT in the slice's
   tree stage.
 
+- The top's tree stage balances each slice on its lanes' budget margins
+  at SS and FF, with sign-off's port reference at each corner; global
+  route keeps its repair off the lane nets; the routed ECO's clock trim
+  searches the delay buffers' thresholds on the same margins
+  (`flow/top/slice_budgets.tcl`).
+
 ## Open
 
 - The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
@@ -241,27 +253,29 @@ inputs changes.
   slice pads its history lanes in SLVT (about 4 ps of setup at SS for each
   ps of hold at FF), the tree stage repeats the clock legs in the channels
   and trims each slice's delay buffers by threshold, and the balance takes
-  setup 20 ps short of the slice model. On top rebuild 4 (legs and trim,
-  the old slice) flat timing still failed (-21.7 ps across at SS, 259
-  budget pins); top rebuild 5 on the padded slice reached global route at
-  +0.7 ps of setup with 21 hold buffers, where rebuild 4 had -24.1 ps and
-  636; routed, its flat func run reads -0.2 ps across at SS (rebuild 4:
-  -21.7 ps) but still misses budgets (201 pins at SS, worst -20.0 ps on
-  slices 5 to 7, which stand 14 to 27 ps further ahead at SS than at FF;
-  156 at FF, slice 0's lanes) (*Flat run on top rebuild 5*). The rebuilt
-  slice is signed off (run 4); the top on it is not built yet.
-- The second ECO round that inserted buffers did not route clean (677
-  router violations, M1 and M2 spacing over the whole die, cause not
-  found); the round of threshold swaps replaced it. The shift-mode hold
-  of `rst_n` passes by 0.5 ps only.
-- The flow's hold repair at global route works on global route's clock
-  estimate, which on the trial put the top's registers 43 ps later than
-  routing did and misjudged single slices by up to 22 ps. On rebuild 4 it
-  padded the lanes of slices 5 to 7 at the top (636 hold buffers), which
-  cost their setup at SS.
-- The slices 5 to 7 stand 23 to 30 ps further ahead of the top's registers
-  at SS than at FF on rebuild 4: the 114 um leg across slice 4 and the
-  79 um leg across slice 5 have no channel for a repeater.
+  setup 20 ps short of the slice model. On top rebuild 4 flat timing
+  still failed (-21.7 ps across at SS, 259 budget pins); on rebuild 5 it
+  read -0.2 ps across at SS and missed budgets on 201 pins at SS (worst
+  -20.0 ps, slices 5 to 7) and 156 at FF (slice 0) (*Flat run on top
+  rebuild 5*). The balance on the budgets themselves followed (top
+  rebuild 6, above).
+- The shift-mode hold of `rst_n` passes by 0.5 ps only on rebuild 3.
+- The flow's hold repair at global route reads the slice lanes' hold
+  short on global route's estimate (44 hold buffers ahead of slices 5 to
+  7's lane port buffers on rebuild 6's first global route, 17.7 to 22.8 ps
+  of their budget at SS). The stage now keeps its repair off the lane nets
+  and leaves their hold to the routed ECO on sign-off's parasitics.
+- The lane budgets leave a thin window for the slices whose clocks come
+  over long legs: routed, rebuild 6's ECO trim left slice 7's lanes at
+  -0.7 ps at SS and -2.3 ps at FF (a window of -3.0 ps, which no clock
+  position meets), slice 5 at -1.5 ps at FF with no faster threshold
+  left, and slice 0 at -0.2 ps at SS (read in the ECO's session; flat
+  timing decides). The legs across slices 4 and 5 (114 and 79 um) have
+  no channel for a repeater.
+- A routed ECO round that inserts buffers does not route clean on the
+  top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
+  after three passes, M1 and M2 spacing over the whole die, cause not
+  found); rounds of threshold swaps alone stand in for it.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
   of 24fcc56 with an empty build folder signed the slice off again
   (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
