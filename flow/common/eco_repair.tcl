@@ -453,6 +453,78 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     puts [format "Hold in another mode at %s: %.1f ps in sign-off, its path's cells one step slower" \
       $endpoint [dict get $other_misses $endpoint]]
   }
+  # Slice lanes that a flat run of the database finds short of their
+  # budget at FF (CVF_ECO_FLAT_DIR, the flat run's folder of the func
+  # sessions): the port buffer that drives each such slice pin goes one
+  # threshold slower at a time, until its arrival at FF has grown by the
+  # miss and 1.5 ps, as long as the arrival at SS grows by no more than the
+  # lane group's worst margin at SS in that flat run less 3 ps. On rebuild
+  # 6's first round the flat run read slices 5 and 7's lanes 2.4 to 2.9 ps
+  # short at FF with 11.9 ps or more to spare at SS, where the top session's
+  # own reading of the budgets had taken SS as the short side.
+  if {[info exists ::env(CVF_ECO_FLAT_DIR)] && $::env(CVF_ECO_FLAT_DIR) ne ""} {
+    source [file join [file dirname [info script]] .. .. scripts path_times.tcl]
+    set flat_dir $::env(CVF_ECO_FLAT_DIR)
+    set group_room [dict create]
+    set channel [open $flat_dir/func_SS/budgets.rpt]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(u_slice_\d+)\s+(\S+)\s+input\s+\d+\s+\d+\s+\d+\s+\d+\s+\d+\s+(-?[0-9.]+)\s} $line -> slice group worst]} {
+        dict set group_room $slice,$group $worst
+      }
+    }
+    close $channel
+    if {![dict size $group_room]} {
+      utl::error FLW 986 "No input groups in $flat_dir/func_SS/budgets.rpt."
+    }
+    set channel [open $flat_dir/func_FF/budgets.rpt]
+    set short_lanes {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^fail\s+(-?[0-9.]+)\s+(u_slice_\d+)/((cur_data|hist_data)\[\d+\])$} $line -> miss slice pin group]} {
+        lappend short_lanes [list $slice $pin ${group}* $miss]
+      }
+    }
+    close $channel
+    set lane_swaps 0
+    foreach lane $short_lanes {
+      lassign $lane slice pin group miss
+      if {![dict exists $group_room $slice,$group]} {
+        utl::error FLW 986 "No SS margin of $slice $group in the flat run."
+      }
+      set room [expr {[dict get $group_room $slice,$group] - 3.0}]
+      set hpin [get_pins $slice/$pin]
+      set driver ""
+      foreach iterm [[[[sta::sta_to_db_inst [get_cells $slice]] findITerm $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        utl::error FLW 986 "No driver of $slice/$pin."
+      }
+      sta::worst_slack_cmd min
+      set fast0 [lindex [::path_times::worst $hpin min arrival clk_fuse fast] 0]
+      set slow0 [lindex [::path_times::worst $hpin max arrival clk_fuse slow] 0]
+      set grown 0.0
+      while {$grown < -$miss + 1.5} {
+        set before [swap_slower $driver]
+        if {$before eq ""} break
+        sta::worst_slack_cmd max
+        sta::worst_slack_cmd min
+        set fast1 [lindex [::path_times::worst $hpin min arrival clk_fuse fast] 0]
+        set slow1 [lindex [::path_times::worst $hpin max arrival clk_fuse slow] 0]
+        if {($slow1 - $slow0) * 1e12 > $room} {
+          replace_cell [get_cells [$driver getName]] $before
+          puts "Threshold swap: [$driver getName] back to $before, $slice/$pin keeps [format %.1f $room] ps at SS"
+          break
+        }
+        set grown [expr {($fast1 - $fast0) * 1e12}]
+        incr swaps
+        incr lane_swaps
+      }
+      puts [format "Lane %s/%s: %.1f ps short at FF in the flat run, %.1f ps later at FF after the swaps" $slice $pin $miss $grown]
+    }
+    puts "$lane_swaps threshold swaps on lanes short of their budget at FF"
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]

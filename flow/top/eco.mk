@@ -40,7 +40,12 @@ TOP_ECO_SPEFS = $(if $(TOP_ECO_SPEF_DIR),CVF_ECO_SPEF_SLOW=$(abspath $(TOP_ECO_S
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco2
 TOP_ECO2_SIGNOFF_DIR ?=
 TOP_ECO2_SWAPS_ONLY ?= 1
-TOP_ECO2_INPUTS = $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
+# TOP_ECO2_FLAT_DIR names a flat run's folder of the first round's
+# database (its func_SS and func_FF budget reports); the round then swaps
+# the port buffers of the lanes that it finds short of their budget at FF.
+TOP_ECO2_FLAT_DIR ?=
+TOP_ECO2_INPUTS = $(if $(TOP_ECO2_FLAT_DIR),$(TOP_ECO2_FLAT_DIR)/func_SS/budgets.rpt $(TOP_ECO2_FLAT_DIR)/func_FF/budgets.rpt) \
+                  $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
                   $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
                     timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
@@ -79,7 +84,7 @@ $(TOP_STAMPS)/eco2.sha256: $(TOP_STAMPS)/eco.done top-force
 	$(call top_hash,$(TOP_ECO2_INPUTS))
 
 $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.sha256
-	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))) CVF_ECO_SWAPS_ONLY=$(TOP_ECO2_SWAPS_ONLY))
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))) CVF_ECO_SWAPS_ONLY=$(TOP_ECO2_SWAPS_ONLY) $(if $(TOP_ECO2_FLAT_DIR),CVF_ECO_FLAT_DIR=$(abspath $(TOP_ECO2_FLAT_DIR))))
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
