@@ -1339,3 +1339,64 @@ minimum there, while slices 5 to 7 still stand about 20 ps ahead at SS:
 their spread between the corners (14 to 27 ps) is what no balance of one
 delay chain can meet. The top's own misses are those that its ECO rounds
 mend.
+
+Flat run on top rebuild 6's first round
+---------------------------------------
+
+``make flat-timing FLAT_WORK=build/flat_rebuild6_eco`` with the four
+sessions func and shift at SS and FF, on *Top rebuild 6*'s first routed
+round (threshold swaps alone, ``build/top6/.../eco``) with the parasitics
+of a partial sign-off run of it (``build/signoff/cvf_top.rebuild6_eco_par``),
+and slice route 6's netlist (the signed-off slice) with the parasitics of
+a partial sign-off run of that slice (``build/signoff/cvf_slice.slice3_par``);
+scripts of commit 34c6a40, 20:45 to 20:55 UTC. ``flat-timing: FAIL``, on
+the budgets at FF alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +7.9
+     - +31.6
+     - +10.2
+     - all pass; history lanes +11.9 (slice 7) to +24.3 ps (slice 2),
+       current lanes +54.1 ps or more, fused outputs +86.6 ps or more
+   * - func FF hold
+     - +6.0
+     - +2.2
+     - +0.4
+     - 256 pins fail: the current and history lanes of slices 5 (worst
+       -2.5 ps) and 7 (worst -2.9 ps at ``u_slice_7/cur_data[47]``); the
+       other slices' lanes +3.7 to +9.6 ps
+   * - shift SS setup
+     - +9,068.1
+     - +7,291.4
+     - +7,553.7
+     - checked in func only
+   * - shift FF hold
+     - +6.0
+     - +17.3
+     - +0.7
+     - checked in func only
+
+Against rebuild 5 the worst path across went from -0.2 to +31.6 ps at SS
+and from -4.4 to +2.2 ps at FF, and the budget misses from 201 pins at SS
+(worst -20.0 ps) and 156 at FF (-9.9 ps) to none at SS and 256 pins at
+FF (-2.9 ps). The forwarded clocks' lead D passes at both corners (west
+432.7/266.4 ps, east 404.2/237.4 ps at SS/FF). The slices' mean register
+arrival against the top's (593.1 ps at SS, 356.4 ps at FF) now lies
+between -21.9 and -9.5 ps at SS and -8.9 and +3.4 ps at FF; slices 5 and 7
+stand latest at FF (+3.1, +3.4 ps).
+
+The top session's own reading of the lane budgets in the routed ECO took
+SS as the short side of slices 0 and 7 (-0.2 and -0.7 ps), where flat
+timing reads +13.2 and +11.9 ps; at FF the two agree within 0.4 ps on
+slice 7. The second round therefore takes the misses from this flat run
+(``TOP_ECO2_FLAT_DIR``) and swaps the port buffers of the short lanes one
+threshold slower, within the group's room at SS.
