@@ -1005,3 +1005,22 @@ Two measurements on rebuild 5 led to it:
   hold +0.39 ps; ``line_valid[0]`` -1.5 to +6.5 ps and ``frame_active``
   +0.8 to +7.4 ps; every fused output 5 ps or more against sign-off's FF
   reference. The lane budgets are those of the trim above.
+* Sign-off run on the first round (``build/signoff/cvf_top.rebuild6_eco``,
+  20:40 UTC; stopped in its DRC deck at 20:56 UTC to free the cores for
+  the second round): 24 checks passed, among them ``lvs``, ``equiv``,
+  ``gatesim``, ``crossings``, ``clocks``, ``electrical`` and ``mutants``;
+  ``ir`` open on its pending row; ``slack`` failed on shift-mode hold at
+  FF alone::
+
+    fail hold/shift/FF: -0.006832 ns (at least 0), rst_n to u_fuse_reset_sync/reset_meta$_DFF_P_/D; 2 of 3495 endpoints miss, by 0.008059 ns in all
+
+  ``drc``, ``routing``, ``levels`` and ``goals`` did not finish.
+* Second round (``make top-eco2``, threshold swaps, reading that sign-off
+  run and the flat run on the first round, commit 7ecbc13's flow): the
+  clock trim again, the port buffers of the paths that sign-off's shift
+  hold report names (``input1096`` and ``input1106``, L to R), and the
+  port buffers of the 256 lanes of slices 5 and 7 that the flat run found
+  short at FF, each L to R: 1.8 to 1.9 ps later at FF for misses of 2.4 to
+  2.9 ps, so the flat run is expected to read them within about 1 ps.
+  258 swaps, no wire changed; setup +10.15 ps, hold +0.39 ps in the
+  round's own session.
