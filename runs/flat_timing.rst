@@ -1400,3 +1400,53 @@ timing reads +13.2 and +11.9 ps; at FF the two agree within 0.4 ps on
 slice 7. The second round therefore takes the misses from this flat run
 (``TOP_ECO2_FLAT_DIR``) and swaps the port buffers of the short lanes one
 threshold slower, within the group's room at SS.
+
+Flat run on top rebuild 6's second round
+----------------------------------------
+
+The same sessions on the second round of threshold swaps
+(``build/top6/.../eco2``, parasitics of the partial sign-off run
+``build/signoff/cvf_top.rebuild6_eco2_par``, the same slice netlist and
+parasitics), scripts of commit 7ecbc13, 21:26 to 21:37 UTC.
+``flat-timing: FAIL``, on the budgets alone, by 0.7 ps at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +7.9
+     - +19.4
+     - +10.2
+     - 2 pins fail, worst -0.4 ps at ``u_slice_7/hist_data[18]``; slice 5's
+       history lanes +11.6 ps
+   * - func FF hold
+     - +6.0
+     - +5.0
+     - +0.4
+     - 111 pins fail: slice 5's lanes (64 current, 40 history, worst
+       -0.7 ps at ``u_slice_5/cur_data[41]``) and 7 of slice 7's current
+       lanes (-0.2 ps); the other slices +3.9 ps or more
+   * - shift SS setup
+     - +9,068.1
+     - +7,287.5
+     - +7,553.7
+     - checked in func only
+   * - shift FF hold
+     - +6.0
+     - +21.0
+     - +0.7
+     - checked in func only
+
+The lane port buffers in RVT brought slices 5 and 7 within 0.7 ps at FF
+(from -2.5 and -2.9 ps). The round's clock trim, which reads the budgets
+in the top's own session, also swapped slice 7's delay buffer nearest
+its pin from LVT to SLVT, which took its history lanes from +11.9 to
+-0.4 ps at SS; that session reads slice 7's SS side about 12 ps short of
+flat timing. The lead D passes (west 430.5/265.7 ps, east 402.0/236.7 ps
+at SS/FF).
