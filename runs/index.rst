@@ -646,6 +646,16 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0 (5.84%)
      - -
      - -
+   * - top rebuild 6, route and swap rounds
+     - detailed route, first ECO with buffers (stopped, 669 violations),
+       two rounds of threshold swaps
+     - cvf_top
+     - +10.15 (final); +10.2 (flat, top)
+     - 0
+     - +0.39 (round 1 session); shift -4.5 (sign-off, round 2)
+     - -
+     - 0 (router)
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

@@ -36,11 +36,15 @@ simulation*). The top's tree stage now balances each slice on its lanes'
 budget margins at SS and FF, read with the port reference that sign-off
 takes at each corner, and global route keeps its repair off the lanes
 (*Balancing the slices on their budgets*). *Top rebuild 6*, on that
-slice (flow of commit 34c6a40), routed with no
-violation and reads +10.15 ps of setup in its final report; a first
-routed ECO of threshold swaps alone brings its hold to +0.39 ps on
-sign-off's parasitics. Its sign-off and flat runs are recorded in
-*Top rebuild 6*. Rebuilds 4 and 5 were timed on slice run 3's views
+slice (flow of commit 7ecbc13), routed with no violation (+10.15 ps of
+setup in its final report) and was repaired by two rounds of threshold
+swaps. Its sign-off run (`build/signoff/cvf_top.rebuild6_eco2`) fails
+one item, the shift-mode hold of `rst_n` into the fusion reset
+synchronizer at FF (-4.5 ps); `ir` stays on its pending row. Flat timing
+on it (*Flat run on top rebuild 6's second round*) passes every slack of
+both modes (across the edges +19.4 ps at SS, +5.0 ps at FF) and misses
+slice budgets on 113 pins by 0.7 ps at most (slices 5 and 7). The
+signed-off figures below are still rebuild 3's. Rebuilds 4 and 5 were timed on slice run 3's views
 whatever slice they were given, which `top.mk` now prevents. Unless a row
 says otherwise, the figures below come from the signed-off top and the
 slice inside it (*Slice sign-off run 3*). The picture above is rebuild
@@ -87,6 +91,7 @@ typical-only SRAM view.
 | Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +8.3 ps, hold +4.3 ps (func FF), +0.5 ps (shift FF), output hold +4.5 ps, port skew 35.1 ps of 47.05, clock slew 45.3 ps of 60; DRC, LVS and routing clean; 434.0 mW, cell area 2,639.7 um2. The first ECO round alone failed on output hold (-5.5 ps) and shift hold (-1.9 ps) | `build/signoff/cvf_top.rebuild3_eco2`; `build/signoff/cvf_top.rebuild3_eco` |
 | Static IR drop of the top | at most 2% | sign-off's `ir`: 5.49% VDD, 4.16% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.775% VDD, 1.142% VSS, the slices 0.35 to 0.54%, PLL 0.315/0.326% | `build/signoff/cvf_top.ir_retry_1226`; *The IR check's power and its Liberty* |
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL: setup across -17.4 ps (`hist_data[33]` into slice 0, 127 endpoints), in the top +12.9 ps, inside slices +5.6 ps (func SS); hold across +2.0 ps, in the top +4.3 ps, inside slices +7.0 ps (func FF); shift passes (hold +4.8 ps); lane budgets missed at SS on every slice, 1,029 pins, worst -44.0 ps, and at FF on slice 7's lanes, 128 pins, worst -3.1 ps | Flat run on the swap round of top rebuild 3 |
+| Top rebuild 6 on the signed-off slice route 6 (not signed off) | SIGNOFF PASS, flat timing met | routed 0 violations, final setup +10.15 ps; after two swap rounds sign-off fails only the shift hold of `rst_n` at FF (-4.5 ps), `ir` pending; flat: every slack passes (across +19.4 ps SS, +5.0 ps FF; shift passes), budgets missed on 113 pins by 0.7 ps at most (slices 5, 7) | *Top rebuild 6*, `build/signoff/cvf_top.rebuild6_eco2`, *Flat run on top rebuild 6's second round* |
 | Lead D of the forwarded clocks | in the interface table's range | west 429.0/325.1/266.2 ps, east 401.1/297.4/237.5 ps at SS/TT/FF, inside the table's ranges | Flat run on the swap round of top rebuild 3 |
 | Top scan runs | every chain shifts, capture passes | on the signed-off netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | Scan simulation, Top rebuild 3 |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
@@ -266,12 +271,18 @@ inputs changes.
   of their budget at SS). The stage now keeps its repair off the lane nets
   and leaves their hold to the routed ECO on sign-off's parasitics.
 - The lane budgets leave a thin window for the slices whose clocks come
-  over long legs: routed, rebuild 6's ECO trim left slice 7's lanes at
-  -0.7 ps at SS and -2.3 ps at FF (a window of -3.0 ps, which no clock
-  position meets), slice 5 at -1.5 ps at FF with no faster threshold
-  left, and slice 0 at -0.2 ps at SS (read in the ECO's session; flat
-  timing decides). The legs across slices 4 and 5 (114 and 79 um) have
-  no channel for a repeater.
+  over long legs (the legs across slices 4 and 5, 114 and 79 um, have no
+  channel for a repeater). On rebuild 6's second round flat timing misses
+  slice 5's lanes at FF by up to 0.7 ps (its delay buffers and its lanes'
+  port buffers have no slower or faster threshold left) and slice 7's by
+  0.4 ps at SS and 0.2 ps at FF. The top session's reading of the budgets
+  at SS is up to 12 ps more pessimistic than flat timing on slices 0 and
+  7 (4 ps on rebuild 5); the cause was not found, and that reading moved
+  slice 7 earlier in the second round.
+- Rebuild 6's sign-off fails the shift-mode hold of `rst_n` into
+  `u_fuse_reset_sync/reset_meta` at FF: -6.8 ps on the first round, -4.5
+  ps after its port buffer went to RVT; no threshold is left on that path,
+  and a delay buffer needs a routed ECO round (next item).
 - A routed ECO round that inserts buffers does not route clean on the
   top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
   after three passes, M1 and M2 spacing over the whole die, cause not
