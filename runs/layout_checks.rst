@@ -335,3 +335,20 @@ same figures as before, ``drop/VDD: 5.4937 % (at most 2), 38.5 mV at
 u_slice_0 (156.72, 593.355)`` and ``drop/VSS: 4.1647 %, 29.2 mV at
 u_slice_7 (156.72, 33.309)``, at the slices' pin centres, so the ``ir``
 row stays open with this check standing in.
+
+The IR check on top rebuild 6's second round
+--------------------------------------------
+
+``make top-check-ir`` on ``build/top6/.../eco2`` with the power of its
+sign-off run (``TOP_IR_RUN=build/signoff/cvf_top.rebuild6_eco2``), scripts
+of commit 7ecbc13, 21:42 to 21:51 UTC::
+
+  pass: VDD worst: 5.15 mV = 0.736% at FILLER_1545_2831/VDD (152.9280, 417.6900) M1, over 1125266 pins, limit 2.0%
+  pass: VDD at u_pll/VDD: 2.21 mV = 0.315% at (153.7680, 313.5120) M1, limit 1.5%
+  pass: VSS worst: 7.29 mV = 1.041% at delaybuf_60_clk_fuse/VSS (138.1860, 314.8200) M1, over 1125266 pins, limit 2.0%
+  pass: VSS at u_pll/VSS: 2.28 mV = 0.326% at (159.7680, 313.5120) M1, limit 1.5%
+  PASS: cvf_top static IR drop
+
+The sign-off run's own ``ir`` on the same database reads 5.507% VDD at
+``u_slice_0`` and 4.175% VSS at ``u_slice_7``, at the slices' strap
+centres, as on rebuild 3; it stays on its pending row.
