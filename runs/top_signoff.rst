@@ -283,3 +283,29 @@ ir on the lumped slice load). Against run 2:
 Other figures: 18,709 placed cells of the top, cell area 2,636.7 um2,
 power 431.4 mW on the bench's workload, 210,432 vias and 219.4 mm of wire.
 ``--record`` wrote the top's rows of ``runs/signoff.csv`` from this run.
+
+Top sign-off on rebuild 6's second round
+----------------------------------------
+
+``signoff run signoff/cvf_top.toml -D top_work=build/top6 -D
+top_variant=eco2 -j 8 --record --out build/signoff/cvf_top.rebuild6_eco2``
+(signoff 1.6d, configuration of commit 7ecbc13), 21:26 to 22:05 UTC, the
+DRC deck 2,497 s of it. The verdict::
+
+  SIGNOFF FAIL cvf_top (not signed off): 27 passed; failed: slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  fail hold/shift/FF: -0.00454 ns (at least 0), rst_n to u_fuse_reset_sync/reset_meta$_DFF_P_/D; 1 of 3495 endpoints miss, by 0.00454 ns in all
+  fail drop/VDD: 5.507 % (at most 2), 38.5 mV at u_slice_0 (156.72, 593.355) [open: tool: ...]
+  fail drop/VSS: 4.1753 % (at most 2), 29.2 mV at u_slice_7 (156.72, 33.309) [open: tool: ...]
+
+Every other check passes: ``drc``, ``lvs``, ``routing``, ``equiv``,
+``gatesim``, ``crossings``, ``clocks``, ``mutants``, ``levels`` (slice
+sign-off run 4 on the same GDS) and ``goals`` among them. Figures: setup
++10.152 ps, hold -4.54 ps (the miss above), 435.06 mW, cell area
+2,629.8 um2, 217,010 um of wire; written to ``runs/signoff.csv``.
+
+The miss is the one path of the first round's run (-6.83 ps there), after
+the second round swapped its port buffer from LVT to RVT: ``rst_n``
+reaches the first stage of the fusion reset synchronizer through one
+port buffer, which has no slower threshold left. It needs a delay buffer,
+that is a routed ECO round; on this top such rounds have not routed clean
+(*Top rebuild 6*).
