@@ -38,9 +38,12 @@ takes at each corner, and global route keeps its repair off the lanes
 (*Balancing the slices on their budgets*). *Top rebuild 6*, on that
 slice (flow of commit 7ecbc13), routed with no violation (+10.15 ps of
 setup in its final report) and was repaired by two rounds of threshold
-swaps. Its sign-off run (`build/signoff/cvf_top.rebuild6_eco2`) fails
-one item, the shift-mode hold of `rst_n` into the fusion reset
-synchronizer at FF (-4.5 ps); `ir` stays on its pending row. Flat timing
+swaps. Its sign-off run (`build/signoff/cvf_top.rebuild6_eco2`) gives
+`SIGNOFF FAIL cvf_top: 27 passed; failed: slack; open: ir` (*Top sign-off
+on rebuild 6's second round*). The one miss is the shift-mode hold of
+`rst_n` into the fusion reset synchronizer at FF, -4.5 ps; drc, lvs and
+levels pass. The project's IR check passes on it (0.736% VDD, 1.041%
+VSS). Flat timing
 on it (*Flat run on top rebuild 6's second round*) passes every slack of
 both modes (across the edges +19.4 ps at SS, +5.0 ps at FF) and misses
 slice budgets on 113 pins by 0.7 ps at most (slices 5 and 7). The
