@@ -211,8 +211,8 @@ reset to the far slices came up to 35 ps over 500 ps, and slice 7's lanes
 up to 3.1 ps inside the -40 ps minimum at FF. The budgets are now:
 
 * current lanes 540 ps (140 ps for the top), history lanes 600 ps (100 ps
-  for the top), each with a minimum of -45 ps: the neighbours' 30 ps
-  window and 15 ps for the balance and margin;
+  for the top; now 604 ps, below), each with a minimum of -45 ps: the
+  neighbours' 30 ps window and 15 ps for the balance and margin;
 * broadcasts and the reset 560 ps, minimum 0 ps; the chain inputs keep
   500 ps;
 * the fused lane keeps 450 ps and -80 ps, which flat timing met with
@@ -226,6 +226,20 @@ flow's 10 ps hold margin at FF, one at a time while its setup at SS keeps
 lanes to +36 ps and left others 6 ps short, so the stage places the
 padding itself. The slice is built and signed off again on these budgets
 (*Slice rebuild on the derived budgets*), and the top on its views.
+
+Flat timing on the second swap round of top rebuild 6 (*Flat run on top
+rebuild 6's second round*) read slice 7's history lanes up to 0.4 ps over
+their 600 ps at SS, while that slice's current lanes stood at their
+-45 ps minimum at FF, up to 0.2 ps inside it. The two lane groups share
+the slice's clock, so a move of that clock widens one side only at the
+other's cost, and a threshold swap of a history lane's port buffer moves
+its arrival by about 2.2 ps at both corners, more than the 1.2 ps window
+that the worst history lane had between SS and FF. The history lanes'
+top share is therefore 104 ps (604 ps): the slice kept 12.7 ps of setup
+room on those lanes against 600 ps (*Slice sign-off run 4*), so 8.7 ps
+against 604 ps, and the slice is signed off again against it on the same
+database (*Slice sign-off run 5*). The slice database itself was built
+on the 600 ps budget; a rebuild from these files builds it on 604 ps.
 
 The broadcast leaves a register in the band and crosses the trunk on M7 to
 the farthest slice (about 300 um, 65 ps at 50 ps per 240 um) with its
@@ -255,10 +269,10 @@ its minimum stays 0 ps.
      - 371
    * - ``hist_data`` in
      - 500
-     - 100
-     - 600
+     - 104
+     - 604
      - -45
-     - 311
+     - 307
    * - ``fused_data`` out
      - 380
      - 70

@@ -619,7 +619,8 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - slice route 6
      - slice route 5 with the slew margin at global route (slice3): ECO of
-       threshold swaps; sign-off run 4 ``SIGNOFF PASS cvf_slice``
+       threshold swaps; sign-off run 4 ``SIGNOFF PASS cvf_slice``, and run 5
+       on the 604 ps history budget, ``SIGNOFF PASS cvf_slice``
      - cvf_slice
      - +7.9 (sign-off)
      - 0

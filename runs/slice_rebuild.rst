@@ -321,3 +321,26 @@ reads the room against the derived budgets:
 
 This slice is not yet in the top: *Top rebuild 5* runs on slice route 5's
 views, whose port arcs come from the same tree stage and budgets.
+
+Slice sign-off run 5
+~~~~~~~~~~~~~~~~~~~~
+
+The history lanes' maximum went from 600 to 604 ps (``flow/slice/cvf_slice.sdc``
+and ``signoff/cvf_slice.toml``, doc *Slice port budgets*): flat timing on
+top rebuild 6's second round read slice 7's history lanes up to 0.4 ps
+over 600 ps at SS while its current lanes stood up to 0.2 ps inside their
+-45 ps minimum at FF (*Flat run on top rebuild 6's second round*). The
+slice database is slice route 6's as signed off in run 4, built on the
+600 ps budget; it was not built again.
+
+``signoff run signoff/cvf_slice.toml -D slice_work=build/slice3 -j 6
+--record --out build/signoff/cvf_slice.run5`` (22:45 to 22:59 UTC)::
+
+   SIGNOFF PASS cvf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +7.9 ps and hold +4.6 ps over both modes and corners, 53.3 mW, cell
+area 4,510.1 um2, as in run 4. ``make slice-lanes`` on this run's
+parasitics (``SLICE_LANES_WORK=build/slice_lanes_run5``) reads the history
+lanes' setup room at SS as +8.7 ps against 604 ps (run 4: +12.7 ps
+against 600 ps); every other row is as in run 4 (current lanes +35.1 ps
+at SS and +5.6 ps at FF, history lanes +5.9 ps of hold at FF).

@@ -37,7 +37,7 @@ input_ns = [-0.045, 0.54]
 [[timing.port]]
 name = "hist_data*"
 modes = ["func"]
-input_ns = [-0.045, 0.6]
+input_ns = [-0.045, 0.604]
 
 [[timing.port]]
 name = "bc_*"

@@ -47,10 +47,14 @@ set outside [at_mean_arrival clk_fuse]
 # slice 7's lanes up to 3.1 ps earlier than the first minimum of -40 ps.
 # The history lanes are padded with SLVT buffers (flow/common/post_cts.tcl),
 # which give up less setup at SS for their hold at FF than the flow's RVT
-# hold buffers.
+# hold buffers. Their top share is now 104 ps: flat timing on top rebuild
+# 6's second round read slice 7's history lanes up to 0.4 ps over 100 ps
+# at SS while its current lanes sat at their minimum at FF, a window that
+# no threshold swap could open, and the slice kept 12.7 ps of setup room
+# against 600 ps (sign-off run 4), 8.7 ps against 604 ps.
 set_input_delay {*}$outside -max 540 [get_ports {cur_data[*]}]
 set_input_delay {*}$outside -min -45 [get_ports {cur_data[*]}]
-set_input_delay {*}$outside -max 600 [get_ports {hist_data[*]}]
+set_input_delay {*}$outside -max 604 [get_ports {hist_data[*]}]
 set_input_delay {*}$outside -min -45 [get_ports {hist_data[*]}]
 
 # Broadcast, reset and scan inputs from the band
