@@ -13,7 +13,7 @@ JOBS ?= 8
 
 # The database that sign-off and the own checks read: the second routed
 # ECO round's, which swaps thresholds alone
-TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco2
+TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco3
 
 -include scripts/views.mk
 
@@ -66,18 +66,31 @@ ci: unit xcheck function-top function-slice slice-check-floorplan early-slice ea
 signoff-slice: slice-check-floorplan slice-views
 	$(SIGNOFF) run signoff/cvf_slice.toml -j 6 --out build/signoff/cvf_slice.full
 
-# The top's first ECO round repairs on the parasitics that sign-off
-# extracts from the base database, so a partial run extracts them first.
-# The second round, of threshold swaps alone, repairs against a partial run
-# of the first round's database: its parasitics, its FF reference for the
-# outputs, and its shift-mode hold reports.
+# The top's first ECO round, of threshold swaps alone, repairs on the
+# parasitics that sign-off extracts from the base database, so a partial
+# run extracts them first. The second and third rounds, also of swaps
+# alone, repair against a partial sign-off run of the round before (its
+# parasitics, its FF reference for the outputs and its shift-mode hold
+# reports) and a flat run of it (the slices' lane margins, pin by pin);
+# the third round also plans the capture side of shift-mode hold misses
+# on that sign-off run's own sessions. The third round's database is the
+# top that is signed off.
+FLAT_ROUND = $(MAKE) flat-timing FLAT_SESSIONS="func:SS func:FF" FLAT_WORK=build/flat_$(1) \
+	  FLAT_TOP_RESULTS=build/top/results/asap7/cvf_top/$(1) \
+	  $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=build/signoff/cvf_top.$(1)_timing/parasitics/$(corner).spef) \
+	  $(foreach corner,SS TT FF,FLAT_SLICE_SPEF_$(corner)=build/signoff/cvf_slice.full/parasitics/$(corner).spef) \
+	  || test -s build/flat_$(1)/signoff/func_FF/budget_pins.tsv
 signoff-top: signoff-slice
 	$(MAKE) top-place
 	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
-	$(MAKE) top-eco TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
-	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco --only parasitics -j 2 --out build/signoff/cvf_top.eco_parasitics
-	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_parasitics
+	$(MAKE) top-eco TOP_ECO_SWAPS_ONLY=1 TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
+	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco --only parasitics,slack -j 4 --out build/signoff/cvf_top.eco_timing
+	$(call FLAT_ROUND,eco)
+	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_timing TOP_ECO2_FLAT_DIR=build/flat_eco/signoff
+	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco2 --only parasitics,slack -j 4 --out build/signoff/cvf_top.eco2_timing
+	$(call FLAT_ROUND,eco2)
+	$(MAKE) top-eco3 TOP_ECO3_SIGNOFF_DIR=build/signoff/cvf_top.eco2_timing TOP_ECO3_FLAT_DIR=build/flat_eco2/signoff
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 # The own checks run whatever the top's sign-off verdict, each of them

@@ -347,6 +347,14 @@ foreach row $rows {
       [expr {[llength $clocks] ? " (data of [join $clocks {, }])" : ""}]]
   }
 }
+# Every pin's margin, for a routed ECO that mends lanes pin by pin
+set table [open $out/budget_pins.tsv w]
+puts $table "slice\tgroup\tpin\tstate\tmargin_ps"
+foreach row $rows {
+  lassign $row slice group pin state margin
+  puts $table [join [list $slice $group $pin $state [expr {$margin eq "" ? "-" : [ps $margin]}]] \t]
+}
+close $table
 set verdict [expr {$total_fails || $total_open || ![llength $rows] ? "FAIL" : "PASS"}]
 set line "BUDGETS $verdict mode=$mode corner=$corner pins=[llength $rows] failing=$total_fails"
 foreach state $open_states {

@@ -8,7 +8,7 @@ VIEWS_WORK    ?= build/views_work
 VIEWS_THREADS ?= 4
 
 # Top database that sign-off reads, and its sign-off run
-VIEWS_TOP_RESULTS   ?= $(or $(TOP_SIGNOFF_RESULTS),build/top/results/asap7/cvf_top/eco2)
+VIEWS_TOP_RESULTS   ?= $(or $(TOP_SIGNOFF_RESULTS),build/top/results/asap7/cvf_top/eco3)
 VIEWS_TOP_ODB       ?= $(VIEWS_TOP_RESULTS)/6_final.odb
 VIEWS_TOP_NETLIST   ?= $(VIEWS_TOP_RESULTS)/6_final.v
 VIEWS_TOP_GDS       ?= $(VIEWS_TOP_RESULTS)/6_final.gds

@@ -2,10 +2,10 @@ include = ["signoff/cvf_top.limits.toml", "signoff/cvf_top.bumps.toml"]
 design = "design.json"
 
 # Top build folder and flow variant, for a run on another build of the top
-# The second routed ECO round's final database is the top that is signed off.
+# The third routed ECO round's final database is the top that is signed off.
 [vars]
 top_work = "build/top"
-top_variant = "eco2"
+top_variant = "eco3"
 
 [files]
 synth = "$top_work/results/asap7/cvf_top/base/1_2_yosys.v"

@@ -39,6 +39,16 @@ source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+# The global route hook may set nets dont_touch for that stage's repair
+# (the top's lanes, ::cvf_lane_nets); the written database releases them,
+# as the flow's post global route hook does.
+proc write_result {} {
+  if {[info exists ::cvf_lane_nets] && [llength $::cvf_lane_nets]} {
+    unset_dont_touch [get_nets $::cvf_lane_nets]
+    puts "Lane nets released: [llength $::cvf_lane_nets]"
+  }
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -191,57 +201,30 @@ foreach port [dict keys $references] {
 set other_misses [dict create]
 set other_cells [dict create]
 if {$signoff_dir ne ""} {
-  set reports [lsort [glob -nocomplain $signoff_dir/timing/*/*/hold.rpt]]
-  if {![llength $reports]} {
-    utl::error FLW 978 "No hold reports in $signoff_dir/timing."
-  }
-  foreach report $reports {
-    set corner [file tail [file dirname $report]]
-    set mode [file tail [file dirname [file dirname $report]]]
-    if {$mode eq "func"} continue
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set listed 0
-    set short 0
-    foreach path [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
-      incr listed
-      if {![regexp {(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $path -> slack]} {
-        utl::error FLW 975 "A path in $report has no slack."
-      }
-      set endpoint ""
-      set data_pins {}
-      foreach line [split $path \n] {
-        if {[string match "*data arrival time*" $line]} break
-        if {[string match "*input external delay*" $line] || [regexp {/CLK \(} $line]} {
-          set data_pins {}
-        }
-        if {[regexp {\s[\^v] (\S+) \(} $line -> endpoint]} {
-          lappend data_pins $endpoint
+  source [file join [file dirname [info script]] hold_reports.tcl]
+  set listed [dict create]
+  set short [dict create]
+  foreach item [other_mode_hold_paths $signoff_dir] {
+    lassign $item mode corner slack_ps endpoint data_pins masters report
+    dict incr listed $report
+    if {$slack_ps >= $hold_margin_ps} continue
+    dict incr short $report
+    if {![dict exists $other_misses $endpoint] || [dict get $other_misses $endpoint] > $slack_ps} {
+      dict set other_misses $endpoint $slack_ps
+      # The cells that drive the path's pins, the endpoint's own left out
+      set cells {}
+      foreach pin [lrange $data_pins 0 end-1] {
+        set split [string last / $pin]
+        if {$split > 0} {
+          lappend cells [string range $pin 0 [expr {$split - 1}]]
         }
       }
-      if {$endpoint eq ""} {
-        utl::error FLW 975 "A path in $report has no endpoint pin."
-      }
-      # Sign-off's reports are in ns
-      set slack_ps [expr {$slack * 1e3}]
-      if {$slack_ps >= $hold_margin_ps} continue
-      incr short
-      if {![dict exists $other_misses $endpoint] || [dict get $other_misses $endpoint] > $slack_ps} {
-        dict set other_misses $endpoint $slack_ps
-        # The cells that drive the path's pins, the endpoint's own left out
-        set cells {}
-        foreach pin [lrange $data_pins 0 end-1] {
-          set split [string last / $pin]
-          if {$split > 0} {
-            lappend cells [string range $pin 0 [expr {$split - 1}]]
-          }
-        }
-        dict set other_cells $endpoint [lsort -unique $cells]
-      }
-      puts [format "ECO input: %s mode at %s holds %.1f ps at %s" $mode $corner $slack_ps $endpoint]
+      dict set other_cells $endpoint [lsort -unique $cells]
     }
-    if {$listed && $short == $listed} {
+    puts [format "ECO input: %s mode at %s holds %.1f ps at %s" $mode $corner $slack_ps $endpoint]
+  }
+  dict for {report count} $short {
+    if {$count == [dict get $listed $report]} {
       puts "ECO input: every path that $report lists is under the margin; it may leave some out"
     }
   }
@@ -255,7 +238,7 @@ if {$setup_ps >= 0 && $hold_ps >= 0 && $electrical == 0 && $short_outputs == 0 &
     source $::env(CVF_ECO_CLOCK_TCL)
   }
   puts "Nothing to repair; the routed database passes with no wire changed"
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_result
   exit
 }
 
@@ -276,8 +259,19 @@ foreach inst [$block getInsts] {
 }
 
 # A level's own clock changes, which swap thresholds only
+# With a flat run of the base database (CVF_ECO_FLAT_DIR), the level's lane
+# windows (CVF_ECO_LANES_TCL) are read before any swap.
+if {[info exists ::env(CVF_ECO_FLAT_DIR)] && $::env(CVF_ECO_FLAT_DIR) ne ""} {
+  if {![info exists ::env(CVF_ECO_LANES_TCL)] || $::env(CVF_ECO_LANES_TCL) eq ""} {
+    utl::error FLW 985 "A flat run is named (CVF_ECO_FLAT_DIR) but no lane window script (CVF_ECO_LANES_TCL)."
+  }
+  source $::env(CVF_ECO_LANES_TCL)
+}
 if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
   source $::env(CVF_ECO_CLOCK_TCL)
+}
+if {[info procs lanes_snapshot] ne "" && ![info exists ::lanes_before]} {
+  utl::error FLW 985 "The level's clock script did not read the lane windows before its swaps."
 }
 
 # A round of threshold swaps alone (CVF_ECO_SWAPS_ONLY)
@@ -294,6 +288,32 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     utl::error FLW 979 "A round of threshold swaps alone repairs no setup, slew or capacitance violation."
   }
   set slower {SL L L R}
+  # Capture-side swaps planned on sign-off's own sessions of the other
+  # modes (CVF_ECO_SWAP_LIST, written by the level's eco_capture_plan.tcl),
+  # for hold misses there whose paths have no slower cell left
+  set swaps 0
+  if {[info exists ::env(CVF_ECO_SWAP_LIST)] && $::env(CVF_ECO_SWAP_LIST) ne ""} {
+    set channel [open $::env(CVF_ECO_SWAP_LIST)]
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+      if {[llength $line] != 2} {
+        utl::error FLW 987 "Unparsed line in $::env(CVF_ECO_SWAP_LIST): '$line'."
+      }
+      lassign $line name master
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+        utl::error FLW 987 "No instance $name or master $master for the planned swap."
+      }
+      set before [[$inst getMaster] getName]
+      if {[regsub {_(L|R|SL)$} $before ""] ne [regsub {_(L|R|SL)$} $master ""]} {
+        utl::error FLW 987 "The planned swap of $name from $before to $master is no threshold swap."
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      puts "Threshold swap: $name from $before to $master (planned on sign-off's sessions)"
+      incr swaps
+    }
+    close $channel
+  }
   # Swap one cell a step slower; returns its cell before, or nothing
   proc swap_slower {inst} {
     set master [[$inst getMaster] getName]
@@ -313,7 +333,6 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
   }
   set offset_cache [dict create]
-  set swaps 0
   foreach port [dict keys $references] {
     set slack [output_hold_ps $port]
     if {$slack eq "" || $slack >= $hold_margin_ps} continue
@@ -433,8 +452,10 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     set now [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0] slack]
     puts [format "Hold at %s: %.1f ps, %.1f ps after the swaps" $end_name $slack $now]
   }
-  # The other modes' misses: each combinational cell of the path one step slower
+  # The other modes' misses: each combinational cell of the path one step
+  # slower
   dict for {endpoint cells} $other_cells {
+    set path_swaps 0
     foreach name $cells {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -448,82 +469,23 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
       }
       if {[swap_slower $inst] ne ""} {
         incr swaps
+        incr path_swaps
       }
     }
-    puts [format "Hold in another mode at %s: %.1f ps in sign-off, its path's cells one step slower" \
+    if {$path_swaps} {
+      puts [format "Hold in another mode at %s: %.1f ps in sign-off, its path's cells one step slower" \
+        $endpoint [dict get $other_misses $endpoint]]
+      continue
+    }
+    puts [format "Hold in another mode at %s: %.1f ps in sign-off, no slower cell left on its path (a miss under zero gets the plan's capture-side swaps)" \
       $endpoint [dict get $other_misses $endpoint]]
   }
-  # Slice lanes that a flat run of the database finds short of their
-  # budget at FF (CVF_ECO_FLAT_DIR, the flat run's folder of the func
-  # sessions): the port buffer that drives each such slice pin goes one
-  # threshold slower at a time, until its arrival at FF has grown by the
-  # miss and 1.5 ps, as long as the arrival at SS grows by no more than the
-  # lane group's worst margin at SS in that flat run less 3 ps. On rebuild
-  # 6's first round the flat run read slices 5 and 7's lanes 2.4 to 2.9 ps
-  # short at FF with 11.9 ps or more to spare at SS, where the top session's
-  # own reading of the budgets had taken SS as the short side.
-  if {[info exists ::env(CVF_ECO_FLAT_DIR)] && $::env(CVF_ECO_FLAT_DIR) ne ""} {
-    source [file join [file dirname [info script]] .. .. scripts path_times.tcl]
-    set flat_dir $::env(CVF_ECO_FLAT_DIR)
-    set group_room [dict create]
-    set channel [open $flat_dir/func_SS/budgets.rpt]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^(u_slice_\d+)\s+(\S+)\s+input\s+\d+\s+\d+\s+\d+\s+\d+\s+\d+\s+(-?[0-9.]+)\s} $line -> slice group worst]} {
-        dict set group_room $slice,$group $worst
-      }
-    }
-    close $channel
-    if {![dict size $group_room]} {
-      utl::error FLW 986 "No input groups in $flat_dir/func_SS/budgets.rpt."
-    }
-    set channel [open $flat_dir/func_FF/budgets.rpt]
-    set short_lanes {}
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^fail\s+(-?[0-9.]+)\s+(u_slice_\d+)/((cur_data|hist_data)\[\d+\])$} $line -> miss slice pin group]} {
-        lappend short_lanes [list $slice $pin ${group}* $miss]
-      }
-    }
-    close $channel
-    set lane_swaps 0
-    foreach lane $short_lanes {
-      lassign $lane slice pin group miss
-      if {![dict exists $group_room $slice,$group]} {
-        utl::error FLW 986 "No SS margin of $slice $group in the flat run."
-      }
-      set room [expr {[dict get $group_room $slice,$group] - 3.0}]
-      set hpin [get_pins $slice/$pin]
-      set driver ""
-      foreach iterm [[[[sta::sta_to_db_inst [get_cells $slice]] findITerm $pin] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        utl::error FLW 986 "No driver of $slice/$pin."
-      }
-      sta::worst_slack_cmd min
-      set fast0 [lindex [::path_times::worst $hpin min arrival clk_fuse fast] 0]
-      set slow0 [lindex [::path_times::worst $hpin max arrival clk_fuse slow] 0]
-      set grown 0.0
-      while {$grown < -$miss + 1.5} {
-        set before [swap_slower $driver]
-        if {$before eq ""} break
-        sta::worst_slack_cmd max
-        sta::worst_slack_cmd min
-        set fast1 [lindex [::path_times::worst $hpin min arrival clk_fuse fast] 0]
-        set slow1 [lindex [::path_times::worst $hpin max arrival clk_fuse slow] 0]
-        if {($slow1 - $slow0) * 1e12 > $room} {
-          replace_cell [get_cells [$driver getName]] $before
-          puts "Threshold swap: [$driver getName] back to $before, $slice/$pin keeps [format %.1f $room] ps at SS"
-          break
-        }
-        set grown [expr {($fast1 - $fast0) * 1e12}]
-        incr swaps
-        incr lane_swaps
-      }
-      puts [format "Lane %s/%s: %.1f ps short at FF in the flat run, %.1f ps later at FF after the swaps" $slice $pin $miss $grown]
-    }
-    puts "$lane_swaps threshold swaps on lanes short of their budget at FF"
+  # Slice lane windows from a flat run of the database (CVF_ECO_FLAT_DIR),
+  # pin by pin (the level's lanes_repair)
+  if {[info procs lanes_repair] ne ""} {
+    set lane_swaps [lanes_repair]
+    incr swaps $lane_swaps
+    puts "$lane_swaps threshold swaps on the slices' lane windows"
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -534,7 +496,7 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
   }
   report_violations "After the swaps"
   puts "$swaps threshold swaps; no cell moved and no wire changed"
-  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_result
   puts "Wrote $::env(RESULTS_DIR)/5_route.odb"
   exit
 }
@@ -758,5 +720,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_result
 puts "Wrote $::env(RESULTS_DIR)/5_route.odb"

@@ -9,7 +9,7 @@
 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                  $(TOP_ROOT)/signoff/cvf_slice.toml
 
 # Parasitics for the ECO
@@ -41,13 +41,33 @@ TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco2
 TOP_ECO2_SIGNOFF_DIR ?=
 TOP_ECO2_SWAPS_ONLY ?= 1
 # TOP_ECO2_FLAT_DIR names a flat run's folder of the first round's
-# database (its func_SS and func_FF budget reports); the round then swaps
-# the port buffers of the lanes that it finds short of their budget at FF.
+# database (the per-pin budget tables of its func_SS and func_FF
+# sessions); the round then widens the slices' lane windows on them
+# (eco_lanes.tcl).
 TOP_ECO2_FLAT_DIR ?=
-TOP_ECO2_INPUTS = $(if $(TOP_ECO2_FLAT_DIR),$(TOP_ECO2_FLAT_DIR)/func_SS/budgets.rpt $(TOP_ECO2_FLAT_DIR)/func_FF/budgets.rpt) \
+TOP_ECO2_INPUTS = $(if $(TOP_ECO2_FLAT_DIR),$(TOP_ECO2_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO2_FLAT_DIR)/func_FF/budget_pins.tsv) \
                   $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
+                    timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
+
+# Third round
+# A round of threshold swaps alone on the second round's database, against
+# a sign-off run of it (TOP_ECO3_SIGNOFF_DIR) and a flat run of it
+# (TOP_ECO3_FLAT_DIR). The slices' delay buffers are not searched again
+# (CVF_ECO_TRIM_SLICES=0): the lane windows are widened on the flat run's
+# margins. On rebuild 6 the second round left the shift hold of rst_n
+# 4.5 ps short with no slower cell on its path, and slices 5 and 7 up to
+# 0.7 ps short of their lane budgets.
+TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco3
+TOP_ECO3_SIGNOFF_DIR ?=
+TOP_ECO3_FLAT_DIR ?=
+TOP_ECO3_INPUTS = $(if $(TOP_ECO3_FLAT_DIR),$(TOP_ECO3_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO3_FLAT_DIR)/func_FF/budget_pins.tsv) \
+                  $(TOP_STAMPS)/eco2.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl \
+                  $(TOP_ROOT)/flow/top/eco_capture_plan.tcl $(TOP_ROOT)/flow/top/eco_mode_session.tcl \
+                  $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                  $(if $(TOP_ECO3_SIGNOFF_DIR),$(addprefix $(TOP_ECO3_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
                     timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
 
 # One ECO round: variant, database to repair, further variables
@@ -58,14 +78,14 @@ define top_eco_round
 	mkdir -p $(TOP_WORK)/results/asap7/cvf_top/$(1)
 	cp $(2)/6_final.sdc $(TOP_WORK)/results/asap7/cvf_top/$(1)/5_route.sdc
 	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) CVF_ECO_BASE=$(2) $(3) \
-	  CVF_ECO_CLOCK_TCL=$(TOP_ROOT)/flow/top/eco_clock_trim.tcl CVF_ECO_NEAR_UM=2 \
+	  CVF_ECO_CLOCK_TCL=$(TOP_ROOT)/flow/top/eco_clock_trim.tcl CVF_ECO_LANES_TCL=$(TOP_ROOT)/flow/top/eco_lanes.tcl CVF_ECO_NEAR_UM=2 \
 	  RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_repair.tcl
 	test -s $(TOP_WORK)/results/asap7/cvf_top/$(1)/5_route.odb
 	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) do-finish
 	$(TOP_ORFS_BACKEND) FLOW_VARIANT=$(1) do-gds
 endef
 
-.PHONY: top-eco top-eco2
+.PHONY: top-eco top-eco2 top-eco3
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/final.done top-force
 	@echo "$(TOP_ECO_SWAPS_ONLY)" > $(TOP_STAMPS)/eco.swaps.new
@@ -90,3 +110,20 @@ $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.sha256
 top-eco: $(TOP_STAMPS)/eco.done
 
 top-eco2: $(TOP_STAMPS)/eco2.done
+
+$(TOP_STAMPS)/eco3.sha256: $(TOP_STAMPS)/eco2.done top-force
+	$(call top_hash,$(TOP_ECO3_INPUTS))
+
+# With a sign-off run, the capture-side swaps for the other modes' hold
+# misses are planned first on that run's own sessions (eco_capture_plan.tcl)
+TOP_ECO3_PLAN := $(TOP_WORK)/eco_plans/eco3/capture_swaps.txt
+$(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.sha256
+	rm -rf $(dir $(TOP_ECO3_PLAN))
+	mkdir -p $(dir $(TOP_ECO3_PLAN))
+	$(if $(TOP_ECO3_SIGNOFF_DIR),CVF_PLAN_SIGNOFF=$(abspath $(TOP_ECO3_SIGNOFF_DIR)) CVF_PLAN_OUT=$(TOP_ECO3_PLAN) \
+	  openroad -no_splash -no_init -threads 1 -exit $(TOP_ROOT)/flow/top/eco_capture_plan.tcl > $(dir $(TOP_ECO3_PLAN))plan.log 2>&1 \
+	  || { tail -20 $(dir $(TOP_ECO3_PLAN))plan.log; exit 1; })
+	$(call top_eco_round,eco3,$(TOP_ECO2_RESULTS),$(if $(TOP_ECO3_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO3_SIGNOFF_DIR)) CVF_ECO_SWAP_LIST=$(TOP_ECO3_PLAN)) CVF_ECO_SWAPS_ONLY=1 CVF_ECO_TRIM_SLICES=0 $(if $(TOP_ECO3_FLAT_DIR),CVF_ECO_FLAT_DIR=$(abspath $(TOP_ECO3_FLAT_DIR))))
+	touch $@
+
+top-eco3: $(TOP_STAMPS)/eco3.done

@@ -28,6 +28,11 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 source [file join [file dirname [info script]] slice_budgets.tcl]
+# A round with a flat run of its base database reads the lane windows
+# before its first swap (eco_lanes.tcl)
+if {[info procs lanes_snapshot] ne ""} {
+  lanes_snapshot
+}
 
 proc set_mix {slice mix} {
   foreach buffer [delay_chain $slice] cell $mix {
@@ -55,7 +60,15 @@ proc trim_margin {slice} {
   return [list [expr {min($slow, $fast)}] $slow $fast]
 }
 
-foreach slice $slices {
+# CVF_ECO_TRIM_SLICES=0 leaves the mixes as they are: a round that reads a
+# flat run widens the lane windows on its margins instead (eco_lanes.tcl),
+# since this session's own reading of the budgets at SS stood up to 12 ps
+# from flat timing's on rebuild 6.
+set trim_slices [expr {![info exists ::env(CVF_ECO_TRIM_SLICES)] || $::env(CVF_ECO_TRIM_SLICES)}]
+if {!$trim_slices} {
+  puts "Clock trim: the slices' delay buffers are left as they are (CVF_ECO_TRIM_SLICES=0)"
+}
+foreach slice [expr {$trim_slices ? $slices : {}}] {
   set buffers [delay_chain $slice]
   set count [llength $buffers]
   if {!$count} {
@@ -137,15 +150,7 @@ proc slow_arrival_ps {pin} {
   }
   return [expr {[dict get $found clk_fuse slow] * 1e12}]
 }
-proc clock_driver {pin} {
-  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. common net_drivers.tcl]
 source /opt/signoff/sdc.tcl
 set registers [port_registers]
 set arrivals [dict create]

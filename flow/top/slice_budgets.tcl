@@ -178,16 +178,19 @@ proc reference_offsets {} {
 }
 set ::reference_offset [reference_offsets]
 
-# The worst budget margin of a slice at SS and at FF, in ps
-proc budget_margins {slice} {
+# Each budgeted lane pin's margin of a slice at SS and at FF, in ps
+# A dict from the pin's name to {SS FF}; a side without a timed path is "".
+# Without requireds, only input pins are read right: an output's margin
+# takes the required times, which find_requireds brings up to date.
+proc pin_margins {slice {requireds 1}} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
-  sta::find_requireds
+  if {$requireds} {
+    sta::find_requireds
+  }
   set mean_slow [slice_mean $slice slow]
   set mean_fast [slice_mean $slice fast]
-  set slow 1e9
-  set fast 1e9
-  set ::worst_pins [dict create slow "" fast ""]
+  set margins [dict create]
   foreach item [dict get $::budget_pins $slice] {
     lassign $item pin direction low high
     if {$direction eq "input"} {
@@ -207,13 +210,25 @@ proc budget_margins {slice} {
       set slow_margin [expr {$late eq "" ? "" : $late - ($mean_slow + $::budget_period - $high - [dict get $::uncertainty setup])}]
       set fast_margin [expr {$early eq "" ? "" : ($mean_fast + [dict get $::uncertainty hold] - $low) - $early}]
     }
+    dict set margins [get_full_name $pin] [list $slow_margin $fast_margin]
+  }
+  return $margins
+}
+
+# The worst budget margin of a slice at SS and at FF, in ps
+proc budget_margins {slice} {
+  set slow 1e9
+  set fast 1e9
+  set ::worst_pins [dict create slow "" fast ""]
+  dict for {name sides} [pin_margins $slice] {
+    lassign $sides slow_margin fast_margin
     if {$slow_margin ne "" && $slow_margin < $slow} {
       set slow $slow_margin
-      dict set ::worst_pins slow [get_full_name $pin]
+      dict set ::worst_pins slow $name
     }
     if {$fast_margin ne "" && $fast_margin < $fast} {
       set fast $fast_margin
-      dict set ::worst_pins fast [get_full_name $pin]
+      dict set ::worst_pins fast $name
     }
   }
   if {$slow > 1e8 || $fast > 1e8} {
