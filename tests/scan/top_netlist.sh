@@ -13,7 +13,7 @@ if [ -n "${TOP_NETLIST:-}" ]; then
 fi
 
 # Else take the last routed ECO round's netlist, which is the signed-off top
-for round in eco2 eco; do
+for round in eco3 eco2 eco; do
     eco=$root/build/top/results/asap7/cvf_top/$round/6_final.v
     if [ -s "$eco" ]; then
         echo "$eco"
