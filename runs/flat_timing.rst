@@ -1450,3 +1450,55 @@ its pin from LVT to SLVT, which took its history lanes from +11.9 to
 -0.4 ps at SS; that session reads slice 7's SS side about 12 ps short of
 flat timing. The lead D passes (west 430.5/265.7 ps, east 402.0/236.7 ps
 at SS/FF).
+
+Flat run on top rebuild 6's third round
+---------------------------------------
+
+The same sessions on the third round of threshold swaps
+(``build/top6/.../eco3``, parasitics of the partial sign-off run
+``build/signoff/cvf_top.rebuild6_eco3_par``, the same slice netlist and
+parasitics), scripts and budgets of commit ad4ab6a (history lanes 604 ps,
+*Slice sign-off run 5*), 23:34 to 23:45 UTC. ``flat-timing: PASS``: every
+slack of both modes and every slice port budget in all eight places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Session
+     - Inside slices (ps)
+     - Across edges (ps)
+     - Inside top (ps)
+     - Budgets
+   * - func SS setup
+     - +7.9
+     - +18.0
+     - +10.2
+     - 0 of 2,336 pins fail; worst +2.1 ps at ``u_slice_7/hist_data[18]``,
+       then slice 5's history lanes +6.8 ps
+   * - func FF hold
+     - +6.0
+     - +6.6
+     - +0.3
+     - 0 of 2,336 pins fail; worst +0.9 ps at ``u_slice_7/cur_data[47]``,
+       slice 7's history lanes +1.1 ps, slice 5's lanes +1.3 ps (current)
+       and +1.4 ps (history), the other slices +3.8 ps or more
+   * - shift SS setup
+     - +9,068.1
+     - +7,286.2
+     - +7,553.7
+     - checked in func only
+   * - shift FF hold
+     - +6.0
+     - +21.3
+     - +0.6
+     - checked in func only
+
+The round's lane windows read from the flat run of the second round
+(*Top rebuild 6*, third round) predicted slice 5's worst lane at +1.3 ps
+and slice 7's at +0.6 ps; this run reads +1.3 and +0.9 ps. The lead D
+passes (west 429.3/265.3 ps, east 400.8/236.4 ps at SS/FF).
+
+An earlier start of this run and of the sign-off run on the same database
+(23:27 UTC) stopped at once when the disk filled; superseded work folders
+were deleted and both were started again.

@@ -344,3 +344,13 @@ parasitics (``SLICE_LANES_WORK=build/slice_lanes_run5``) reads the history
 lanes' setup room at SS as +8.7 ps against 604 ps (run 4: +12.7 ps
 against 600 ps); every other row is as in run 4 (current lanes +35.1 ps
 at SS and +5.6 ps at FF, history lanes +5.9 ps of hold at FF).
+
+The slice's views were written again on the 604 ps constraints
+(``make slice-views SLICE_WORK=/var/cache/cvf-build/slice3 -o
+/var/cache/cvf-build/slice3/stamps/eco.sha256``, 23:31 to 23:34 UTC; the
+``-o`` keeps the slice's earlier stages, whose stamps also hash the
+constraints, from running again). The three timing models, the mean
+insertion delays, the abstract, the netlist and the GDS came out
+byte-identical to those written on 600 ps (``cmp`` against a copy of the
+earlier views), so the top's copy of the views stands; only the copy of
+the constraints differs.
