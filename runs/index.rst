@@ -649,11 +649,12 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - top rebuild 6, route and swap rounds
      - detailed route, first ECO with buffers (stopped, 669 violations),
-       two rounds of threshold swaps
+       three rounds of threshold swaps; flat timing passes on the third
      - cvf_top
      - +10.15 (final); +10.2 (flat, top)
      - 0
-     - +0.39 (round 1 session); shift -4.5 (sign-off, round 2)
+     - +0.39 (round 1 session); shift -4.5 (sign-off, round 2); func +0.3,
+       shift +0.5 (sign-off, round 3)
      - -
      - 0 (router)
      - -

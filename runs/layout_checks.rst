@@ -352,3 +352,36 @@ of commit 7ecbc13, 21:42 to 21:51 UTC::
 The sign-off run's own ``ir`` on the same database reads 5.507% VDD at
 ``u_slice_0`` and 4.175% VSS at ``u_slice_7``, at the slices' strap
 centres, as on rebuild 3; it stays on its pending row.
+
+Layout checks on top rebuild 6's third round
+--------------------------------------------
+
+On ``build/top6/results/asap7/cvf_top/eco3/6_final.odb`` with slice route
+6 (``build/slice3/results/asap7/cvf_slice/eco/6_final.odb``), scripts of
+commit 9525d5f:
+
+* ``make top-check-layout`` (23:43 UTC): PASS. Slice utilization 54.38%
+  (cells, taps and macros over the core); SLVT 19.3% of the slice's 33,046
+  cells and 14.4% of the top's 18,688 own cells (at most 32%); no
+  instance in the PLL halo; no signal or PLL pin shape below M7 over the
+  PLL or its halo; no SDC limits the clock-path slew, so that item does
+  not apply.
+* ``make top-check-pll-ir TOP_IR_RUN=build/signoff/cvf_top.rebuild6_eco3``
+  (00:21 UTC): PASS. ``u_pll/VDD`` drops 2.351 mV (0.336%), ``u_pll/VSS``
+  2.495 mV (0.356%), at most 1.5%.
+* ``make top-check-ir TOP_IR_RUN=build/signoff/cvf_top.rebuild6_eco3
+  TOP_IR_ODB=build/top6/results/asap7/cvf_top/eco3/6_final.odb`` (00:22 to
+  00:28 UTC): PASS. Top cells 6.549 mW over 1,125,257 cells from the
+  sign-off run's power file::
+
+    pass: VDD worst: 5.15 mV = 0.736% at FILLER_1545_2831/VDD (152.9280, 417.6900) M1, over 1125266 pins, limit 2.0%
+    VDD slices: 2.82 to 3.78 mV over 8 slices
+    pass: VDD at u_pll/VDD: 2.21 mV = 0.315% at (153.7680, 313.5120) M1, limit 1.5%
+    pass: VSS worst: 7.29 mV = 1.041% at delaybuf_60_clk_fuse/VSS (138.1860, 314.8200) M1, over 1125266 pins, limit 2.0%
+    VSS slices: 2.48 to 3.64 mV over 8 slices
+    pass: VSS at u_pll/VSS: 2.28 mV = 0.326% at (159.7680, 313.5120) M1, limit 1.5%
+    PASS: cvf_top static IR drop
+
+  The sign-off run's own ``ir`` on the same database reads 5.507% VDD at
+  ``u_slice_0`` and 4.175% VSS at ``u_slice_7``, at the slices' strap
+  centres; it stays on its pending row.

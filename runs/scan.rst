@@ -644,3 +644,20 @@ to 17:31 UTC::
   PASS: scan capture of cvf_slice
 
 The capture run simulated in 696 s.
+
+Top rebuild 6, third round
+--------------------------
+
+On the netlist of top rebuild 6's third swap round
+(``build/top6/results/asap7/cvf_top/eco3/6_final.v``) with slice route 6's
+(``build/slice3/results/asap7/cvf_slice/eco/6_final.v``), by the scripts
+behind ``scan-top``, ``scan-top-random`` and ``scan-fanout-top`` (commit
+9525d5f, ``TOP_NETLIST`` and ``SLICE_NETLIST`` naming those netlists),
+23:30 to 23:43 UTC::
+
+  41295 flops, 41291 on chains, 4 allowed off the chains (u_(fuse|ring)_reset_sync/), 0 others off the chains
+  0 latches, 0 of them lockup latches on the chains
+  PASS: 18 chains shift their traced length and polarity (4944 cycles, longest 2408)
+  PASS: scan shift of cvf_top                         (fixed and random inputs)
+  PASS: cur_data, hist_data reach scan flop D pins only in cvf_slice, cvf_top
+  PASS: fanout of the cvf_top input ports

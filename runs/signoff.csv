@@ -18,10 +18,10 @@ cvf_top,core_area_um2,196561
 cvf_top,die_area_um2,196610
 cvf_top,excepted_endpoints,4957
 cvf_top,exceptions,18
-cvf_top,hold_slack_ns,-0.00454
+cvf_top,hold_slack_ns,0.000322
 cvf_top,max_delays_ns,5.941
 cvf_top,period_ns,16
-cvf_top,power_mw,435.061
+cvf_top,power_mw,435.073
 cvf_top,setup_slack_ns,0.010152
 cvf_top,synth_cells,13296
 cvf_top,timed_endpoints,12068

@@ -309,3 +309,28 @@ reaches the first stage of the fusion reset synchronizer through one
 port buffer, which has no slower threshold left. It needs a delay buffer,
 that is a routed ECO round; on this top such rounds have not routed clean
 (*Top rebuild 6*).
+
+Top sign-off on rebuild 6's third round
+---------------------------------------
+
+``signoff run signoff/cvf_top.toml -D top_work=build/top6 -D
+top_variant=eco3 -j 8 --record --out build/signoff/cvf_top.rebuild6_eco3``
+(signoff 1.6d, configuration of commit ad4ab6a), 23:34 UTC to 00:22 UTC,
+the DRC deck 2,872 s of it. The verdict::
+
+  SIGNOFF OPEN cvf_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  fail drop/VDD: 5.507 % (at most 2), 38.5 mV at u_slice_0 (156.72, 593.355) [open: tool: ...]
+  fail drop/VSS: 4.1751 % (at most 2), 29.2 mV at u_slice_7 (156.72, 33.309) [open: tool: ...]
+
+Every other check passes, ``slack`` among them: setup +10.152 ps (func
+SS), hold +0.322 ps (func FF, inside the top) and +0.463 ps (shift FF),
++10.4 ps at TT in both modes; the planned swaps had read +0.32 and
++0.46 ps in sign-off's own sessions. ``drc`` (0 violations), ``lvs``,
+``routing``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``clocks``
+(port skew 39.7 ps, clock slew 41.8 ps), ``electrical``, ``mutants``,
+``levels`` (``build/signoff/cvf_slice.run5/report.json says PASS``) and
+``goals`` pass. Figures: 18,688 placed cells, cell area 2,629.8 um2,
+217,010 um of wire, 435.07 mW; written to ``runs/signoff.csv``.
+
+The first start of this run (23:28 UTC) stopped at once when the disk
+filled; it was started again once superseded work folders were deleted.
