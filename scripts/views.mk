@@ -176,7 +176,7 @@ views-pll: views-inputs
 views-budgets: views-inputs
 	@set -e; out=$(VIEWS_DIR)/cvf_slice_budgets; rm -rf $$out; mkdir -p $$out; rm -f $(VIEWS_WORK)/records/budgets.tsv; \
 	python3 $(VIEWS_ROOT)/scripts/views/budgets.py --sdc $(VIEWS_SLICE_SDC) --config $(VIEWS_SLICE_CONFIG) \
-	  --flat $(VIEWS_FLAT_RUN) --flat-name '$(VIEWS_FLAT_NAME)' --scan-free $(VIEWS_SCAN_FREE) \
+	  --flat $(VIEWS_FLAT_RUN) --flat-name "$(VIEWS_FLAT_NAME)" --scan-free $(VIEWS_SCAN_FREE) \
 	  --allow-stale $(VIEWS_ALLOW_STALE_MARGINS) \
 	  --sdc-out $$out/cvf_slice_budgets.sdc --rst-out $$out/cvf_slice_budgets.rst; \
 	$(call views_record,budgets,cvf_slice_budgets/cvf_slice_budgets.sdc,port-budget lines of the slice constraints with what they need (budgets.py),$(VIEWS_SLICE_SDC) $(VIEWS_ROOT)/scripts/views/budgets.py); \
