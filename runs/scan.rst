@@ -661,3 +661,13 @@ behind ``scan-top``, ``scan-top-random`` and ``scan-fanout-top`` (commit
   PASS: scan shift of cvf_top                         (fixed and random inputs)
   PASS: cur_data, hist_data reach scan flop D pins only in cvf_slice, cvf_top
   PASS: fanout of the cvf_top input ports
+
+The capture run against the synthesized netlists
+(``TOP_REFERENCE=build/top6/results/asap7/cvf_top/base/1_2_yosys.v``,
+``SLICE_REFERENCE=build/slice3/results/asap7/cvf_slice/base/1_2_yosys.v``),
+23:30 UTC to 01:00 UTC::
+
+  PASS: 4 capture patterns, 41291 flops each, equal to the synthesized netlist
+  PASS: scan capture of cvf_top
+
+It simulated in 5,266 s.

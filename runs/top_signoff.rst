@@ -334,3 +334,19 @@ SS), hold +0.322 ps (func FF, inside the top) and +0.463 ps (shift FF),
 
 The first start of this run (23:28 UTC) stopped at once when the disk
 filled; it was started again once superseded work folders were deleted.
+
+Hand-off views of rebuild 6's third round
+-----------------------------------------
+
+``make views-doc`` with ``VIEWS_DIR=build/views_r6``, the third round's
+database and sign-off run, the top's copy of the slice views
+(``build/top6/slice``), slice route 6 with its views and *Slice sign-off
+run 5*, and the third round's flat run (00:31 to 00:40 UTC, commit
+912ef51 with the quoting fix of ``views.mk``). The first try stopped in
+``views-budgets``: the flat run's name, passed in single quotes, held an
+apostrophe. With the name in double quotes every view was written and the
+manifest has 35 lines. The top's models read setup +10.15 ps and hold
++13.49 ps in their slow session. ``doc/budgets.rst`` now gives every
+group's worst margin over the eight slices as positive (the tightest
++0.9 ps at FF, slice 7's current lanes); the integration guide's pin map
+came out unchanged.

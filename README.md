@@ -9,49 +9,28 @@ and eight hardened copies of `cvf_slice`, each owning 8 disparity planes in
 eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 `clk_out_east`, carry the fusion clock to the neighbours on the data ports.
 
-![Routed top of rebuild 3 after its ECO rounds: eight slices, the band with the PLL in the middle](runs/top_routed.png)
+![Routed top of rebuild 6 after its three swap rounds: eight slices, the band with the PLL in the middle](runs/top_routed.png)
 
-The design is **not signed off**. The slice gives `SIGNOFF PASS cvf_slice`
-(*Slice sign-off run 3*). The top, rebuilt from its RTL a third time (flow
-of c198d7b), routed with no violation and repaired by two routed ECO
-rounds, gives `SIGNOFF OPEN cvf_top (not signed off): 28 passed; open:
-ir` (`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d):
-every check passes but `ir`, whose pending row records that the tool
-feeds each slice's current in at the centre of its straps (5.49% VDD,
-4.16% VSS, read again with signoff 1.6d). The project's own IR check,
-which stands in for that row, passes on this database (0.775% VDD,
-1.142% VSS worst, the slices 0.35 to 0.54%) since it takes each top
-cell's power from the sign-off run and reads no Liberty in the solver's
-session (*The IR check's power and its Liberty*). Flat timing of both
-levels still fails on that database: a history lane into slice 0 misses
-setup by 17.4 ps, and the slice lane budgets are missed.
-
-Those budgets have since been derived again from flat timing (lanes 540
-and 600 ps in, minima -45 ps, broadcasts and reset 560 ps), and the slice
-now pads its history lanes with SLVT buffers. The slice built that way
-gives `SIGNOFF PASS cvf_slice` (*Slice sign-off run 4*,
-`build/signoff/cvf_slice.run4`: setup +7.9 ps, hold +4.6 ps, 53.3 mW);
-its scan chains shift and capture (*Slice route 6* in *Scan
-simulation*). The top's tree stage now balances each slice on its lanes'
-budget margins at SS and FF, read with the port reference that sign-off
-takes at each corner, and global route keeps its repair off the lanes
-(*Balancing the slices on their budgets*). *Top rebuild 6*, on that
-slice (flow of commit 7ecbc13), routed with no violation (+10.15 ps of
-setup in its final report) and was repaired by two rounds of threshold
-swaps. Its sign-off run (`build/signoff/cvf_top.rebuild6_eco2`) gives
-`SIGNOFF FAIL cvf_top: 27 passed; failed: slack; open: ir` (*Top sign-off
-on rebuild 6's second round*). The one miss is the shift-mode hold of
-`rst_n` into the fusion reset synchronizer at FF, -4.5 ps; drc, lvs and
-levels pass. The project's IR check passes on it (0.736% VDD, 1.041%
-VSS). Flat timing
-on it (*Flat run on top rebuild 6's second round*) passes every slack of
-both modes (across the edges +19.4 ps at SS, +5.0 ps at FF) and misses
-slice budgets on 113 pins by 0.7 ps at most (slices 5 and 7). The
-signed-off figures below are still rebuild 3's. Rebuilds 4 and 5 were timed on slice run 3's views
-whatever slice they were given, which `top.mk` now prevents. Unless a row
-says otherwise, the figures below come from the signed-off top and the
-slice inside it (*Slice sign-off run 3*). The picture above is rebuild
-3's signed-off database.
+The design is **not signed off**: only `SIGNOFF PASS` counts, and the
+top's sign-off run is open on one pending row. The slice gives
+`SIGNOFF PASS cvf_slice` (*Slice sign-off run 5*,
+`build/signoff/cvf_slice.run5`: setup +7.9 ps, hold +4.6 ps, 53.3 mW), on
+slice route 6 with its history lanes budgeted at 604 ps. The top, *Top
+rebuild 6* on that slice (flow of commit c9a31d0 with the global route
+fix of e1525e2; swap rounds by the flows of 34c6a40, 7ecbc13 and ad4ab6a),
+routed with no violation and was repaired by three rounds of threshold
+swaps alone. Its sign-off run gives `SIGNOFF OPEN cvf_top (not signed
+off): 28 passed; open: ir` (`build/signoff/cvf_top.rebuild6_eco3`,
+configuration of ad4ab6a): every check passes but `ir`, whose pending row
+records that the tool feeds each slice's current in at the centre of its
+straps (5.51% VDD, 4.18% VSS). The project's own IR check, which stands in
+for that row, passes on this database (0.736% VDD, 1.041% VSS worst, the
+slices 0.35 to 0.54%). Flat timing of both levels passes on it in both
+modes, with every slice budget met in all eight
+places (*Flat run on top rebuild 6's third round*: setup across the
+edges +18.0 ps, hold across +6.6 ps, the tightest budget +0.9 ps). Unless
+a row says otherwise, the figures below come from this top and the slice
+inside it. The picture above is that database.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -61,16 +40,15 @@ checkers, which synthesis drops).
 
 ## Targets and results
 
-Slice figures come from *Slice sign-off run 3*, on the slice built by the
-flow of commit 2fb19b5 (slice route 4, whose netlist and timing views equal
-route 3's). Top figures come from *Top rebuild 3*, built by the flow of
-c198d7b, repaired by the ECO of 8d6c18e and the round of threshold swaps
-of 8d13d1d, and from the sign-off run on that database
-(`build/signoff/cvf_top.rebuild3_eco2`, configuration of 8d13d1d), with
-earlier runs where named. Flat timing and the views come from the same
-database (*Flat run on the swap round of top rebuild 3*, commit 535f0cb).
-Timing is setup at the
-slow corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
+Slice figures come from *Slice sign-off run 5*, on slice route 6 (flow of
+commit 905332f, history lanes then budgeted at 600 ps; its timing views are
+byte-identical when written on 604 ps). Top figures come from *Top rebuild
+6*: built by the flow of c9a31d0 and e1525e2 on slice route 6's views,
+repaired by three rounds of threshold swaps (flows of 34c6a40, 7ecbc13
+and ad4ab6a), and from its sign-off run
+`build/signoff/cvf_top.rebuild6_eco3` (configuration of ad4ab6a). Flat timing comes from the same database (*Flat run on top
+rebuild 6's third round*, commit ad4ab6a). Timing is setup at the slow
+corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
 at the fast corner; before routing it uses estimated wires. At the top it
 rests on the slices' timing models, and everything rests on the
 typical-only SRAM view.
@@ -81,23 +59,22 @@ typical-only SRAM view.
 | Fixed latency | at most 24 cycles | 17, checked on every pixel | testbench |
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
-| Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 3 |
-| Top cells | about 16,000 | 15,605 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,636.8 um2 routed | Top rebuild 3, placement and sign-off |
-| SLVT share | at most 32% | top 16.9% placed, 15.0% of 18,731 cells on the signed-off database; slice 17.0% of 32,820 | Top rebuild 3, placement; *Layout checks on top rebuild 3* |
-| Slice utilization | 52% | 52% placed, 54% routed | Slice rebuild, route 3 |
+| Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 5 |
+| Top cells | about 16,000 | 13,296 after synthesis, 18,688 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,629.8 um2 routed | Top sign-off on rebuild 6's third round |
+| SLVT share | at most 32% | top 14.4% of 18,688 cells, slice 19.3% of 33,046, on the signed-off databases | `make top-check-layout` on rebuild 6's third round |
+| Slice utilization | 52% | 54.38% routed (cells, taps and macros over the core) | `make top-check-layout` on rebuild 6's third round |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
-| Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +5.6 ps, hold +3.8 ps, DRC and LVS clean, 53.2 mW | Slice sign-off run 3 |
-| Slice budgets in their own block | met | first budgets (lanes 470/570 ps in, 450 ps out, chain outputs 600 ps, minima -40/-80 ps): met in run 3; derived budgets (lanes 540/600 ps, minima -45 ps, broadcasts and reset 560 ps): met in run 4, history lanes +12.7 ps at SS and +5.9 ps at FF | Slice sign-off runs 3 and 4 |
-| Top after the clock tree | met | setup +0.37 ps, hold +7.35 ps (estimated wires); 12 leaves split; shift-mode trees 12.7 ps apart | Top rebuild 3 |
-| Top global route | no overflow | 0 overflow; setup -20.4 ps on slice 0's history lanes on global route's clock estimate, hold +4.78 ps | Top rebuild 3 |
-| Top detailed route | no violation | 0 (1 h 46 min, 8 threads) | Top rebuild 3 |
-| Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +8.3 ps, hold +4.3 ps (func FF), +0.5 ps (shift FF), output hold +4.5 ps, port skew 35.1 ps of 47.05, clock slew 45.3 ps of 60; DRC, LVS and routing clean; 434.0 mW, cell area 2,639.7 um2. The first ECO round alone failed on output hold (-5.5 ps) and shift hold (-1.9 ps) | `build/signoff/cvf_top.rebuild3_eco2`; `build/signoff/cvf_top.rebuild3_eco` |
-| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.49% VDD, 4.16% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.775% VDD, 1.142% VSS, the slices 0.35 to 0.54%, PLL 0.315/0.326% | `build/signoff/cvf_top.ir_retry_1226`; *The IR check's power and its Liberty* |
-| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | FAIL: setup across -17.4 ps (`hist_data[33]` into slice 0, 127 endpoints), in the top +12.9 ps, inside slices +5.6 ps (func SS); hold across +2.0 ps, in the top +4.3 ps, inside slices +7.0 ps (func FF); shift passes (hold +4.8 ps); lane budgets missed at SS on every slice, 1,029 pins, worst -44.0 ps, and at FF on slice 7's lanes, 128 pins, worst -3.1 ps | Flat run on the swap round of top rebuild 3 |
-| Top rebuild 6 on the signed-off slice route 6 (not signed off) | SIGNOFF PASS, flat timing met | routed 0 violations, final setup +10.15 ps; after two swap rounds sign-off fails only the shift hold of `rst_n` at FF (-4.5 ps), `ir` pending; flat: every slack passes (across +19.4 ps SS, +5.0 ps FF; shift passes), budgets missed on 113 pins by 0.7 ps at most (slices 5, 7) | *Top rebuild 6*, `build/signoff/cvf_top.rebuild6_eco2`, *Flat run on top rebuild 6's second round* |
-| Lead D of the forwarded clocks | in the interface table's range | west 429.0/325.1/266.2 ps, east 401.1/297.4/237.5 ps at SS/TT/FF, inside the table's ranges | Flat run on the swap round of top rebuild 3 |
-| Top scan runs | every chain shifts, capture passes | on the signed-off netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | Scan simulation, Top rebuild 3 |
-| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 4 |
+| Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +7.9 ps, hold +4.6 ps, DRC and LVS clean, 53.3 mW, cell area 4,510.1 um2 | Slice sign-off run 5 (run 4 on the 600 ps history budget alike) |
+| Slice budgets in their own block | met | derived budgets (lanes 540 ps and 604 ps in, minima -45 ps, broadcasts and reset 560 ps): met in run 5; room inside the slice at SS: current lanes +35.1 ps, history lanes +8.7 ps; hold at FF +5.6 and +5.9 ps | Slice sign-off run 5, `make slice-lanes` |
+| Top after the clock tree | met | setup +1.56 ps, hold +7.35 ps (estimated wires); lane budget margins of every slice +2.8 ps or more at SS and FF (placement estimate) | Top rebuild 6 |
+| Top global route | no overflow | 0 overflow; setup +2.06 ps, hold -1.97 ps on global route's parasitics, lanes kept from its repair | Top rebuild 6 |
+| Top detailed route | no violation | 0 in 34 passes (2 h 38 min, 8 threads, 217,009 um); final report setup +10.15 ps | Top rebuild 6 |
+| Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +10.15 ps, hold +0.32 ps (func FF), +0.46 ps (shift FF), +10.4 ps at TT; port skew 39.7 ps of 47.05, clock slew 41.8 ps of 60; DRC, LVS and routing clean; 435.07 mW, cell area 2,629.8 um2. The second round alone failed on the shift hold of `rst_n` (-4.54 ps) | `build/signoff/cvf_top.rebuild6_eco3`; `build/signoff/cvf_top.rebuild6_eco2` |
+| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.51% VDD, 4.18% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.736% VDD, 1.041% VSS worst, the slices 0.35 to 0.54%; PLL pins 0.336%/0.356% | `build/signoff/cvf_top.rebuild6_eco3`; *Layout checks on top rebuild 6's third round* |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +18.0 ps, in the top +10.2 ps, inside slices +7.9 ps; func FF hold across +6.6 ps, in the top +0.3 ps, inside slices +6.0 ps; shift passes (hold +0.6 ps); every budget met, tightest +2.1 ps at SS (slice 7's history lanes) and +0.9 ps at FF (slice 7's current lanes) | Flat run on top rebuild 6's third round |
+| Lead D of the forwarded clocks | in the interface table's range | west 429.3/324.1/265.3 ps, east 400.8/296.1/236.4 ps at SS/TT/FF, inside the table's ranges | Flat run on top rebuild 6's third round (TT in its own session) |
+| Top scan runs | every chain shifts, capture passes | on rebuild 6's final netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | *Scan simulation*, *Top rebuild 6, third round* |
+| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 6 |
 
 ## Using it
 
@@ -125,7 +102,7 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS) |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone), and `top-eco2` mends by threshold swaps alone what a sign-off run of that database (`TOP_ECO2_SIGNOFF_DIR`) still reports; its database is the one signed off |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone); `top-eco2` and `top-eco3` mend by threshold swaps alone what a sign-off run (`TOP_ECO2_SIGNOFF_DIR`, `TOP_ECO3_SIGNOFF_DIR`) and a flat run (`TOP_ECO2_FLAT_DIR`, `TOP_ECO3_FLAT_DIR`) of the round before still report: hold in the other modes, on the capture side where the path has no slower cell left, and the slices' lane windows pin by pin; the third round's database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
@@ -236,66 +213,63 @@ inputs changes.
   searches the delay buffers' thresholds on the same margins
   (`flow/top/slice_budgets.tcl`).
 
+- Rebuild 6's closure by threshold swaps: the shift hold of `rst_n`,
+  whose path had no slower cell left, is mended on the capture side (the
+  synchronizer's first flop and its leaf clock buffer to SLVT), each step
+  timed in fresh sessions of that mode and corner as sign-off reads them
+  (`flow/top/eco_capture_plan.tcl`); the slices' lane windows are widened
+  pin by pin on a flat run's margins, by clock buffers of one slice alone,
+  singly or in pairs, and lane port buffers (`flow/top/eco_lanes.tcl`).
+  Flat timing passes on the result.
+- The history lanes' budget is 604 ps (104 ps for the top): slice 7's
+  lanes had a window between SS and FF that no swap could open, and the
+  slice keeps 8.7 ps of setup room against it (*Slice sign-off run 5*).
+
+- The hand-off views rebuilt from rebuild 6's third round (`make views`
+  with that database, slice run 5 and the third round's flat run; 35-line
+  manifest), the budget page regenerated from them with every margin
+  positive, and the integration guide's power, IR and open items brought
+  to that top.
+
 ## Open
 
 - The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
-  pending list stands. Tried again with signoff 1.6d on the final
-  database, the check still feeds each slice's current in at the centre
-  node of each M6 strap (5.49% VDD, 4.16% VSS at the slices), which the
-  current file shows (*Top sign-off on rebuild 3's swap round*). The own
-  check that stands in, `make top-check-ir`, passes on that database with
-  each slice's load spread along its straps and each top cell at the power
-  of the sign-off run (*The IR check's power and its Liberty*); it had
-  failed there while its solver session read the cells' Liberty, which
-  made the solver ignore the set power of those cells.
-- Flat timing fails on the signed-off database: a history lane into slice
-  0 misses setup by 17.4 ps in flat timing (127 endpoints across the
-  edge), which sign-off passes through the slice's timing model, and the
-  first lane budgets (470 and 570 ps at most, -40 ps at least) are missed
-  at SS on every slice and at FF on slice 7. The cause was measured: the
-  top's input delays count from a reference register whose late derate
-  alone takes 43 ps at SS, which the first budgets left out, and the far
-  slices' clock legs are long wires, so those slices stand further ahead of
-  the top's registers at SS than at FF. The budgets were derived again
-  (lanes 540 and 600 ps, minima -45 ps, broadcasts and reset 560 ps), the
-  slice pads its history lanes in SLVT (about 4 ps of setup at SS for each
-  ps of hold at FF), the tree stage repeats the clock legs in the channels
-  and trims each slice's delay buffers by threshold, and the balance takes
-  setup 20 ps short of the slice model. On top rebuild 4 flat timing
-  still failed (-21.7 ps across at SS, 259 budget pins); on rebuild 5 it
-  read -0.2 ps across at SS and missed budgets on 201 pins at SS (worst
-  -20.0 ps, slices 5 to 7) and 156 at FF (slice 0) (*Flat run on top
-  rebuild 5*). The balance on the budgets themselves followed (top
-  rebuild 6, above).
-- The shift-mode hold of `rst_n` passes by 0.5 ps only on rebuild 3.
-- The flow's hold repair at global route reads the slice lanes' hold
-  short on global route's estimate (44 hold buffers ahead of slices 5 to
-  7's lane port buffers on rebuild 6's first global route, 17.7 to 22.8 ps
-  of their budget at SS). The stage now keeps its repair off the lane nets
-  and leaves their hold to the routed ECO on sign-off's parasitics.
-- The lane budgets leave a thin window for the slices whose clocks come
-  over long legs (the legs across slices 4 and 5, 114 and 79 um, have no
-  channel for a repeater). On rebuild 6's second round flat timing misses
-  slice 5's lanes at FF by up to 0.7 ps (its delay buffers and its lanes'
-  port buffers have no slower or faster threshold left) and slice 7's by
-  0.4 ps at SS and 0.2 ps at FF. The top session's reading of the budgets
-  at SS is up to 12 ps more pessimistic than flat timing on slices 0 and
-  7 (4 ps on rebuild 5); the cause was not found, and that reading moved
-  slice 7 earlier in the second round.
-- Rebuild 6's sign-off fails the shift-mode hold of `rst_n` into
-  `u_fuse_reset_sync/reset_meta` at FF: -6.8 ps on the first round, -4.5
-  ps after its port buffer went to RVT; no threshold is left on that path,
-  and a delay buffer needs a routed ECO round (next item).
+  pending list stands. Run again with signoff 1.6d on rebuild 6's third
+  round, the check still feeds each slice's current in at the centre node
+  of each of its M6 straps and reads 5.51% VDD at `u_slice_0` and 4.18%
+  VSS at `u_slice_7` there. The own check that stands in, `make
+  top-check-ir`, spreads each slice's load along its straps and passes on
+  the same database (0.736% VDD, 1.041% VSS worst; *The IR check on top
+  rebuild 6's third round* in *Layout checks of the top*).
+- Margins are thin where the swap rounds closed them: sign-off's worst
+  hold is +0.3 ps in func at FF (inside the top) and +0.5 ps in shift at
+  FF (`scan_in[1]` into slice 0), and flat timing's tightest slice budget
+  is +0.9 ps (slice 7's current lanes at FF). Slices 5 and 7 take their
+  clocks over long legs with no channel for a repeater (114 and 79 um
+  across slices 4 and 5), which leaves their lanes a window of a few ps
+  between SS and FF.
+- The flow's own reading of the lane budgets in the top's two-corner
+  session stood up to 12 ps more pessimistic than flat timing at SS on
+  slices 0 and 7 of rebuild 6 (4 ps on rebuild 5); the cause was not
+  found. The third swap round uses only that session's changes on top of
+  a flat run's margins, but the tree stage's balance still reads it.
 - A routed ECO round that inserts buffers does not route clean on the
   top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
   after three passes, M1 and M2 spacing over the whole die, cause not
   found); rounds of threshold swaps alone stand in for it.
+- Not rebuilt from committed files: slice route 6 was built on the
+  600 ps history budget, now 604 ps, and rebuild 6's third round ran on
+  the second round's database as the earlier ECO scripts made it (`make
+  top-eco3` with `-o` on that round's stamp); a rebuild runs every round
+  with the present scripts.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
   of 24fcc56 with an empty build folder signed the slice off again
   (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
   3*'s) and rebuilt the top up to its final stage with rebuild 3's netlist,
   byte for byte; it was stopped ahead of the ECO rounds, whose flow has
-  changed since (*Clean build of 24fcc56*).
+  changed since (*Clean build of 24fcc56*). A clean build with three swap
+  rounds and the sign-off and flat runs between them takes longer than
+  one working session on this machine.
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
