@@ -1502,3 +1502,15 @@ passes (west 429.3/265.3 ps, east 400.8/236.4 ps at SS/FF).
 An earlier start of this run and of the sign-off run on the same database
 (23:27 UTC) stopped at once when the disk filled; superseded work folders
 were deleted and both were started again.
+
+The slices' mean register arrival M at SS, read two ways on the same
+database: flat timing (this run's ``budgets.rpt``) and the slice clock
+pin's arrival in a session with sign-off's func SS inputs plus the views'
+mean insertion delay (255.4 ps). Flat timing reads M 3.8 to 5.0 ps later
+on every slice (slice 0 572.6 against 567.6 ps, slice 7 565.5 against
+561.5 ps). The views' delay is taken with an ideal edge at ``clk``, while
+the slices' clock pins see 17.7 to 22.1 ps of slew at SS; slices 0 and 6,
+with the slowest edges (22 ps), read the largest offsets. This explains
+about 4 ps of the up to 12 ps by which the top's two-corner session read
+slices 0 and 7's budgets at SS more pessimistically than flat timing on
+rebuild 6; the rest was not traced.

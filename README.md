@@ -250,8 +250,10 @@ inputs changes.
   between SS and FF.
 - The flow's own reading of the lane budgets in the top's two-corner
   session stood up to 12 ps more pessimistic than flat timing at SS on
-  slices 0 and 7 of rebuild 6 (4 ps on rebuild 5); the cause was not
-  found. The third swap round uses only that session's changes on top of
+  slices 0 and 7 of rebuild 6 (4 ps on rebuild 5). About 4 ps of it is
+  the views' insertion delay, taken with an ideal edge at the slice's
+  `clk` where the pins see 18 to 22 ps of slew at SS; the rest was not
+  traced. The third swap round uses only that session's changes on top of
   a flat run's margins, but the tree stage's balance still reads it.
 - A routed ECO round that inserts buffers does not route clean on the
   top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
