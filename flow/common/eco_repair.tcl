@@ -230,12 +230,28 @@ if {$signoff_dir ne ""} {
   }
 }
 
+# With a flat run of the base database (CVF_ECO_FLAT_DIR), the level's lane
+# windows (CVF_ECO_LANES_TCL) are read before any swap.
+if {[info exists ::env(CVF_ECO_FLAT_DIR)] && $::env(CVF_ECO_FLAT_DIR) ne ""} {
+  if {![info exists ::env(CVF_ECO_LANES_TCL)] || $::env(CVF_ECO_LANES_TCL) eq ""} {
+    utl::error FLW 985 "A flat run is named (CVF_ECO_FLAT_DIR) but no lane window script (CVF_ECO_LANES_TCL)."
+  }
+  source $::env(CVF_ECO_LANES_TCL)
+}
+
 # Pass the database through when nothing fails
-# A level's clock trim (below) still runs: it swaps thresholds only, and the
-# top's slice lanes can miss their budgets with every slack met.
+# A level's clock trim (below) and the lane windows still run: they swap
+# thresholds only, and the top's slice lanes can miss their budgets with
+# every slack met.
 if {$setup_ps >= 0 && $hold_ps >= 0 && $electrical == 0 && $short_outputs == 0 && ![dict size $other_misses]} {
   if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
     source $::env(CVF_ECO_CLOCK_TCL)
+  }
+  if {[info procs lanes_snapshot] ne "" && ![info exists ::lanes_before]} {
+    utl::error FLW 985 "The level's clock script did not read the lane windows before its swaps."
+  }
+  if {[info procs lanes_repair] ne ""} {
+    puts "[lanes_repair] threshold swaps on the slices' lane windows"
   }
   puts "Nothing to repair; the routed database passes with no wire changed"
   write_result
@@ -259,14 +275,6 @@ foreach inst [$block getInsts] {
 }
 
 # A level's own clock changes, which swap thresholds only
-# With a flat run of the base database (CVF_ECO_FLAT_DIR), the level's lane
-# windows (CVF_ECO_LANES_TCL) are read before any swap.
-if {[info exists ::env(CVF_ECO_FLAT_DIR)] && $::env(CVF_ECO_FLAT_DIR) ne ""} {
-  if {![info exists ::env(CVF_ECO_LANES_TCL)] || $::env(CVF_ECO_LANES_TCL) eq ""} {
-    utl::error FLW 985 "A flat run is named (CVF_ECO_FLAT_DIR) but no lane window script (CVF_ECO_LANES_TCL)."
-  }
-  source $::env(CVF_ECO_LANES_TCL)
-}
 if {[info exists ::env(CVF_ECO_CLOCK_TCL)] && $::env(CVF_ECO_CLOCK_TCL) ne ""} {
   source $::env(CVF_ECO_CLOCK_TCL)
 }
