@@ -658,6 +658,16 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - 0 (router)
      - -
+   * - clean build of 297ec9b, slice
+     - ``make signoff`` from a clean checkout: slice from synthesis on the
+       604 ps budget; routed ECO stopped (RSZ-0074)
+     - cvf_slice
+     - -8.87 (final)
+     - -
+     - -3.64 (final)
+     - -
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
@@ -669,7 +679,7 @@ route 3 and ECOs 1 and 2 are in *Top clock tree and routing*, ECOs 3 and 4
 in *Top routed ECO*, the top's sign-off runs in *Top sign-off run 1* (with
 run 2 after it), and the proof behind the LOCK exception in *Proof of the
 LOCK hold exception*. Slice routes 2 and 3 are in *Slice rebuild for the
-forwarded clocks*, the top trials in *Top rebuild*, and the clean build
+forwarded clocks*, the top trials in *Top rebuild*, and the clean builds
 in *Release runs*. Top rebuilds 4 and 5 are in *Top rebuild 4: repeated clock
 legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
 the slice padded in SLVT*, rebuild 6 in *Top rebuild 6: the slices balanced

@@ -28,3 +28,41 @@ It was stopped at 06:57 UTC in the partial sign-off run ahead of the
 first ECO round. It ran at commit 24fcc56, whose sign-off chain still
 held the second ECO round that inserts buffers, so what followed would
 not have been the signed-off flow; release 1.0 has not been made.
+
+Clean build of 297ec9b
+----------------------
+
+``make signoff`` in a fresh clone of commit 297ec9b at ``/work/release``
+whose ``build`` is a link to an empty folder, from 01:20 UTC. (A first
+start from 6e9901a at 01:02 UTC was stopped after 18 minutes, in the
+slice's tree stage, once the routed ECO had been changed in 297ec9b.)
+The run ended at 02:49 UTC with ``make signoff`` rc 2; release 1.0 has
+not been made.
+
+* ``unit`` and ``xcheck`` pass; the slice's floorplan and scan checks
+  pass (both chains of 2,408 flops).
+* The slice's flow from synthesis on the 604 ps history budget: the tree
+  stage finished at 01:54, global route at 01:59, detailed route at 02:39
+  UTC. The final report reads setup -8.87 ps and hold -3.64 ps, where
+  slice route 6 (built from route 5's placement on the 600 ps budget)
+  read -6.11 ps and +1.18 ps. This slice is therefore not slice route 6.
+* The slice's routed ECO stopped in its setup repair, on the first
+  iteration (57 endpoints, worst -8.87 ps at a window buffer's ``SE``
+  pin)::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place5169/Y' and net 'net5168' at grid (75525, 39615): found route to 1 pins, expected 74
+    Error: eco_repair.tcl, 529 RSZ-0074
+
+  The ECO reads the extracted parasitics, but ``repair_timing``'s buffer
+  moves rebuild a net's tree from its global route, and after the ECO's
+  ``global_route -start_incremental`` that 74-pin net's route reaches
+  one pin. Slice route 6's ECO had mended its -6.1 ps by threshold swaps
+  alone and never came to a buffer move. The cause was not traced
+  further. ``make scan`` ran the slice ECO again and stopped the same way.
+* Everything after it had no input: ``top-check-layout``,
+  ``top-check-pll-ir``, ``top-check-ir``, ``flat-timing`` and ``views``
+  fail on their missing files, as they should; ``exceptions`` passes.
+
+So the committed flow does not yet build a slice that signs off from a
+clean checkout: the signed-off slice route 6 came from route 5's
+placement, and the routed ECO cannot repair the rebuilt slice's setup.

@@ -269,9 +269,16 @@ inputs changes.
   (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
   3*'s) and rebuilt the top up to its final stage with rebuild 3's netlist,
   byte for byte; it was stopped ahead of the ECO rounds, whose flow has
-  changed since (*Clean build of 24fcc56*). A clean build with three swap
-  rounds and the sign-off and flat runs between them takes longer than
-  one working session on this machine.
+  changed since (*Clean build of 24fcc56*). A clean build of 297ec9b
+  (*Clean build of 297ec9b*) stopped in the slice: the slice built from
+  synthesis on the 604 ps budget finished at -8.87 ps of setup and
+  -3.64 ps of hold, and its routed ECO stopped in the setup repair with
+  RSZ-0074 (a 74-pin net whose global route reaches one pin). The signed-
+  off slice route 6 was built from route 5's placement, so the committed
+  flow does not yet reproduce a slice that signs off from a clean
+  checkout. A clean build with three swap rounds and the sign-off and
+  flat runs between them also takes longer than one working session on
+  this machine.
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
