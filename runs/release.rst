@@ -53,12 +53,15 @@ not been made.
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place5169/Y' and net 'net5168' at grid (75525, 39615): found route to 1 pins, expected 74
     Error: eco_repair.tcl, 529 RSZ-0074
 
-  The ECO reads the extracted parasitics, but ``repair_timing``'s buffer
-  moves rebuild a net's tree from its global route, and after the ECO's
-  ``global_route -start_incremental`` that 74-pin net's route reaches
-  one pin. Slice route 6's ECO had mended its -6.1 ps by threshold swaps
-  alone and never came to a buffer move. The cause was not traced
-  further. ``make scan`` ran the slice ECO again and stopped the same way.
+  After the ECO's ``global_route -start_incremental``, the resizer found
+  the global route of that 74-pin net (driven by a placement buffer)
+  reaching only one of its pins. The same session with
+  ``repair_timing -skip_buffering -skip_gate_cloning`` (a scratch copy of
+  the script, 03:03 UTC) stopped at the same place, so the buffer and clone
+  moves are not the cause. Slice route 6's ECO ran the same repair on its
+  own database and mended -6.1 ps by three threshold swaps and a pin swap.
+  The cause was not traced further. ``make scan`` ran the slice ECO again
+  and stopped the same way.
 * Everything after it had no input: ``top-check-layout``,
   ``top-check-pll-ir``, ``top-check-ir``, ``flat-timing`` and ``views``
   fail on their missing files, as they should; ``exceptions`` passes.
