@@ -239,8 +239,8 @@ inputs changes.
   of each of its M6 straps and reads 5.51% VDD at `u_slice_0` and 4.18%
   VSS at `u_slice_7` there. The own check that stands in, `make
   top-check-ir`, spreads each slice's load along its straps and passes on
-  the same database (0.736% VDD, 1.041% VSS worst; *The IR check on top
-  rebuild 6's third round* in *Layout checks of the top*).
+  the same database (0.736% VDD, 1.041% VSS worst; *Layout checks on top
+  rebuild 6's third round*).
 - Margins are thin where the swap rounds closed them: sign-off's worst
   hold is +0.3 ps in func at FF (inside the top) and +0.5 ps in shift at
   FF (`scan_in[1]` into slice 0), and flat timing's tightest slice budget
