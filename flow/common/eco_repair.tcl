@@ -65,8 +65,32 @@ proc report_violations {label} {
   report_checks -path_delay min -group_path_count 20 -format end -slack_max 0
   report_check_types -max_slew -max_capacitance -violators
 }
+# Setup as sign-off's modes judge it
+# The flow's SDC leaves scan_en free (CVF_SCAN_FREE), so that the enable
+# tree is buffered and the shift paths get hold repair in this session.
+# Sign-off holds scan_en at 0 in func and at 1 in shift, so no mode times a
+# path into a scan enable pin against the fusion clock. Setup is judged and
+# repaired with scan_en held at 0; hold with it free. On the clean build of
+# 297ec9b the slice's worst setup misses (to -8.87 ps) were all such paths
+# through the enable tree, and the setup repair stopped on that tree's net
+# (RSZ-0074).
+set scan_free [expr {[info exists ::env(CVF_SCAN_FREE)] && $::env(CVF_SCAN_FREE) eq "1"
+                     && [get_ports -quiet scan_en] ne ""}]
+proc hold_scan_enable {held} {
+  if {!$::scan_free} return
+  if {$held} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 report_violations "Before the ECO"
+hold_scan_enable 1
+puts "Setup with scan_en held at 0 ($::scan_free):"
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 20 -format end -slack_max 0
 set setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+hold_scan_enable 0
 set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $setup_ps $hold_ps $electrical]
@@ -525,7 +549,9 @@ if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 if {$setup_ps < 0} {
+  hold_scan_enable 1
   repair_timing -setup -setup_margin 5 -verbose
+  hold_scan_enable 0
 }
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 5 -verbose
