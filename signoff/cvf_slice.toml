@@ -1,14 +1,16 @@
 include = "signoff/cvf_slice.limits.toml"
 design = "designs/cvf_slice.json"
 
-# Slice build folder, for a run on another build of the slice
+# Slice build folder and routed ECO round, for a run on another build or
+# round of the slice
 [vars]
 slice_work = "build/slice"
+slice_variant = "eco"
 
 [files]
 synth = "$slice_work/results/asap7/cvf_slice/base/1_2_yosys.v"
-odb = "$slice_work/results/asap7/cvf_slice/eco/6_final.odb"
-gds = "$slice_work/results/asap7/cvf_slice/eco/6_final.gds"
+odb = "$slice_work/results/asap7/cvf_slice/$slice_variant/6_final.odb"
+gds = "$slice_work/results/asap7/cvf_slice/$slice_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -84,6 +84,24 @@ proc hold_scan_enable {held} {
     unset_case_analysis [get_ports scan_en]
   }
 }
+# The setup items that a sign-off run's slack check fails (its report.json)
+proc signoff_setup_misses {dir} {
+  set report $dir/report.json
+  if {![file exists $report]} {
+    utl::error FLW 978 "No $report."
+  }
+  set script {
+import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]
+if not items:
+    sys.exit("no slack items")
+print(" ".join(i["name"] for i in items if "setup" in i["name"] and i["status"] != "pass"))
+}
+  if {[catch {exec python3 -c $script $report} result]} {
+    utl::error FLW 978 "Cannot read the slack items of $report: $result"
+  }
+  return [string trim $result]
+}
 report_violations "Before the ECO"
 hold_scan_enable 1
 puts "Setup with scan_en held at 0 ($::scan_free):"
@@ -316,10 +334,21 @@ if {[info procs lanes_snapshot] ne "" && ![info exists ::lanes_before]} {
 # combinational cells of the path that sign-off reports. On top rebuild 3
 # the second round, which inserted 10 buffers, did not route clean.
 if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
-  if {$setup_ps < 0 || $electrical > 0} {
+  # Setup is judged as the sign-off run of the database judges it, where
+  # one is given: on the slice of the clean build of 57487a0 this session
+  # read -0.0 ps where sign-off read +0.5 ps on the same parasitics.
+  if {$signoff_dir ne ""} {
+    set setup_misses [signoff_setup_misses $signoff_dir]
+    puts [format "ECO input: setup %.2f ps in this session; sign-off's setup items that fail: %s" \
+      $setup_ps [expr {[llength $setup_misses] ? [join $setup_misses ", "] : "none"}]]
+  } else {
+    set setup_misses [expr {$setup_ps < 0 ? "session" : ""}]
+  }
+  if {[llength $setup_misses] || $electrical > 0} {
     utl::error FLW 979 "A round of threshold swaps alone repairs no setup, slew or capacitance violation."
   }
   set slower {SL L L R}
+  source [file join [file dirname [info script]] net_drivers.tcl]
   # Capture-side swaps planned on sign-off's own sessions of the other
   # modes (CVF_ECO_SWAP_LIST, written by the level's eco_capture_plan.tcl),
   # for hold misses there whose paths have no slower cell left
@@ -403,8 +432,8 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
       }
     }
     # Then the register's clock, through a clock gate to the buffer ahead of
-    # it, with the level's clock_driver (CVF_ECO_CLOCK_TCL)
-    if {[output_hold_ps $port] < $hold_margin_ps && $register ne "" && [info procs clock_driver] ne ""
+    # it (clock_driver of net_drivers.tcl)
+    if {[output_hold_ps $port] < $hold_margin_ps && $register ne ""
         && [regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
       set buffer [clock_driver [get_pins "[$register getName]/CLK"]]
       while {$buffer ne "" && [output_hold_ps $port] < $hold_margin_ps} {

@@ -1,6 +1,7 @@
 # Drivers of nets, for the routed ECO's threshold swaps
 #
-# Sourced by flow/top/eco_clock_trim.tcl, flow/top/eco_lanes.tcl and
+# Sourced by flow/common/eco_repair.tcl (its rounds of threshold swaps),
+# flow/top/eco_clock_trim.tcl, flow/top/eco_lanes.tcl and
 # flow/top/eco_mode_session.tcl.
 
 # The instance that drives the net of a pin (an STA pin), or nothing

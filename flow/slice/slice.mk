@@ -120,7 +120,10 @@ SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts.sha256
 SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt.sha256
 SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route.sha256 <(sed -n '/^\# Finish/,$$p' $(SLICE_BACKEND)) \
                      $(SLICE_ROOT)/flow/common/port_nets.tcl
-SLICE_ECO_INPUTS = $(SLICE_STAMPS)/final.sha256 $(SLICE_ROOT)/flow/common/eco_repair.tcl
+SLICE_ECO_INPUTS = $(SLICE_STAMPS)/final.sha256 $(SLICE_ROOT)/flow/common/eco_repair.tcl \
+                   $(SLICE_ROOT)/flow/common/hold_reports.tcl $(SLICE_ROOT)/flow/common/net_drivers.tcl $(SLICE_ROOT)/flow/slice/slice.mk \
+                   $(SLICE_ROOT)/signoff/cvf_slice.toml $(SLICE_ROOT)/signoff/cvf_slice.limits.toml \
+                   $(SLICE_ROOT)/flow/slice/cvf_slice_shift.sdc
 SLICE_VIEW_INPUTS = $(SLICE_STAMPS)/eco.sha256 $(SLICE_SDC) $(SLICE_ROOT)/flow/slice/views.tcl
 
 slice-cts: $(SLICE_STAMPS)/cts.sha256
@@ -159,18 +162,42 @@ $(SLICE_STAMPS)/final.sha256: $(SLICE_STAMPS)/route.sha256 slice-force
 	$(call slice_stage,final,$(SLICE_FINAL_INPUTS),$(SLICE_RESULTS)/6_final.gds,$(SLICE_FINAL_RUN))
 
 # Routed ECO
-# The ECO repairs what the extracted final database still misses, in a flow
-# variant of its own, whose 5_route.odb then goes through the flow's final
-# report and GDS. With nothing to repair it passes the database through.
-# The base results stay as the flow left them.
+# Two rounds, each in a flow variant of its own whose 5_route.odb then goes
+# through the flow's final report and GDS. The first (eco1) repairs what the
+# extracted final database still misses; with nothing to repair it passes
+# the database through. A partial sign-off run of its database (parasitics
+# and slack) then extracts each corner as sign-off reads it and names, at
+# each corner, the output reference nearest that corner's mean arrival. The
+# second round (eco) mends by threshold swaps alone, which keep every wire,
+# what that run still reports: on the clean build of 57487a0 the first
+# round alone left three outputs short of hold against sign-off's FF
+# reference (fused_data[9] -2.9 ps), where its own session had read them
+# inside the margin. The base results stay as the flow left them.
+SLICE_ECO1_RESULTS := $(SLICE_WORK)/results/asap7/cvf_slice/eco1
+SLICE_ECO1_SIGNOFF := $(SLICE_WORK)/signoff_eco1
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/cvf_slice/eco
-SLICE_ECO_RUN = rm -rf $(SLICE_ECO_RESULTS) && mkdir -p $(SLICE_ECO_RESULTS) && \
-  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc && \
-  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=eco CVF_ECO_BASE=$(SLICE_RESULTS) \
+SIGNOFF ?= signoff
+
+# One round: $(1) variant, $(2) results of the database to repair, $(3)
+# further variables
+define slice_eco_round
+rm -rf $(SLICE_WORK)/results/asap7/cvf_slice/$(1) && mkdir -p $(SLICE_WORK)/results/asap7/cvf_slice/$(1) && \
+  cp $(2)/6_final.sdc $(SLICE_WORK)/results/asap7/cvf_slice/$(1)/5_route.sdc && \
+  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=$(1) CVF_ECO_BASE=$(2) $(3) \
     RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=$(SLICE_ROOT)/flow/common/eco_repair.tcl && \
-  test -s $(SLICE_ECO_RESULTS)/5_route.odb && \
-  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=eco do-finish && \
-  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=eco do-gds
+  test -s $(SLICE_WORK)/results/asap7/cvf_slice/$(1)/5_route.odb && \
+  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=$(1) do-finish && \
+  $(SLICE_ORFS_BACKEND) FLOW_VARIANT=$(1) do-gds
+endef
+
+# The partial run's verdict may be FAIL: the second round reads its
+# reports, and fails itself if they are missing.
+SLICE_ECO_RUN = $(call slice_eco_round,eco1,$(SLICE_RESULTS),) && \
+  rm -rf $(SLICE_ECO1_SIGNOFF) && \
+  { (cd $(SLICE_ROOT) && $(SIGNOFF) run signoff/cvf_slice.toml -D slice_work=$(SLICE_WORK) -D slice_variant=eco1 \
+       --only parasitics,slack -j 4 --out $(SLICE_ECO1_SIGNOFF)); \
+    test -s $(SLICE_ECO1_SIGNOFF)/timing/func/FF/effective.sdc; } && \
+  $(call slice_eco_round,eco,$(SLICE_ECO1_RESULTS),CVF_ECO_SIGNOFF_DIR=$(SLICE_ECO1_SIGNOFF) CVF_ECO_SWAPS_ONLY=1)
 
 $(SLICE_STAMPS)/eco.sha256: $(SLICE_STAMPS)/final.sha256 slice-force
 	$(call slice_stage,eco,$(SLICE_ECO_INPUTS),$(SLICE_ECO_RESULTS)/6_final.gds,$(SLICE_ECO_RUN))
