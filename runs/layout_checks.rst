@@ -385,3 +385,21 @@ commit 9525d5f:
   The sign-off run's own ``ir`` on the same database reads 5.507% VDD at
   ``u_slice_0`` and 4.175% VSS at ``u_slice_7``, at the slices' strap
   centres; it stays on its pending row.
+
+The ``ir`` row tried again
+--------------------------
+
+``signoff run signoff/cvf_top.toml -D top_work=build/top6 --only ir --out
+build/signoff/cvf_top.ir_retry_1227`` on rebuild 6's third round, signoff
+1.6d, 03:37 to 03:49 UTC (697 s)::
+
+  OPEN  ir           0 of 2 items passed, 697 s
+          fail drop/VDD: 5.507 % (at most 2), 38.5 mV at u_slice_0 (156.72, 593.355) [open: tool: ...]
+          fail drop/VSS: 4.1751 % (at most 2), 29.2 mV at u_slice_7 (156.72, 33.309) [open: tool: ...]
+          note: static, with ideal supplies: VDD at the 120 points of power.sources; VSS at the 105 points of power.sources
+
+The figures and places are those of the sign-off run
+``build/signoff/cvf_top.rebuild6_eco3``: the worst points still lie on the
+slices' strap centre lines, where the check feeds each slice's current
+(*Top rebuild 3*, the lines of ``ir/VDD.current.csv``). The row stays
+pending, and ``make top-check-ir`` stands in.

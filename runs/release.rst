@@ -69,3 +69,89 @@ not been made.
 So the committed flow does not yet build a slice that signs off from a
 clean checkout: the signed-off slice route 6 came from route 5's
 placement, and the routed ECO cannot repair the rebuilt slice's setup.
+
+The slice ECO's stop traced (commit 57487a0)
+--------------------------------------------
+
+The 74-pin net of the stop, ``net5168``, is the scan enable tree: its
+driver ``place5169`` (BUFx10) is fed by ``place5188`` and the port buffer
+``input220`` from ``scan_en`` (read from the base database by an
+OpenROAD session). The flow's SDC leaves ``scan_en`` free
+(``CVF_SCAN_FREE``), so that the enable tree is buffered and the shift
+paths get hold repair, and times it against the fusion clock with 500 ps
+outside. Sign-off holds ``scan_en`` at 0 in func and at 1 in shift, so no
+sign-off mode times a path into a scan enable pin against the fusion
+clock. The 13 worst of the ECO's 20 listed setup misses, down to
+-8.87 ps, were such paths into window buffer ``SE`` pins; the worst
+functional path was ``history_west[10]`` at -1.84 ps.
+
+The routed ECO now judges and repairs setup with ``scan_en`` held at 0 and
+hold with it free (``flow/common/eco_repair.tcl``). On the same base
+database (``FLOW_VARIANT=ecot2`` of the clean build's slice folder, 6
+threads, from 03:28 to 04:43 UTC) it reads setup -1.84 ps on 14 endpoints, and the
+setup repair ends at +0.72 ps by 33 resizes (31 up, 2 threshold swaps)
+without a stop; the hold repair inserts 24 buffers and the output check 9
+delay buffers. Its router ended with 356 violations after the pin access
+repair (DRT-1231 at a window flop's ``D``, the wires of the nets around it
+dropped and routed again): 353 metal spacing between the window buffers'
+entry clock nets and the rails, one short between a leaf clock net and a
+history pad net on M2, one cut spacing and one recheck. The stage does not
+fail on them; slice route 6's ECO had ended the same way with 393 spacing
+markers of that kind, and sign-off's ``routing`` and ``drc`` passed on it.
+
+A whole slice sign-off run on that database (``-D
+slice_work=/var/cache/cvf-release2/build/slice``, the round copied to the
+``eco`` variant; ``build/signoff/cvf_slice.release2_ecot2``, 04:47 to
+05:04 UTC)::
+
+   SIGNOFF FAIL cvf_slice (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail output_hold/func/FF: -0.002878 ns (at least 0), fused_data[9]$_DFF_P_/QN to fused_data[9]; 3 of 66 endpoints miss, by 0.00388 ns in all
+
+Setup +0.52 ps (``hist_data[10]`` into ``history_west[10]``), hold inside
++5.5 ps, ``routing`` (0 opens, 0 shorts, 0 rule violations), ``drc`` and
+``lvs`` pass, 53.25 mW, port skew 30.0 ps. The round's own session had read
+``fused_data[9]`` at +1.9 ps against its guess of sign-off's reference,
+and the delay buffers it added were not enough on sign-off's extraction.
+
+The clean build of 57487a0 (``/work/release3``, from 03:37 UTC) was
+stopped at 04:56 UTC in the slice's detailed route, since its slice, the
+same build, would fail the same way.
+
+Slice ECO in two rounds (commit 2151d89)
+----------------------------------------
+
+As the top's rounds do, the slice's routed ECO now runs a first round
+(variant ``eco1``), a partial sign-off run of its database (``--only
+parasitics,slack``), and a round of threshold swaps alone (variant
+``eco``) on that run's parasitics, FF reference and shift reports. A round
+of swaps alone now judges setup by the sign-off run's own slack items
+(its session read -0.04 ps where sign-off read +0.52 ps), and reaches an
+output register's clock buffers at either level.
+
+Tried on the same database with the sign-off run above
+(``FLOW_VARIANT=ecot3``, 05:09 to 05:13 UTC): 8 swaps, no wire changed.
+Six output buffers went from LVT to RVT, and the east fusion clock's root
+and one of its branch buffers from LVT to RVT; two other clock buffer swaps
+were undone since they took the design's worst slack down. In the round's
+session the outputs then hold +4.5 ps or more against sign-off's
+reference (``fused_data[9]`` -2.9 to +4.5 ps, ``fused_data[6]`` -0.6 to
++6.9 ps).
+
+A whole slice sign-off run on that round's database (``-D
+slice_work=/var/cache/cvf-release2/build/slice -D slice_variant=ecot3 -j
+6``, ``build/signoff/cvf_slice.release2_ecot3``, 05:15 to 05:33 UTC)::
+
+   SIGNOFF PASS cvf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +0.56 ps at SS (``hist_data[10]`` into ``history_west[10]``), hold
++4.5 ps (``fused_data[9]`` at FF), port skew 21.0 ps, clock slew 29.2 ps,
+53.25 mW, cell area 4,486.0 um2, 32,770 placed cells, 216,290 um of wire.
+This slice, built from synthesis by the committed flow, signs off; its
+setup room on the history lanes is 0.56 ps, where slice route 6 kept
+7.9 ps.
+
+Clean build of 2151d89
+----------------------
+
+``make signoff`` in a fresh clone of commit 2151d89 at ``/work/release4``
+whose ``build`` is a link to an empty folder, from 05:11:00 UTC.
