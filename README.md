@@ -32,6 +32,13 @@ edges +18.0 ps, hold across +6.6 ps, the tightest budget +0.9 ps). Unless
 a row says otherwise, the figures below come from this top and the slice
 inside it. The picture above is that database.
 
+On the slice that a clean build of 297ec9b made from synthesis, the
+routed ECO of commit 2151d89 in its two rounds (run by hand there, the
+second against a whole sign-off run of the first) gives `SIGNOFF PASS
+cvf_slice` (*Release runs*: setup +0.56 ps, hold +4.5 ps). That slice is
+not the one inside the top above. Release 1.0, a whole clean build, has
+not been made (see Open).
+
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
 now hold as a goal at each level. The RTL last changed in f775466
@@ -101,7 +108,7 @@ Other targets:
 | `make rate` | cycle model of the refill schedule, writes `model/sustained_rate.rst` |
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
-| `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS) |
+| `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS); the ECO runs a repair round, a sign-off run of it with only parasitics and slack, and a round of threshold swaps against that run |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone); `top-eco2` and `top-eco3` mend by threshold swaps alone what a sign-off run (`TOP_ECO2_SIGNOFF_DIR`, `TOP_ECO3_SIGNOFF_DIR`) and a flat run (`TOP_ECO2_FLAT_DIR`, `TOP_ECO3_FLAT_DIR`) of the round before still report: hold in the other modes, on the capture side where the path has no slower cell left, and the slices' lane windows pin by pin; the third round's database is the one signed off |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
@@ -231,6 +238,13 @@ inputs changes.
   positive, and the integration guide's power, IR and open items brought
   to that top.
 
+- The routed ECO judges and repairs setup as sign-off's modes do, with
+  `scan_en` held at 0, and a round of threshold swaps judges setup by the
+  sign-off run that it reads. The slice's ECO ends with such a round
+  against a partial sign-off run of its first round, as the top's rounds
+  do. On the slice that a clean build made from synthesis, the two rounds
+  (run by hand) give `SIGNOFF PASS cvf_slice` (*Release runs*).
+
 ## Open
 
 - The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
@@ -263,22 +277,28 @@ inputs changes.
   600 ps history budget, now 604 ps, and rebuild 6's third round ran on
   the second round's database as the earlier ECO scripts made it (`make
   top-eco3` with `-o` on that round's stamp); a rebuild runs every round
-  with the present scripts.
+  with the present scripts. The slice that a clean build made from
+  synthesis signs off after the two-round ECO (run by hand), but with
+  0.56 ps of setup room on its history lanes (`hist_data[10]`), against
+  7.9 ps on slice route 6; no top has been built on it yet.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
-  of 24fcc56 with an empty build folder signed the slice off again
-  (`SIGNOFF PASS cvf_slice`, routed netlist equal to *Slice sign-off run
-  3*'s) and rebuilt the top up to its final stage with rebuild 3's netlist,
-  byte for byte; it was stopped ahead of the ECO rounds, whose flow has
-  changed since (*Clean build of 24fcc56*). A clean build of 297ec9b
-  (*Clean build of 297ec9b*) stopped in the slice: the slice built from
-  synthesis on the 604 ps budget finished at -8.87 ps of setup and
-  -3.64 ps of hold, and its routed ECO stopped in the setup repair with
-  RSZ-0074 (a 74-pin net whose global route reaches one pin). The signed-
-  off slice route 6 was built from route 5's placement, so the committed
-  flow does not yet reproduce a slice that signs off from a clean
-  checkout. A clean build with three swap rounds and the sign-off and
-  flat runs between them also takes longer than one working session on
-  this machine.
+  of 24fcc56 with an empty build folder signed the slice off again and
+  rebuilt the top up to its final stage with rebuild 3's netlist, byte for
+  byte; it was stopped ahead of the ECO rounds, whose flow has changed
+  since (*Clean build of 24fcc56*). A clean build of 297ec9b stopped in
+  the slice's routed ECO with RSZ-0074 (*Clean build of 297ec9b*): its
+  setup repair worked on paths into scan enable pins, which the flow's SDC
+  times against the fusion clock only so that the enable tree is buffered
+  and no sign-off mode times, and stopped on that tree's net. The ECO now
+  judges setup with `scan_en` held at 0 (57487a0). A first round alone then
+  left three outputs short of hold in sign-off (`fused_data[9]` -2.9 ps),
+  so the slice's ECO now has a second round of threshold swaps against a
+  partial sign-off run of the first (2151d89); run by hand on that
+  build's slice, the two rounds give `SIGNOFF PASS cvf_slice` (*Release
+  runs*). A clean build of 2151d89 runs from
+  05:11 UTC on 2026-12-27 (*Clean build of 2151d89*). A clean build with
+  three swap rounds at the top and the sign-off and flat runs between them
+  takes longer than one working session on this machine.
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
