@@ -155,3 +155,7 @@ Clean build of 2151d89
 
 ``make signoff`` in a fresh clone of commit 2151d89 at ``/work/release4``
 whose ``build`` is a link to an empty folder, from 05:11:00 UTC.
+
+Continuous integration on feb98f4 (the slice configuration's new
+``slice_variant``): ``.ci/run`` in a fresh clone with ``HOME`` unset,
+05:36:43 to 05:54:45 UTC, ``ci: 7 passed, 0 failed``.
