@@ -80,15 +80,21 @@ FLAT_ROUND = $(MAKE) flat-timing FLAT_SESSIONS="func:SS func:FF" FLAT_WORK=build
 	  $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=build/signoff/cvf_top.$(1)_timing/parasitics/$(corner).spef) \
 	  $(foreach corner,SS TT FF,FLAT_SLICE_SPEF_$(corner)=build/signoff/cvf_slice.full/parasitics/$(corner).spef) \
 	  || test -s build/flat_$(1)/signoff/func_FF/budget_pins.tsv
+# A partial sign-off run of a round's database, whose parasitics and
+# reports the next round reads. Its verdict is FAIL (exit 1) while a slack
+# item fails, as it may between rounds, so only its reports are required
+# here; the next round fails itself where it cannot read them.
+PARTIAL_ROUND = $(SIGNOFF) run signoff/cvf_top.toml -D top_variant=$(1) --only parasitics,slack -j 4 --out build/signoff/cvf_top.$(1)_timing \
+	  || test -s build/signoff/cvf_top.$(1)_timing/report.json
 signoff-top: signoff-slice
 	$(MAKE) top-place
 	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
 	$(MAKE) top-eco TOP_ECO_SWAPS_ONLY=1 TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
-	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco --only parasitics,slack -j 4 --out build/signoff/cvf_top.eco_timing
+	$(call PARTIAL_ROUND,eco)
 	$(call FLAT_ROUND,eco)
 	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_timing TOP_ECO2_FLAT_DIR=build/flat_eco/signoff
-	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=eco2 --only parasitics,slack -j 4 --out build/signoff/cvf_top.eco2_timing
+	$(call PARTIAL_ROUND,eco2)
 	$(call FLAT_ROUND,eco2)
 	$(MAKE) top-eco3 TOP_ECO3_SIGNOFF_DIR=build/signoff/cvf_top.eco2_timing TOP_ECO3_FLAT_DIR=build/flat_eco2/signoff
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full

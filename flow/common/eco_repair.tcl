@@ -342,7 +342,12 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     puts [format "ECO input: setup %.2f ps in this session; sign-off's setup items that fail: %s" \
       $setup_ps [expr {[llength $setup_misses] ? [join $setup_misses ", "] : "none"}]]
   } else {
-    set setup_misses [expr {$setup_ps < 0 ? "session" : ""}]
+    # Without a sign-off run the session's figure is only reported: the
+    # swaps below keep each path's setup, and sign-off judges the rest.
+    set setup_misses {}
+    if {$setup_ps < 0} {
+      puts [format "ECO input: setup %.2f ps in this session, which a round of swaps alone does not repair" $setup_ps]
+    }
   }
   if {[llength $setup_misses] || $electrical > 0} {
     utl::error FLW 979 "A round of threshold swaps alone repairs no setup, slew or capacitance violation."
