@@ -150,12 +150,24 @@ This slice, built from synthesis by the committed flow, signs off; its
 setup room on the history lanes is 0.56 ps, where slice route 6 kept
 7.9 ps.
 
+Continuous integration on feb98f4 (the slice configuration's new
+``slice_variant``): ``.ci/run`` in a fresh clone with ``HOME`` unset,
+05:36:43 to 05:54:45 UTC, ``ci: 7 passed, 0 failed``.
+
 Clean build of 2151d89
 ----------------------
 
 ``make signoff`` in a fresh clone of commit 2151d89 at ``/work/release4``
-whose ``build`` is a link to an empty folder, from 05:11:00 UTC.
+whose ``build`` is a link to an empty folder, from 05:11:00 UTC. It was
+stopped at 06:08 UTC in the slice's detailed route: reading the chain
+ahead of it showed that ``signoff`` exits 1 on ``SIGNOFF FAIL``, so
+``make signoff`` would have stopped at the first partial sign-off run
+between the top's swap rounds whose slack still failed, as it may between
+rounds. Commit 1997cb1 takes only that run's reports there (the next round
+fails itself where it cannot read them), as the slice's ECO already did.
 
-Continuous integration on feb98f4 (the slice configuration's new
-``slice_variant``): ``.ci/run`` in a fresh clone with ``HOME`` unset,
-05:36:43 to 05:54:45 UTC, ``ci: 7 passed, 0 failed``.
+Clean build of 1997cb1
+----------------------
+
+``make signoff`` in a fresh clone of commit 1997cb1 at ``/work/release5``
+whose ``build`` is a link to an empty folder, from 06:09:05 UTC.
