@@ -295,8 +295,10 @@ inputs changes.
   so the slice's ECO now has a second round of threshold swaps against a
   partial sign-off run of the first (2151d89); run by hand on that
   build's slice, the two rounds give `SIGNOFF PASS cvf_slice` (*Release
-  runs*). A clean build of 2151d89 runs from
-  05:11 UTC on 2026-12-27 (*Clean build of 2151d89*). A clean build with
+  runs*). The partial sign-off runs between the
+  top's swap rounds may now fail on slack without stopping the chain
+  (1997cb1). A clean build of 1997cb1 runs from 06:09 UTC on 2026-12-27
+  (*Clean build of 1997cb1*). A clean build with
   three swap rounds at the top and the sign-off and flat runs between them
   takes longer than one working session on this machine.
 - Mutants that no test can tell from the design, listed by the slice's run:
