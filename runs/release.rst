@@ -126,7 +126,12 @@ parasitics,slack``), and a round of threshold swaps alone (variant
 ``eco``) on that run's parasitics, FF reference and shift reports. A round
 of swaps alone now judges setup by the sign-off run's own slack items
 (its session read -0.04 ps where sign-off read +0.52 ps), and reaches an
-output register's clock buffers at either level.
+output register's clock buffers at either level. Its reader of those
+items (``signoff_setup_misses``, run in ``tclsh`` on its own) returns
+nothing on the run above, ``setup/func/SS`` on a copy of that run's
+``report.json`` with that item set to fail, and stops with FLW 978 on a
+folder without ``report.json`` and on a run without slack items
+(``build/signoff/cvf_top.rebuild6_eco2_par``, ``--only parasitics``).
 
 Tried on the same database with the sign-off run above
 (``FLOW_VARIANT=ecot3``, 05:09 to 05:13 UTC): 8 swaps, no wire changed.
