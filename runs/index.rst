@@ -668,6 +668,46 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - -
      - -
+   * - clean build of 297ec9b, slice ECO with ``scan_en`` held
+     - routed ECO of 57487a0 on that build's slice (``ecot2``); whole slice
+       sign-off FAIL on ``output_hold/func/FF``
+     - cvf_slice
+     - +0.52 (sign-off)
+     - -
+     - -2.9 (sign-off, ``fused_data[9]``)
+     - -
+     - 356 (router), 0 (sign-off)
+     - 4,486.0
+   * - clean build of 297ec9b, slice ECO in two rounds
+     - round of swaps alone (``ecot3``) against that sign-off run; whole
+       slice sign-off PASS
+     - cvf_slice
+     - +0.56 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - -
+     - 0 (sign-off)
+     - 4,486.0
+   * - clean builds of 57487a0 and 2151d89
+     - stopped in the slice: the first for the ECO's output hold, the
+       second for the chain's partial runs
+     - cvf_slice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - clean build of 1997cb1
+     - ``make signoff`` from 06:09 UTC; slice final netlist equal to the
+       297ec9b build's; in the slice's routed ECO at 09:00 UTC
+     - both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and

@@ -176,3 +176,22 @@ Clean build of 1997cb1
 
 ``make signoff`` in a fresh clone of commit 1997cb1 at ``/work/release5``
 whose ``build`` is a link to an empty folder, from 06:09:05 UTC.
+
+State at 09:00 UTC:
+
+* ``unit`` and ``xcheck`` pass; the slice's floorplan and scan checks
+  pass.
+* The slice's stages from synthesis to the final report are done; its
+  final netlist (``base/6_final.v``) is byte for byte that of the clean
+  build of 297ec9b, on which the two ECO rounds above gave ``SIGNOFF PASS
+  cvf_slice``.
+* The slice's first ECO round is in its detailed route, after the pin
+  access repair (DRT-1231), as on that build.
+
+The run takes longer than the working session in which it started, and
+it will be stopped when that session ends. It is to be resumed in the same
+checkout and build folder by ``make signoff``: each stage is stamped by
+the content of its inputs, so the stages that finished are not run again,
+the stage that was stopped runs again from its start, and the sign-off,
+partial and flat runs are repeated. Its record will say where it was
+resumed.
