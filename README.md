@@ -298,9 +298,16 @@ inputs changes.
   runs*). The partial sign-off runs between the
   top's swap rounds may now fail on slack without stopping the chain
   (1997cb1). A clean build of 1997cb1 runs from 06:09 UTC on 2026-12-27
-  (*Clean build of 1997cb1*). A clean build with
+  (*Clean build of 1997cb1*); at 09:00 UTC it was in the slice's routed
+  ECO, with the slice's final netlist equal to the 297ec9b build's. A clean build with
   three swap rounds at the top and the sign-off and flat runs between them
   takes longer than one working session on this machine.
+- The routed ECO's detailed route can end with router violations, and the
+  stage does not fail on them: the slice's first round on the clean build
+  ended with 356 (353 spacing markers between the window buffers' entry
+  clock nets and the rails, one short, one cut spacing, one recheck), and
+  slice route 6's ECO with 393 of the spacing kind. Sign-off's `routing`,
+  `drc` and `lvs` passed on both slices; the cause was not traced.
 - Mutants that no test can tell from the design, listed by the slice's run:
   the gate table's write strobe in reset (every commit rewrites all 64
   entries first) and the write buffer's entry enable without `push`, twice
