@@ -195,3 +195,16 @@ the content of its inputs, so the stages that finished are not run again,
 the stage that was stopped runs again from its start, and the sign-off,
 partial and flat runs are repeated. Its record will say where it was
 resumed.
+
+State at 09:35 UTC: the slice is done and signed off within this run.
+
+* The partial run of the first ECO round (``build/slice/signoff_eco1``,
+  to 09:06 UTC) failed on ``output_hold/func/FF``, as on the 297ec9b
+  build; the round of swaps alone made the same 8 swaps as there, and the
+  slice's netlist differs from that tried one only in the names of the
+  first round's nets (``port_hold_eco1_*`` for ``port_hold_ecot2_*``).
+* The slice's sign-off run (``build/signoff/cvf_slice.full``, 09:12 to
+  09:29 UTC): ``SIGNOFF PASS cvf_slice: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults``; setup +0.56 ps, hold +4.5 ps, port
+  skew 21.0 ps, 53.25 mW, cell area 4,486.0 um2, 32,770 placed cells.
+* The top's flow started after it.

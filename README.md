@@ -298,8 +298,9 @@ inputs changes.
   runs*). The partial sign-off runs between the
   top's swap rounds may now fail on slack without stopping the chain
   (1997cb1). A clean build of 1997cb1 runs from 06:09 UTC on 2026-12-27
-  (*Clean build of 1997cb1*); at 09:00 UTC it was in the slice's routed
-  ECO, with the slice's final netlist equal to the 297ec9b build's. A clean build with
+  (*Clean build of 1997cb1*); its slice gives `SIGNOFF PASS cvf_slice:
+  29 passed` (setup +0.56 ps, hold +4.5 ps), and at 09:35 UTC it was in
+  the top's flow. A clean build with
   three swap rounds at the top and the sign-off and flat runs between them
   takes longer than one working session on this machine.
 - The routed ECO's detailed route can end with router violations, and the
