@@ -700,14 +700,15 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
    * - clean build of 1997cb1
      - ``make signoff`` from 06:09 UTC; slice final netlist equal to the
-       297ec9b build's; in the slice's routed ECO at 09:00 UTC
+       297ec9b build's; slice sign-off PASS at 09:29 UTC; in the top's
+       flow at 09:35 UTC
      - both
+     - +0.56 (slice sign-off)
+     - 0
+     - +4.5 (slice sign-off)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 0 (slice sign-off)
+     - 4,486.0 (slice)
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
