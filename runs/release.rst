@@ -208,3 +208,42 @@ State at 09:35 UTC: the slice is done and signed off within this run.
   antenna, rebuilt, levels, faults``; setup +0.56 ps, hold +4.5 ps, port
   skew 21.0 ps, 53.25 mW, cell area 4,486.0 um2, 32,770 placed cells.
 * The top's flow started after it.
+
+Development top on the clean build's slice
+------------------------------------------
+
+To see the top's rounds on the new slice ahead of the clean build, a top
+was built beside it in ``build/top7`` (a development build, not a release
+run) from the views of the tried slice round ``ecot3``, with the flow of
+the working tree at 2151d89 to 1997cb1 (the top's stages are the same in
+both): ``make top-place`` and ``make top-final`` with ``TOP_WORK`` and
+``TOP_SLICE_VIEWS`` set, 05:49 to 09:45 UTC, then the chain of ``make
+signoff-top`` by hand, with ``build/signoff/dev7.*`` run folders.
+
+* The views: the slice's mean insertion delay at SS is 242.9 ps (255.5 ps
+  on slice route 6).
+* Tree stage: every slice's lane budgets at +4.5 ps or more at SS and
+  +1.1 ps or more at FF (slice 7's current lanes).
+* Global route: 0 overflow; setup +0.11 ps, hold +7.12 ps on global
+  route's parasitics; 254,149 um.
+* Detailed route: 0 violations, 218,726 um, in 3 h 14 min at 8 threads
+  beside the clean build's slice; the final report reads setup TNS 0 and
+  hold TNS -18.9 ps on the flow's single extraction.
+* First swap round on sign-off's parasitics: session setup +24.6 ps, hold
+  -1.4 ps; 6 swaps (two output buffers, three cells ahead of
+  ``u_addr_gen/a1_col_base[*]``, and the clock trim's delay buffers);
+  ``a1_col_base[3]`` and ``[5]`` stayed at -1.3 and -1.1 ps in the
+  session, with no slower cell left.
+* The partial sign-off run of that round (``dev7.eco_timing``, to 10:03
+  UTC) fails on slack, as a run between rounds may; the chain went on::
+
+    fail hold/func/FF: -0.001297 ns (at least 0), u_frame_ctrl/shift[107]$_DFF_P_/QN to u_addr_gen/a1_col_base[3]$_DFF_P_/D; 2 of 6869 endpoints miss, by 0.002389 ns in all
+    fail hold/shift/FF: -0.00589 ns (at least 0), scan_in[1] to u_slice_0/scan_in[1]; 1 of 3495 endpoints miss, by 0.00589 ns in all
+
+  The shift-mode hold of ``scan_in[1]`` into slice 0 held +0.5 ps on
+  rebuild 6. Its capture side lies inside the slice, so the third round's
+  capture-side plan cannot reach it, and only the path's own cells in the
+  top can be slowed.
+
+At 10:25 UTC the flat run of the first round was running; the later
+rounds would not finish before the working session ended.
