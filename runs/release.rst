@@ -243,7 +243,12 @@ signoff-top`` by hand, with ``build/signoff/dev7.*`` run folders.
   The shift-mode hold of ``scan_in[1]`` into slice 0 held +0.5 ps on
   rebuild 6. Its capture side lies inside the slice, so the third round's
   capture-side plan cannot reach it, and only the path's own cells in the
-  top can be slowed.
+  top can be slowed. In that run's ``timing/shift/FF/hold.rpt`` the port's
+  delay counts from a ring register's clock pin at 439.1 ps (the shift
+  mode's reference); the data passes one port buffer (``input1106``, LVT)
+  and reaches ``u_slice_0/scan_in[1]`` at 462.3 ps, while slice 0's clock
+  pin sees its edge at 347.1 ps and the slice's timing model asks 113.1 ps
+  of hold after it, plus 8 ps of uncertainty (468.2 ps required).
 
 At 10:25 UTC the flat run of the first round was running; the later
 rounds would not finish before the working session ended.
