@@ -101,7 +101,16 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # wire. The top's two chains take the same budgets, and chain 16, which
 # ends on a ring register, counts against ring_clk.
 set_input_delay {*}$fuse -min 0 [get_ports scan_en]
-set_input_delay {*}$fuse -min 0 [get_ports scan_in*]
+# The chain inputs keep 25 ps more hold than that here. Shift mode counts
+# them from the register nearest the mean clock arrival over both trees,
+# which scan_clk reaches through the clock muxes, and credits no common
+# clock path between that reference and a slice's clock pin. On the
+# development top of the run record (Development top on the clean build's
+# slice) this SDC, with the scan enable free, read the hold of scan_in[1]
+# into slice 0 at +15.0 ps and of scan_in[0] at +34.5 ps (FF, sign-off's
+# parasitics of its first round), where sign-off's shift mode read -5.9 and
+# +13.6 ps.
+set_input_delay {*}$fuse -min -25 [get_ports scan_in*]
 set fuse_chains {}
 for {set chain 0} {$chain < 18} {incr chain} {
   if {$chain != 16} {
