@@ -252,3 +252,123 @@ signoff-top`` by hand, with ``build/signoff/dev7.*`` run folders.
 
 At 10:25 UTC the flat run of the first round was running; the later
 rounds would not finish before the working session ended.
+
+The flat run of that round stopped at its input check ("parasitics of
+another layout"): the development runs named their databases by absolute
+paths outside the checkout, and sign-off then records no hash of them, so
+the check could not match the parasitics to the layout. The release chain
+names them inside the checkout and is not affected. The development chain
+was started again with paths inside the checkout
+(``build/signoff/dev7.*_t``, ``build/signoff/dev7.slice_par``).
+
+The chain inputs' hold: the flow against shift sign-off
+--------------------------------------------------------
+
+An OpenSTA session on the development top's first-round database, with
+sign-off's FF parasitics and libraries and the top's SDC with the scan
+enable free (as the flow reads it), read these hold slacks at the chain
+inputs into the slices, against sign-off's shift mode at FF
+(``dev7.eco_timing``):
+
+====================  ===========  ============
+Path                  Flow's SDC   Shift, FF
+====================  ===========  ============
+scan_in[1] → slice 0  +15.0 ps     −5.9 ps
+scan_in[0] → slice 0  +34.5 ps     +13.6 ps
+====================  ===========  ============
+
+The flow times the chain inputs against ``clk_fuse`` from the PLL, with
+its reference a fusion register 112.9 ps after slice 0's clock pin. Shift
+mode times them against ``scan_clk``, which reaches both trees through
+the clock muxes; its reference is a ring register 92.0 ps after slice 0's
+clock pin, and no common clock path between that reference and the slice
+is credited. The flow's view is 21 ps better on both paths, and its hold
+margin (10 ps) does not cover that. Rebuild 6 held +0.5 ps there by
+chance.
+
+The top's SDC now gives the chain inputs a minimum input delay of -25 ps
+in place of 0 (commit 628c857), so that the flow's hold repair leaves them
+room for shift mode. In func sign-off the chain inputs are held at 0 by
+case analysis, so sign-off's func timing does not change; the same session
+with the new SDC reads -10.0 ps at ``scan_in[1]`` and +9.5 ps at
+``scan_in[0]``, which the flow's repair then mends.
+
+Development top: the second and third rounds
+--------------------------------------------
+
+The development chain (10:47 to 11:53 UTC; the rounds with ``make
+top-eco2`` and ``make top-eco3`` on ``build/top7``, with ``-o`` on the
+first round's stamp, since the top's SDC had changed since that round)
+gave, round by round, sign-off's slack item (partial runs
+``build/signoff/dev7.eco_t``, ``dev7.eco2_t``, ``dev7.eco3_t``) and flat
+timing against the slice budgets (``build/dev7_flat_eco*``):
+
+=====  =====  ====================  ==================  =======================  ===================
+Round  Swaps  Sign-off hold misses  Flat setup / hold   Budgets SS / FF (pins)   ``clk_out_east`` D
+=====  =====  ====================  ==================  =======================  ===================
+1      6      func FF -1.3 ps;      +4.9 / -1.3 ps      +4.3 / -6.3 ps (494)     379.7 ps at SS
+              shift FF -5.9 ps
+2      4      shift FF -1.1 ps      +4.1 / +0.0 ps      -0.5 / -2.5 ps (238)     377.3 ps at SS
+3      264    shift FF -2.7 ps      +4.9 / +0.0 ps      +4.3 / -5.0 ps (396)     379.2 ps at SS
+=====  =====  ====================  ==================  =======================  ===================
+
+* The func hold misses at ``u_addr_gen/a1_col_base[3]`` and ``[5]`` close
+  in the second round: with the first round's swap in place the worst
+  path there runs through another OR4 (``_09991_``, ``_09885_``), which the
+  second round slows from SLVT to RVT (+0.4 and +0.5 ps after).
+* The shift miss at ``scan_in[1]`` stays: the second round slows the port
+  buffer ``input1106`` to RVT (-1.1 ps), and the third round's lane trim
+  of slice 0's clock takes it back to -2.7 ps. The third round's plan
+  found no capture-side swap, as the capture side is inside the slice.
+  This development top was built before the SDC change above.
+* Flat timing holds setup (+4.1 to +4.9 ps at SS) and, from the second
+  round, hold at FF (worst +0.0 ps, inside the top); the slices' own budgets do not hold at FF. After the
+  third round, slices 0, 3, 5 and 7 miss their lane budgets at FF (up to
+  -5.0 ps at ``u_slice_7/hist_data[48]``), while the same lanes keep 6.3
+  to 64 ps of their budgets at SS:
+
+  =====  =========================  ==========================
+  Slice  Round 1, SS / FF (hist)    Round 3, SS / FF (hist)
+  =====  =========================  ==========================
+  0      +6.3 / -0.9 ps             +6.3 / -1.5 ps
+  3      +30.4 / -1.8 ps            +26.3 / -0.5 ps
+  5      +23.9 / -4.8 ps            +19.7 / -4.0 ps
+  7      +10.8 / -6.0 ps            +9.6 / -5.0 ps
+  =====  =========================  ==========================
+
+  The window of each lane is open (its SS and FF margins sum above zero);
+  the slices' clocks sit late within it. Against the tree stage's own
+  reading of the same slices (slice 7: +4.5 ps at SS and +1.1 ps at FF;
+  slice 5: +15.9 and +2.4 ps; slice 3: +11.6 and +12.6 ps), the routed
+  first round reads 2 to 19 ps more at SS and 7 to 14 ps less at FF on
+  these four slices, and slices 1, 2 and 6 moved the other way at FF
+  (+0.1 to +4.9 ps). No single correction of the tree stage's reading
+  fits all eight slices.
+* The swap rounds cannot move a slice's clock far: a threshold swap on a
+  clock buffer or a port buffer moves SS by several ps for each ps at FF,
+  and the second round, which took slice 5 from +23.9/-4.8 to +3.4/-0.4
+  ps, shrank its window from 19.1 to 3.0 ps. The third round's prediction
+  for slice 7 (-2.0 ps) read 3 ps better than its flat run (-5.0 ps).
+* The east forwarded clock's lead D at SS stays 0.8 to 2.7 ps under the
+  interface specification's 380 ps. On rebuild 6 it read 395.8 to 402.0
+  ps. The slice's insertion delay at SS is 12.6 ps shorter on the clean
+  build's slice (242.9 against 255.5 ps), which brings the slices' output
+  registers, and with them D, earlier against the pin.
+
+Release build at 628c857
+------------------------
+
+The clean build of 1997cb1 (``/work/release5``) had been stopped in the
+top's detailed route when the working session ended. Its checkout was
+moved to 628c857, whose only change is the top's SDC (the chain inputs'
+hold, above); every stage is stamped by the content of its inputs, so the
+slice's stages and views stand as that build made them, and the top's
+stages run again from synthesis, since the top's synthesis reads the SDC:
+
+* ``make top-place``: 10:46 to 10:51 UTC; ``make top-final`` then runs the
+  tree stage (to 11:12), global route (to 11:17) and detailed route.
+* Tree stage: 1,564 hold buffers (1,563 on the development top); in shift
+  mode the ring registers stand 17.3 ps ahead of the fusion registers at
+  SS after 21 delay buffers, as on the development top.
+* Global route: worst setup +0.11 ps and hold +7.12 ps on its parasitics,
+  229 hold buffers, as on the development top.

@@ -257,7 +257,9 @@ inputs changes.
   rebuild 6's third round*).
 - Margins are thin where the swap rounds closed them: sign-off's worst
   hold is +0.3 ps in func at FF (inside the top) and +0.5 ps in shift at
-  FF (`scan_in[1]` into slice 0), and flat timing's tightest slice budget
+  FF (`scan_in[1]` into slice 0; the flow's SDC read that path 21 ps
+  better than shift sign-off, and now gives the chain inputs 25 ps more
+  hold, 628c857), and flat timing's tightest slice budget
   is +0.9 ps (slice 7's current lanes at FF). Slices 5 and 7 take their
   clocks over long legs with no channel for a repeater (114 and 79 um
   across slices 4 and 5), which leaves their lanes a window of a few ps
@@ -282,27 +284,31 @@ inputs changes.
   0.56 ps of setup room on its history lanes (`hist_data[10]`), against
   7.9 ps on slice route 6; no top has been built on it yet.
 - Release 1.0 has not been made. A `make signoff` from a clean checkout
-  of 24fcc56 with an empty build folder signed the slice off again and
-  rebuilt the top up to its final stage with rebuild 3's netlist, byte for
-  byte; it was stopped ahead of the ECO rounds, whose flow has changed
-  since (*Clean build of 24fcc56*). A clean build of 297ec9b stopped in
-  the slice's routed ECO with RSZ-0074 (*Clean build of 297ec9b*): its
-  setup repair worked on paths into scan enable pins, which the flow's SDC
-  times against the fusion clock only so that the enable tree is buffered
-  and no sign-off mode times, and stopped on that tree's net. The ECO now
-  judges setup with `scan_en` held at 0 (57487a0). A first round alone then
-  left three outputs short of hold in sign-off (`fused_data[9]` -2.9 ps),
-  so the slice's ECO now has a second round of threshold swaps against a
-  partial sign-off run of the first (2151d89); run by hand on that
-  build's slice, the two rounds give `SIGNOFF PASS cvf_slice` (*Release
-  runs*). The partial sign-off runs between the
-  top's swap rounds may now fail on slack without stopping the chain
-  (1997cb1). A clean build of 1997cb1 runs from 06:09 UTC on 2026-12-27
-  (*Clean build of 1997cb1*); its slice gives `SIGNOFF PASS cvf_slice:
-  29 passed` (setup +0.56 ps, hold +4.5 ps), and at 09:35 UTC it was in
-  the top's flow. A clean build with
+  of 24fcc56 signed the slice off again and rebuilt the top up to its
+  final stage with rebuild 3's netlist (*Clean build of 24fcc56*). A clean
+  build of 297ec9b stopped in the slice's routed ECO with RSZ-0074, whose
+  setup repair worked on scan enable paths that no sign-off mode times;
+  the ECO now judges setup with `scan_en` held at 0 (57487a0), and the
+  slice's ECO has a second round of threshold swaps against a partial
+  sign-off run of the first (2151d89). The partial runs between the top's
+  swap rounds may fail on slack without stopping the chain (1997cb1).
+  A clean build of 1997cb1 from 06:09 UTC on 2026-12-27 gave `SIGNOFF
+  PASS cvf_slice: 29 passed` (setup +0.56 ps, hold +4.5 ps) within the
+  run. Its top was restarted from synthesis at 628c857, whose SDC change
+  touches only the top (*Release build at 628c857*). A clean build with
   three swap rounds at the top and the sign-off and flat runs between them
   takes longer than one working session on this machine.
+- On a development top built from the clean build's slice views, the
+  three swap rounds close sign-off's func hold, but the slices' lane
+  budgets in flat timing fail at FF on slices 0, 3, 5 and 7 (up to -5.0
+  ps), with 6 to 64 ps of the same budgets to spare at SS: the slices'
+  clocks sit late in their windows, the tree stage's reading of the
+  windows differs from the routed one by -14 to +19 ps from slice to
+  slice, and threshold swaps move a slice's clock too little at FF. The
+  east forwarded clock's lead D reads 377.3 to 379.7 ps at SS, under the
+  interface specification's 380 ps; the clean build's slice has 12.6 ps
+  less insertion delay at SS than slice route 6 (*Development top: the
+  second and third rounds*).
 - The routed ECO's detailed route can end with router violations, and the
   stage does not fail on them: the slice's first round on the clean build
   ended with 356 (353 spacing markers between the window buffers' entry
