@@ -372,3 +372,81 @@ stages run again from synthesis, since the top's synthesis reads the SDC:
   SS after 21 delay buffers, as on the development top.
 * Global route: worst setup +0.11 ps and hold +7.12 ps on its parasitics,
   229 hold buffers, as on the development top.
+
+Where the slices' clocks move between the stages
+------------------------------------------------
+
+Each slice's clock pin against the mean clock arrival at the top's
+registers (``clk_fuse``, each arrival midway between early and late, as
+the constraints' helper takes it), on the development top, read three
+ways: the tree stage's database with placement parasitics and M5 for the
+clock wires (as the tree stage reads it; one session a corner), the
+global route database with global route's parasitics (a session with
+both corners, after a fresh ``global_route``), and the routed base
+database with sign-off's extraction (one session a corner). Sign-off's
+libraries in each; in ps:
+
+=====  ========  ========  ========  ========  ========  ========
+Slice  Tree SS   GRT SS    Routed    Tree FF   GRT FF    Routed
+                           SS                            FF
+=====  ========  ========  ========  ========  ========  ========
+0      -269.4    -279.1    -257.1    -151.2    -158.6    -143.0
+1      -266.4    -271.9    -274.9    -151.5    -156.1    -160.7
+2      -256.1    -264.1    -263.7    -149.4    -157.3    -158.1
+3      -262.3    -248.7    -245.3    -157.6    -147.0    -146.3
+4      -258.2    -245.8    -242.9    -157.3    -148.3    -147.8
+5      -258.0    -257.6    -251.3    -147.4    -146.0    -142.9
+6      -261.1    -258.9    -258.9    -150.6    -147.6    -149.8
+7      -269.5    -272.6    -264.1    -146.1    -147.0    -141.7
+=====  ========  ========  ========  ========  ========  ========
+
+A later slice (a smaller negative figure) gains budget at SS and loses it
+at FF. From the tree stage to the routed layout the slices moved by -9.2
+to +11.3 ps at FF; from global route, slices 1 to 6 moved by -4.6 to +3.1
+ps at FF, and slices 0 and 7 by +15.6 and +5.3 ps. Global route's
+parasitics place slices 1 to 6 within a few ps of the routed layout; the
+tree stage, which sets each slice's delay buffers, does not. Slices 0 and
+7 come later after detailed routing than either estimate shows. These
+sessions were run by hand (scratch scripts, not committed); the figures
+are for the next change to the balance, which is not made yet.
+
+The forwarded clocks' lead in the swap rounds
+---------------------------------------------
+
+The second and third swap rounds now also centre each forwarded clock's
+lead D in its range (``flow/top/eco_forwarded_clocks.tcl``, sourced by the
+clock trim). From the flat run of the round's base database they read D
+at SS and FF with its range, try the wrapper's two BUFx12f at each
+threshold, move D by the session's change in the pin's arrival, and keep
+the threshold that leaves D furthest inside its range at the worse
+corner. A missing or unreadable figure stops the round (FLW 988); in
+``tclsh`` the reader failed on a missing summary, on a summary without one
+port's FF figure and on a figure whose lead was not a number, and read the
+development top's figures.
+
+Tried on the development top's third round again (``make top-eco3`` with
+``-o`` on the first two rounds' stamps, 12:18 to 12:30 UTC), against the
+second round's flat run:
+
+* The session: west's pin -11.9 ps at SS and -4.0 ps at FF, east's -13.0
+  and -4.5 ps, both clocks' buffers from LVT to SLVT; RVT would have left
+  both outside their ranges.
+* Partial sign-off run (``dev7.eco3b_t``): the same slack as before it
+  (setup +24.7 ps; the one miss is the shift hold at ``scan_in[1]``,
+  -2.7 ps, which the SDC change above addresses on the release's top).
+* Flat run at SS, TT and FF (``build/dev7_flat_eco3b``), D against the
+  interface specification:
+
+  ================  ========  ========  ========
+  Port              SS        TT        FF
+  ================  ========  ========  ========
+  ``clk_out_west``  425.6 ps  321.9 ps  263.0 ps
+  ``clk_out_east``  392.1 ps  287.2 ps  226.3 ps
+  ================  ========  ========  ========
+
+  All six pass (379.2 ps at SS on east before). The lane budgets at FF
+  still fail as above (386 pins, worst -5.0 ps at
+  ``u_slice_7/hist_data[48]``); SS passes.
+
+Continuous integration on 628c857 from a fresh clone with an empty home
+folder: ``ci: 7 passed, 0 failed`` (11:56 to 12:15 UTC).

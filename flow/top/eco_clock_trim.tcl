@@ -204,3 +204,6 @@ for {set swap 0} {$swap < 8 && [dict size $arrivals]} {incr swap} {
     break
   }
 }
+
+# Then the forwarded clocks' lead, with a flat run of the base database
+source [file join [file dirname [info script]] eco_forwarded_clocks.tcl]
