@@ -304,11 +304,13 @@ inputs changes.
   ps), with 6 to 64 ps of the same budgets to spare at SS: the slices'
   clocks sit late in their windows, the tree stage's reading of the
   windows differs from the routed one by -14 to +19 ps from slice to
-  slice, and threshold swaps move a slice's clock too little at FF. The
-  east forwarded clock's lead D reads 377.3 to 379.7 ps at SS, under the
-  interface specification's 380 ps; the clean build's slice has 12.6 ps
-  less insertion delay at SS than slice route 6 (*Development top: the
-  second and third rounds*).
+  slice, and threshold swaps move a slice's clock too little at FF
+  (*Development top: the second and third rounds*, *Where the slices'
+  clocks move between the stages*). The east forwarded clock's lead D
+  read 377.3 to 379.7 ps at SS there, under the interface specification's
+  380 ps; the swap rounds now centre D by the threshold of the wrapper's
+  buffers (ff31aab), and on that top all six figures then pass (east
+  392.1 ps at SS; *The forwarded clocks' lead in the swap rounds*).
 - The routed ECO's detailed route can end with router violations, and the
   stage does not fail on them: the slice's first round on the clean build
   ended with 356 (353 spacing markers between the window buffers' entry
