@@ -450,3 +450,39 @@ second round's flat run:
 
 Continuous integration on 628c857 from a fresh clone with an empty home
 folder: ``ci: 7 passed, 0 failed`` (11:56 to 12:15 UTC).
+
+The slices' clock legs at the two ends of the flow
+--------------------------------------------------
+
+Walked back from each slice's clock pin to the clock mux on the
+development top (global route's parasitics against sign-off's extraction
+of the routed base database, FF), the delays agree within about 2 ps
+except on the legs' last nets, from a leg buffer in a channel across a
+slice to the first delay buffer at the slice's pin:
+
+=====  ========================  =============  ==============  =============
+Slice  Net                       Routed length  Global route    Sign-off
+=====  ========================  =============  ==============  =============
+0      ``cvf_leg_0_net2321``     73.3 um        6.5 ps          15.3 ps
+7      ``cvf_leg_1_net2322``     122.0 um       6.7 ps          11.5 ps
+=====  ========================  =============  ==============  =============
+
+Slice 0's leg runs 70.7 of its 73.3 um on M7. Sign-off's FF extraction
+gives that net 1,102 ohm and 19.2 fF; the flow's M7 values (12.5 ohm and
+0.147 fF a micron) give it about 0.91 kohm and 10.8 fF. The M7 of these
+legs carries about 1.8 times the capacitance that the flow assumes, and
+the tree stage (placement parasitics, M5 for every clock wire) and global
+route both place slices 0 and 7 earlier than they come out. A correction
+of M7 in the flow's layer parasitics and a balance of the slices on
+global route's parasitics is the next change for the lane budgets at FF;
+it is not made yet.
+
+A routed ECO that changes a slice's delay buffers was tried on the
+development top's third round (a scratch script through the flow's
+``run`` target, 12:56 to 13:21 UTC): slice 7 lost the buffer at its pin
+and slice 3 gained one, five nets changed. The detailed route worked
+over the whole die (575 violations at 60% of its first pass, 24 min) and
+stopped with DRT-1231 on an untouched scan enable pin
+(``u_addr_gen/a4_drow[15]$_DFF_P_/SE``). Moving a slice's clock after
+routing by buffers therefore meets the same routing trouble as the hold
+buffer rounds, and stays open.
