@@ -467,15 +467,17 @@ Slice  Net                       Routed length  Global route    Sign-off
 7      ``cvf_leg_1_net2322``     122.0 um       6.7 ps          11.5 ps
 =====  ========================  =============  ==============  =============
 
-Slice 0's leg runs 70.7 of its 73.3 um on M7. Sign-off's FF extraction
-gives that net 1,102 ohm and 19.2 fF; the flow's M7 values (12.5 ohm and
-0.147 fF a micron) give it about 0.91 kohm and 10.8 fF. The M7 of these
-legs carries about 1.8 times the capacitance that the flow assumes, and
-the tree stage (placement parasitics, M5 for every clock wire) and global
-route both place slices 0 and 7 earlier than they come out. A correction
-of M7 in the flow's layer parasitics and a balance of the slices on
-global route's parasitics is the next change for the lane budgets at FF;
-it is not made yet.
+Slice 0's leg runs 70.7 of its 73.3 um on M7, and sign-off's extraction
+gives it 1,102 ohm and 19.2 fF, where the flow's M7 values (12.5 ohm and
+0.147 fF a micron) give about 0.91 kohm and 10.8 fF: 1.8 times the
+capacitance, from what lies beside it. Slice 7's leg (70.9 um on M7, 27.6
+on M6, 21.8 on M4) reads 1,909 ohm and 12.3 fF, about 1.15 times the
+flow's resistance and 0.6 times its capacitance. No single correction of
+a layer's parasitics fits both, so neither the tree stage (placement
+parasitics, M5 for every clock wire) nor global route can place these
+slices as the routed layout does; a balance of the slices on sign-off's
+extraction of the routed layout can. That is the next change for the
+lane budgets at FF, and it is not made yet.
 
 A routed ECO that changes a slice's delay buffers was tried on the
 development top's third round (a scratch script through the flow's
