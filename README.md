@@ -306,7 +306,12 @@ inputs changes.
   windows differs from the routed one by -14 to +19 ps from slice to
   slice, and threshold swaps move a slice's clock too little at FF
   (*Development top: the second and third rounds*, *Where the slices'
-  clocks move between the stages*). The east forwarded clock's lead D
+  clocks move between the stages*). The clock legs of slices 0 and 7
+  read 11.5 to 15.3 ps at FF in sign-off's extraction against 6.5 to 6.7
+  ps on global route's parasitics, one from capacitance and one from
+  resistance, so no layer correction fits both; a routed ECO that changes
+  a slice's delay buffers rerouted the whole die and stopped on DRT-1231
+  (*The slices' clock legs at the two ends of the flow*). The east forwarded clock's lead D
   read 377.3 to 379.7 ps at SS there, under the interface specification's
   380 ps; the swap rounds now centre D by the threshold of the wrapper's
   buffers (ff31aab), and on that top all six figures then pass (east
