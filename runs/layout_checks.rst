@@ -403,3 +403,7 @@ The figures and places are those of the sign-off run
 slices' strap centre lines, where the check feeds each slice's current
 (*Top rebuild 3*, the lines of ``ir/VDD.current.csv``). The row stays
 pending, and ``make top-check-ir`` stands in.
+
+Tried again at the next stop: ``--out build/signoff/cvf_top.ir_retry_1227b``
+(``-j 4``), signoff 1.6d, 13:30 to 13:42 UTC (718 s), with the same result
+(5.507% VDD at ``u_slice_0``, 4.1751% VSS at ``u_slice_7``).
