@@ -372,6 +372,12 @@ stages run again from synthesis, since the top's synthesis reads the SDC:
   SS after 21 delay buffers, as on the development top.
 * Global route: worst setup +0.11 ps and hold +7.12 ps on its parasitics,
   229 hold buffers, as on the development top.
+* Detailed route (8 threads) from 11:17 UTC: one violation left from the
+  21st pass on, and the router went on to its 64 passes; at 14:35 it was
+  in its 33rd. The flow's route mend step follows it.
+* The checkout moved on to ff31aab (the forwarded clocks' trim in the swap
+  rounds) and to the records after it while the route ran; those commits
+  change no input of the stages before the ECO.
 
 Where the slices' clocks move between the stages
 ------------------------------------------------
@@ -488,3 +494,16 @@ stopped with DRT-1231 on an untouched scan enable pin
 (``u_addr_gen/a4_drow[15]$_DFF_P_/SE``). Moving a slice's clock after
 routing by buffers therefore meets the same routing trouble as the hold
 buffer rounds, and stays open.
+
+Shift mode in flat timing, development top
+------------------------------------------
+
+``make flat-timing FLAT_SESSIONS="shift:SS shift:FF"`` on the development
+top's third round with the forwarded clocks' trim (``build/dev7_flat_eco3b_shift``)::
+
+  FIGURE flat_timing mode=shift corner=SS setup_wns_ps=7238.3 setup_tns_ps=0.0 setup_wns_slice_ps=9113.4 setup_wns_across_ps=7238.3 setup_wns_top_ps=7571.6 result=PASS
+  FIGURE flat_timing mode=shift corner=FF hold_wns_ps=0.3 hold_tns_ps=0.0 hold_wns_slice_ps=6.1 hold_wns_across_ps=10.5 hold_wns_top_ps=0.3 result=PASS
+
+Flat, the paths across the slices' edge hold +10.5 ps at FF in shift,
+where sign-off, which times the slice by its Liberty model, reads -2.7 ps
+at ``scan_in[1]`` into slice 0 on the same database.
