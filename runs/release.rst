@@ -372,9 +372,16 @@ stages run again from synthesis, since the top's synthesis reads the SDC:
   SS after 21 delay buffers, as on the development top.
 * Global route: worst setup +0.11 ps and hold +7.12 ps on its parasitics,
   229 hold buffers, as on the development top.
-* Detailed route (8 threads) from 11:17 UTC: one violation left from the
-  21st pass on, and the router went on to its 64 passes; at 14:35 it was
-  in its 33rd. The flow's route mend step follows it.
+* Detailed route (8 threads), 11:17 to 14:35 UTC (3 h 17 min): one
+  violation stood from the 21st pass to the 32nd, and the 33rd ended with
+  0; 218,724 um of wire. The route mend step found nothing to mend.
+* Final report on the flow's single extraction (14:43 UTC): setup worst
+  +25.7 ps and TNS 0, hold worst -4.7 ps and TNS -25.6 ps, which the swap
+  rounds repair on sign-off's extraction; 159,943 um2 of placed area, 81%.
+* ``make signoff`` started at 14:56 UTC at 7e5f68e; it runs the unit and
+  cross checks, the slice's sign-off run again, and then the top's chain
+  from its base parasitics (the top's stages up to the final report are
+  stamped and stand).
 * The checkout moved on to ff31aab (the forwarded clocks' trim in the swap
   rounds) and to the records after it while the route ran; those commits
   change no input of the stages before the ECO.
