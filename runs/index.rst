@@ -709,6 +709,27 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - 0 (slice sign-off)
      - 4,486.0 (slice)
+   * - development top 7, rounds 2 and 3
+     - swap rounds and partial sign-off runs (``dev7.eco2_t``,
+       ``dev7.eco3_t``, ``dev7.eco3b_t``), flat runs; func hold closed,
+       shift hold -2.7 ps at ``scan_in[1]``, lane budgets at FF -5.0 ps
+     - top
+     - +24.7 (sign-off, SS)
+     - 0
+     - -2.7 (sign-off, shift FF)
+     - -
+     - -
+     - -
+   * - release build, top from 628c857
+     - detailed route, 0 violations in 3 h 17 min; final report; ``make
+       signoff`` from 14:56 UTC
+     - top
+     - +25.7 (final report)
+     - 0
+     - -4.7 (final report, FF)
+     - 0
+     - 0 (router)
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
