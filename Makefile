@@ -86,17 +86,25 @@ FLAT_ROUND = $(MAKE) flat-timing FLAT_SESSIONS="func:SS func:FF" FLAT_WORK=build
 # here; the next round fails itself where it cannot read them.
 PARTIAL_ROUND = $(SIGNOFF) run signoff/cvf_top.toml -D top_variant=$(1) --only parasitics,slack -j 4 --out build/signoff/cvf_top.$(1)_timing \
 	  || test -s build/signoff/cvf_top.$(1)_timing/report.json
+# Each round's variables go to every later round's make as well: a round's
+# stamp hashes its inputs again whenever a later round is made, and without
+# them the first round's stamp read a repair round on the flow's single
+# extraction, which ran again in place of the swap round (the clean build
+# of 628c857, stopped).
+TOP_ROUND1 = TOP_ECO_SWAPS_ONLY=1 TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
+TOP_ROUND2 = $(TOP_ROUND1) TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_timing TOP_ECO2_FLAT_DIR=build/flat_eco/signoff
+TOP_ROUND3 = $(TOP_ROUND2) TOP_ECO3_SIGNOFF_DIR=build/signoff/cvf_top.eco2_timing TOP_ECO3_FLAT_DIR=build/flat_eco2/signoff
 signoff-top: signoff-slice
 	$(MAKE) top-place
 	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
-	$(MAKE) top-eco TOP_ECO_SWAPS_ONLY=1 TOP_ECO_SPEF_DIR=build/signoff/cvf_top.base_parasitics/parasitics
+	$(MAKE) top-eco $(TOP_ROUND1)
 	$(call PARTIAL_ROUND,eco)
 	$(call FLAT_ROUND,eco)
-	$(MAKE) top-eco2 TOP_ECO2_SIGNOFF_DIR=build/signoff/cvf_top.eco_timing TOP_ECO2_FLAT_DIR=build/flat_eco/signoff
+	$(MAKE) top-eco2 $(TOP_ROUND2)
 	$(call PARTIAL_ROUND,eco2)
 	$(call FLAT_ROUND,eco2)
-	$(MAKE) top-eco3 TOP_ECO3_SIGNOFF_DIR=build/signoff/cvf_top.eco2_timing TOP_ECO3_FLAT_DIR=build/flat_eco2/signoff
+	$(MAKE) top-eco3 $(TOP_ROUND3)
 	$(SIGNOFF) run signoff/cvf_top.toml -j 8 --out build/signoff/cvf_top.full
 
 # The own checks run whatever the top's sign-off verdict, each of them
