@@ -378,10 +378,34 @@ stages run again from synthesis, since the top's synthesis reads the SDC:
 * Final report on the flow's single extraction (14:43 UTC): setup worst
   +25.7 ps and TNS 0, hold worst -4.7 ps and TNS -25.6 ps, which the swap
   rounds repair on sign-off's extraction; 159,943 um2 of placed area, 81%.
-* ``make signoff`` started at 14:56 UTC at 7e5f68e; it runs the unit and
-  cross checks, the slice's sign-off run again, and then the top's chain
-  from its base parasitics (the top's stages up to the final report are
-  stamped and stand).
+* ``make signoff`` started at 14:56 UTC at 7e5f68e. The unit and cross
+  checks passed, and the slice's sign-off run gave ``SIGNOFF PASS
+  cvf_slice: 29 passed`` again (``build/signoff/cvf_slice.full``). The
+  top's stages up to the final report were stamped and stood.
+* First swap round on sign-off's base parasitics: 7 swaps (an output
+  buffer and cells ahead of ``u_addr_gen/a1_col_base[*]``). Its partial
+  sign-off run (``build/signoff/cvf_top.eco_timing``)::
+
+    fail hold/func/FF: -0.001976 ns (at least 0), u_frame_ctrl/shift[107]$_DFF_P_/QN to u_addr_gen/a1_col_base[3]$_DFF_P_/D; 3 of 6869 endpoints miss, by 0.004087 ns in all
+    figures: period_ns=16 setup_slack_ns=0.025723 hold_slack_ns=-0.001976
+
+  Shift mode has no miss: ``scan_in[1]`` into slice 0 holds +5.6 ps at FF
+  (-5.9 ps on the development top before the SDC change), ``scan_in[0]``
+  +13.8 ps; the worst shift hold is +0.4 ps inside the top.
+* Flat run of that round (``build/flat_eco``): budgets at SS pass (worst
+  +4.1 ps); at FF 494 pins fail (worst -6.3 ps at
+  ``u_slice_7/cur_data[47]``) and three top hold endpoints read -2.0 ps;
+  east's lead D reads 379.8 ps at SS (FAIL, range 380 to 410), west's
+  414.3 ps. The same figures as the development top's first round.
+* Then ``make top-eco2`` ran the first round again, as a repair round on
+  the flow's single extraction: a later round's make hashes the first
+  round's inputs again, and the chain passed that make none of the first
+  round's variables (``TOP_ECO_SWAPS_ONLY``, ``TOP_ECO_SPEF_DIR``), so the
+  stamp read new inputs. It deleted the first round's results and was in
+  a detailed route with 1,569 violations at 70% when it was stopped
+  (16:08 UTC). The chain now passes every earlier round's variables to
+  each later round's make (d0b3939); ``make signoff`` started again at
+  16:09 UTC at d0b3939 and runs the first round again as a swap round.
 * The checkout moved on to ff31aab (the forwarded clocks' trim in the swap
   rounds) and to the records after it while the route ran; those commits
   change no input of the stages before the ECO.
