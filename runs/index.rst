@@ -721,12 +721,13 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - -
      - -
    * - release build, top from 628c857
-     - detailed route, 0 violations in 3 h 17 min; final report; ``make
-       signoff`` from 14:56 UTC
+     - detailed route, 0 violations in 3 h 17 min; first swap round and
+       its partial sign-off run; stopped in the second round's make, which
+       re-ran the first; ``make signoff`` again from 16:09 UTC
      - top
-     - +25.7 (final report)
+     - +25.7 (sign-off, round 1)
      - 0
-     - -4.7 (final report, FF)
+     - -2.0 (sign-off, func FF, round 1)
      - 0
      - 0 (router)
      - -

@@ -295,9 +295,16 @@ inputs changes.
   A clean build of 1997cb1 from 06:09 UTC on 2026-12-27 gave `SIGNOFF
   PASS cvf_slice: 29 passed` (setup +0.56 ps, hold +4.5 ps) within the
   run. Its top was restarted from synthesis at 628c857, whose SDC change
-  touches only the top (*Release build at 628c857*). A clean build with
-  three swap rounds at the top and the sign-off and flat runs between them
-  takes longer than one working session on this machine.
+  touches only the top, and routed with no violation; its first swap
+  round's partial sign-off run misses only func hold at FF (-2.0 ps at
+  `a1_col_base[3]`, which the second round mended on the development
+  top), and its shift hold at `scan_in[1]` holds +5.6 ps. The chain's
+  second round then ran the first again as a repair round, since the
+  rounds' variables were not passed on (fixed in d0b3939), and `make
+  signoff` was started again at d0b3939 (*Release build at 628c857*). A
+  clean build with three swap rounds at the top and the sign-off and flat
+  runs between them takes longer than one working session on this
+  machine.
 - On a development top built from the clean build's slice views, the
   three swap rounds close sign-off's func hold, but the slices' lane
   budgets in flat timing fail at FF on slices 0, 3, 5 and 7 (up to -5.0
