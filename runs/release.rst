@@ -538,3 +538,29 @@ top's third round with the forwarded clocks' trim (``build/dev7_flat_eco3b_shift
 Flat, the paths across the slices' edge hold +10.5 ps at FF in shift,
 where sign-off, which times the slice by its Liberty model, reads -2.7 ps
 at ``scan_in[1]`` into slice 0 on the same database.
+
+Release build at d0b3939
+------------------------
+
+``make signoff`` from 16:09 UTC in the same folder (``/work/release5`` at
+d0b3939):
+
+* The unit and cross checks passed; the slice's sign-off run gave
+  ``SIGNOFF PASS cvf_slice: 29 passed`` again.
+* First swap round again, as a swap round: 7 swaps, the same partial
+  sign-off figures as at 14:56 (func hold at FF -2.0 ps at
+  ``a1_col_base[3]``, shift with no miss).
+* Second swap round: 477 swaps, among them both forwarded clocks' buffers
+  from LVT to SLVT (east's D 7.1 ps inside its range by the session's
+  reckoning, west's 13.6 ps). Its partial sign-off run
+  (``build/signoff/cvf_top.eco2_timing``)::
+
+    fail hold/func/FF: -0.000365 ns (at least 0), hist_valid to u_refill_seq/hist_take$_SDFF_PP0_/D; 3 of 6869 endpoints miss, by 0.000794 ns in all
+    figures: period_ns=16 setup_slack_ns=0.025782 hold_slack_ns=-0.000365
+
+* Its flat run (``build/flat_eco2``): setup +4.1 ps at SS, top hold -0.4
+  ps at FF; budgets -0.6 ps at SS and -2.5 ps at FF; D at SS 423.8 ps
+  (west) and 390.3 ps (east), at FF 262.5 and 225.8 ps, all inside their
+  ranges.
+* The third round started at 16:57 UTC; its make ran neither earlier
+  round again.
