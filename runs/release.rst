@@ -564,3 +564,20 @@ d0b3939):
   ranges.
 * The third round started at 16:57 UTC; its make ran neither earlier
   round again.
+* Third swap round (16:57 to about 17:05 UTC): 1 swap; its plan found no
+  capture-side swap (it plans for the other modes' misses only), the
+  forwarded clocks' buffers stayed SLVT, and ``a1_col_base[3]`` and
+  ``[5]`` stayed at -0.3 and -0.2 ps in its session, with no slower cell
+  left on their paths.
+* The top's whole sign-off run (``build/signoff/cvf_top.full``, from
+  about 17:05 UTC) read, by 17:23 UTC: ``routing``, ``lvs``, ``corners``,
+  ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``macros``,
+  ``rtl`` and ``mutants`` pass; ``ir`` open on its tool row; ``slack``
+  fails on func hold at FF alone::
+
+    fail hold/func/FF: -0.000365 ns (at least 0), hist_valid to u_refill_seq/hist_take$_SDFF_PP0_/D; 3 of 6869 endpoints miss, by 0.000794 ns in all
+
+  So this release top is not signed off: three func hold endpoints miss
+  by 0.4 ps or less, which the third round could not reach, since its
+  capture-side plan covers only the other modes' misses. The run was
+  still going when this record was written.
