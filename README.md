@@ -301,7 +301,12 @@ inputs changes.
   top), and its shift hold at `scan_in[1]` holds +5.6 ps. The chain's
   second round then ran the first again as a repair round, since the
   rounds' variables were not passed on (fixed in d0b3939), and `make
-  signoff` was started again at d0b3939 (*Release build at 628c857*). A
+  signoff` was started again at d0b3939 (*Release build at 628c857*,
+  *Release build at d0b3939*). In it, the second round brought both
+  forwarded clocks' lead inside its ranges, and the top's whole sign-off
+  run fails `slack` on three func hold endpoints at FF (-0.37 ps at
+  `u_refill_seq/hist_take`, 0.79 ps in all) that the third round's
+  capture-side plan, which covers the other modes only, did not reach. A
   clean build with three swap rounds at the top and the sign-off and flat
   runs between them takes longer than one working session on this
   machine.
