@@ -42,9 +42,12 @@ module cvf_frame_ctrl (
     .q   (req_seen)
   );
 
-  // Count cycles since the last accepted pixel
+  // Count cycles since the last accepted pixel. band_valid follows the
+  // acceptance by one edge, so the count restarts one edge late: drained is
+  // low while band_valid is high, so that the frame's last pixel, accepted
+  // after a pause, is still counted as in the pipeline.
   reg  [3:0] drain_count;
-  wire       drained = drain_count == 4'd15;
+  wire       drained = (drain_count == 4'd15) & ~band_valid;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -75,8 +78,11 @@ module cvf_frame_ctrl (
     end
   end
 
-  // Sequence the apply
+  // Sequence the apply. A request that falls during the apply was withdrawn
+  // by a ring reset: its commit is applied in full but not acknowledged, so
+  // that its acknowledge never answers a later request.
   reg [15:0] next_frame;
+  reg        withdrawn;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -86,17 +92,22 @@ module cvf_frame_ctrl (
       frame_active <= 1'b0;
       gate_index   <= 6'd0;
       next_frame   <= 16'd0;
+      withdrawn    <= 1'b0;
     end else begin
       frame_start <= take;
       if (take) begin
         commit_busy <= 1'b1;
         gate_index  <= 6'd0;
         next_frame  <= next_frame + 16'd1;
+        withdrawn   <= 1'b0;
       end else if (commit_busy) begin
         gate_index <= gate_index + 6'd1;
+        if (~req_seen) begin
+          withdrawn <= 1'b1;
+        end
         if (last_entry) begin
           commit_busy  <= 1'b0;
-          commit_ack   <= 1'b1;
+          commit_ack   <= req_seen & ~withdrawn;
           frame_active <= 1'b1;
         end
       end

@@ -110,21 +110,39 @@ module cvf_ring_node (
 
   // Wait for the fusion reset to show after the ring asked for it. The
   // synchronized level lags FUSE_HOLD and LOCK, so a commit must not slip in
-  // before the fusion domain has gone through its reset.
+  // before the fusion domain has gone through its reset. The fusion reset
+  // ends a few fusion cycles after its last cause, so its fall can reach
+  // this domain at the same edge as LOCK's return: a reset seen while a
+  // cause still holds counts as well.
+  reg reset_observed;
+
   always @(posedge clk) begin
     if (rst) begin
-      expect_reset <= 1'b0;
+      expect_reset   <= 1'b0;
+      reset_observed <= 1'b0;
     end else if (fuse_hold | ~lock_seen) begin
-      expect_reset <= 1'b1;
-    end else if (fuse_reset_seen) begin
-      expect_reset <= 1'b0;
+      expect_reset   <= 1'b1;
+      reset_observed <= reset_observed | fuse_reset_seen;
+    end else if (fuse_reset_seen | reset_observed) begin
+      expect_reset   <= 1'b0;
+      reset_observed <= 1'b0;
     end
   end
 
   // Run the commit handshake. A new request waits until the previous
-  // acknowledge has fallen, which also covers a ring reset in mid-handshake.
+  // acknowledge has fallen, which also covers a ring reset in mid-handshake,
+  // and until the fusion domain is seen idle at two successive edges, so
+  // that a commit which a ring reset orphaned while the fusion domain was
+  // applying it is over before the request rises. The second edge covers
+  // an acknowledge that the synchronizer passes one edge after the busy
+  // level's fall.
   reg        cancelled;
   reg [15:0] commit_frame;
+  reg        busy_seen_last;
+
+  always @(posedge clk) begin
+    busy_seen_last <= busy_seen;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -140,7 +158,7 @@ module cvf_ring_node (
       end else if (cancel_event) begin
         pending    <= 1'b0;
         commit_req <= 1'b0;
-      end else if (pending & ~commit_req & ~ack_seen) begin
+      end else if (pending & ~commit_req & ~ack_seen & ~busy_seen & ~busy_seen_last) begin
         commit_req <= 1'b1;
       end
       if (commit_write) begin
