@@ -143,10 +143,11 @@ foreach slice [concat $slices top] {
   progress "$slice: mean arrival of $budget_clock [ps $mean] ps over [llength $values] registers"
 }
 
-# Compare with the mean that the top's SDC referred its ports to
+# Compare with the mean that the top's SDC referred its ring and scan ports to
 # flat_timing.tcl narrows the SDC helper's registers to the top's, as in the
 # top's own sign-off with the slices as macros, so the reference should
-# equal the top's mean. The flat mean over every register is shown beside it.
+# equal the top's mean. The data ports count from their own groups' port
+# registers instead. The flat mean over every register is shown beside it.
 set reference_mean [sta::time_ui_sta [mean_clock_arrival $budget_clock]]
 set every [concat {*}[dict values $latencies]]
 set flat_mean [expr {[llength $every] ? [tcl::mathop::+ {*}$every] / [llength $every] : 0.0}]
@@ -294,7 +295,8 @@ puts $report [format "%-10s %12s" reference [ps $reference_mean]]
 puts $report ""
 puts $report "The top row is the mean over the top's own registers, the flat row the mean"
 puts $report "over every register but the SRAMs, and the reference row the mean to which"
-puts $report "the top's SDC refers its port delays here."
+puts $report "the top's SDC refers its ring and scan port delays here. The data ports'"
+puts $report "references are listed in the session's timing report."
 puts $report ""
 puts $report "A port is open when the budget clock has no timed path through it:"
 puts $report "unconstrained (no clock at all), other_clock (timed only from or to another"

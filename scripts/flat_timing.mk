@@ -100,7 +100,7 @@ define flat_run
 	  else sdc=$(FLAT_SDC_shift); slice_sdc=$(FLAT_SLICE_SDC_shift); fi; \
 	  echo "flat-timing: $$mode $$corner into $$out"; \
 	  sha256sum $(3) $$top_spef $(FLAT_SLICE_NETLIST) $$slice_spef $$sdc $$slice_sdc $(FLAT_SLICE_CONFIG) $(FLAT_LEAD_SPEC) \
-	    scripts/flat_timing.tcl scripts/budgets.tcl scripts/path_times.tcl scripts/slice_config.tcl scripts/clock_lead.tcl > $$out/inputs.sha256 2>&1; \
+	    scripts/flat_timing.tcl scripts/budgets.tcl scripts/path_times.tcl scripts/slice_config.tcl scripts/clock_lead.tcl flow/top/port_reference.tcl > $$out/inputs.sha256 2>&1; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_LIBS="$$libs" \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(3) \
 	  FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef FLAT_SDC=$$sdc FLAT_SLICE_SDC=$$slice_sdc \

@@ -259,12 +259,15 @@ if {$top_missing && !$estimate} {
   note "$top_missing drivers of top nets are not fully annotated, accepted only in an estimate"
 }
 
-# Count the top's port budgets from the top's own registers
+# Take the top's port references from the top's own registers
 # Read flat, at_mean_arrival would rank the slices' registers and SRAMs with
-# the top's and move every port's reference by some 70 ps against the top's
-# own sign-off, where the slices are blocks. Each time the SDC sources the
-# arrival helpers, their register list is narrowed to the top's registers.
-# The slices' own budgets are measured from their own registers below.
+# the top's and move the ring and scan ports' reference by some 70 ps
+# against the top's own sign-off, where the slices are blocks. Each time the
+# SDC sources the arrival helpers, their register list is narrowed to the
+# top's registers. The data port groups' means still count their port
+# registers inside the slices (port_reference.tcl), and only the register
+# that stands in for each mean is the top's. The slices' own budgets are
+# measured from their own registers below.
 rename source ::flat_source
 proc source {args} {
   set result [uplevel 1 [list ::flat_source {*}$args]]
@@ -335,6 +338,17 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   set latency [expr {[dict exists $found $clock] ? [ps [lindex [dict get $found $clock] 1]] : "-"}]
   lappend references [list $clock $label $latency]
   progress "port delays of $clock refer to $label, latency $latency ps"
+}
+if {[namespace exists ::port_reference]} {
+  foreach group [lsort [array names ::port_reference::chosen]] {
+    set pin $::port_reference::chosen($group)
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set latency [expr {[dict exists $found clk_fuse] ? [ps [lindex [dict get $found clk_fuse] 1]] : "-"}]
+    set means [::port_reference::group_means clk_fuse $group]
+    set label "[get_full_name $pin] for the $group ports, whose registers' mean is [ps [lindex $means 1]] ps"
+    lappend references [list clk_fuse $label $latency]
+    progress "port delays of clk_fuse for the $group ports refer to [get_full_name $pin], latency $latency ps, port registers' mean [ps [lindex $means 1]] ps"
+  }
 }
 
 # Sort endpoints by where their worst path runs

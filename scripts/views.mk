@@ -119,6 +119,8 @@ views-top: views-inputs
 	$(call views_record,top,cvf_top/cvf_top.v,copy of the final netlist of the flow,$(VIEWS_TOP_NETLIST)); \
 	cp $(VIEWS_TOP_SDC) $$out/cvf_top.sdc; \
 	$(call views_record,top,cvf_top/cvf_top.sdc,copy of the func mode constraints,$(VIEWS_TOP_SDC)); \
+	cp $(dir $(VIEWS_TOP_SDC))port_reference.tcl $$out/port_reference.tcl; \
+	$(call views_record,top,cvf_top/port_reference.tcl,copy of the port group helper that the func mode constraints read,$(dir $(VIEWS_TOP_SDC))port_reference.tcl); \
 	cp $(VIEWS_TOP_SHIFT_SDC) $$out/cvf_top_shift.sdc; \
 	$(call views_record,top,cvf_top/cvf_top_shift.sdc,copy of the shift mode constraints,$(VIEWS_TOP_SHIFT_SDC)); \
 	echo "views: cvf_top GDS with the PLL drawn"; \

@@ -12,9 +12,12 @@ synth = "$top_work/results/asap7/cvf_top/base/1_2_yosys.v"
 odb = "$top_work/results/asap7/cvf_top/$top_variant/6_final.odb"
 gds = "$top_work/results/asap7/cvf_top/$top_variant/6_final.gds"
 
+# The func constraints count each data port group from its port registers,
+# inside the slices too, and read the slices' insertion delay from their views.
 [[mode]]
 name = "func"
 sdc = ["flow/top/cvf_top.sdc"]
+vars = { CVF_SLICE_VIEWS = "$top_work/slice" }
 
 [[mode]]
 name = "shift"

@@ -160,25 +160,32 @@ proc fast_arrival_ps {clock pin_name} {
 proc reference_offset {port} {
   lassign [dict get $::references $port] clock reference
   set target [expr {[dict exists $::signoff_references $port] ? [lindex [dict get $::signoff_references $port] 1] : ""}]
-  if {[dict exists $::offset_cache $clock,$reference,$target]} {
-    return [dict get $::offset_cache $clock,$reference,$target]
+  # A top's data port group counts from its own port registers
+  set group [expr {[namespace exists ::port_reference] ? [::port_reference::group_of $port] : ""}]
+  if {[dict exists $::offset_cache $clock,$reference,$target,$group]} {
+    return [dict get $::offset_cache $clock,$reference,$target,$group]
   }
   if {$target ne ""} {
     set offset [expr {[fast_arrival_ps $clock $target] - [fast_arrival_ps $clock $reference]}]
     set label "sign-off's FF reference $target"
   } else {
-    lassign [::clock_arrival::measure $clock] name pins means
+    if {$group ne ""} {
+      set means [::port_reference::group_means $clock $group]
+      set label "the fast mean of the $group port registers"
+    } else {
+      lassign [::clock_arrival::measure $clock] name pins means
+      set label "the fast mean"
+    }
     if {![dict exists $means fast]} {
       utl::error FLW 973 "No fast mean arrival of $clock."
     }
     set offset [expr {[dict get $means fast] * 1e12 - [fast_arrival_ps $clock $reference]}]
-    set label "the fast mean"
   }
   if {![dict exists $::reported_offsets $clock,$reference,$label]} {
     dict set ::reported_offsets $clock,$reference,$label 1
     puts [format "Output reference %s of %s: %s follows it by %.1f ps" $reference $clock $label $offset]
   }
-  dict set ::offset_cache $clock,$reference,$target $offset
+  dict set ::offset_cache $clock,$reference,$target,$group $offset
   return $offset
 }
 set reported_offsets [dict create]

@@ -18,6 +18,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v)) \
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/lib
 export SYNTH_BLACKBOXES     = cvf_slice cvf_pll
 export SDC_FILE             = $(TOP_FLOW)/cvf_top.sdc
+export CVF_PORT_REFERENCE   = $(TOP_FLOW)/port_reference.tcl
 
 # The constraints leave scan_en free in the flow, so its tree is buffered.
 export CVF_SCAN_FREE = 1

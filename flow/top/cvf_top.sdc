@@ -54,33 +54,46 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # Port budgets
-# Every data port counts from the mean clock arrival at our port registers.
-# The neighbours' registers are clocked within 30 ps of that mean, so each
-# input has a minimum of -30 ps, and each output a minimum of -50 ps, the
-# 30 ps window and the neighbours' 20 ps hold time.
+# Each data port group counts from the mean clock arrival at its own port
+# registers, in the top and inside the slices, which is where the
+# neighbours clock theirs: the forwarded clock's edge at the pin plus its
+# lead D. The neighbours' registers are clocked within 30 ps of that mean,
+# so each input has a minimum of -30 ps, and each output a minimum of
+# -50 ps, the 30 ps window and the neighbours' 20 ps hold time. The ring
+# and scan ports count from the mean over the top's registers.
 set window_min_in -30
 set window_min_out -50
 source /opt/signoff/sdc.tcl
+# Read the group helper from beside these constraints. The flow's stage
+# copies of them stand in its results folder and take the path from the
+# flow's settings.
+set port_reference [file join [file dirname [file normalize [info script]]] port_reference.tcl]
+if {![file exists $port_reference] && [info exists ::env(CVF_PORT_REFERENCE)]} {
+  set port_reference $::env(CVF_PORT_REFERENCE)
+}
+source $port_reference
 set fuse [at_mean_arrival clk_fuse]
 set ring [at_mean_arrival ring_clk]
+set west [at_port_group clk_fuse west]
+set east [at_port_group clk_fuse east]
 
 # Current volume
 set current_in [get_ports -filter "direction == input" cur_*]
-set_input_delay {*}$fuse -max 400 $current_in
-set_input_delay {*}$fuse -min $window_min_in $current_in
-set_output_delay {*}$fuse -max 400 [get_ports cur_ready]
-set_output_delay {*}$fuse -min $window_min_out [get_ports cur_ready]
+set_input_delay {*}$west -max 400 $current_in
+set_input_delay {*}$west -min $window_min_in $current_in
+set_output_delay {*}$west -max 400 [get_ports cur_ready]
+set_output_delay {*}$west -min $window_min_out [get_ports cur_ready]
 
 # History stream
 set history_in [get_ports -filter "direction == input" hist_*]
-set_input_delay {*}$fuse -max 500 $history_in
-set_input_delay {*}$fuse -min $window_min_in $history_in
-set_output_delay {*}$fuse -max 500 [get_ports hist_ready]
-set_output_delay {*}$fuse -min $window_min_out [get_ports hist_ready]
+set_input_delay {*}$west -max 500 $history_in
+set_input_delay {*}$west -min $window_min_in $history_in
+set_output_delay {*}$west -max 500 [get_ports hist_ready]
+set_output_delay {*}$west -min $window_min_out [get_ports hist_ready]
 
 # Fused volume
-set_output_delay {*}$fuse -max 380 [get_ports fused_*]
-set_output_delay {*}$fuse -min $window_min_out [get_ports fused_*]
+set_output_delay {*}$east -max 380 [get_ports fused_*]
+set_output_delay {*}$east -min $window_min_out [get_ports fused_*]
 
 # Register ring
 set ring_in [get_ports -filter "direction == input" ring_in_*]

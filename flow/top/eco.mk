@@ -9,7 +9,7 @@
 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                  $(TOP_ROOT)/signoff/cvf_slice.toml
 
 # Parasitics for the ECO

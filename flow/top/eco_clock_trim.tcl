@@ -16,14 +16,22 @@
 # failed by up to 20 ps at SS where the model's setup kept 14 to 26 ps.
 
 set thresholds {SL L R}
-# The session read the written SDC of the database, whose clk_fuse input
-# delays name their reference register outright, where slice_budgets.tcl
-# looks for the one that the constraints' helper chose on reading the
+# The session read the written SDC of the database, whose port delays name
+# their reference register outright, where slice_budgets.tcl looks for the
+# one that the constraints' helper chose for each port group on reading the
 # flow's SDC: it is entered there as the helper would have.
+source [file join [file dirname [info script]] port_reference.tcl]
 set channel [open $::env(CVF_ECO_BASE)/6_final.sdc]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^set_input_delay .*-clock \[get_clocks \{clk_fuse\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
-    set ::clock_arrival::chosen(clk_fuse,$name) [sta::find_pin $name]
+  if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{clk_fuse\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} $line -> name ports]} continue
+  foreach port $ports {
+    set group [::port_reference::group_of $port]
+    if {$group eq ""} continue
+    set pin [sta::find_pin $name]
+    if {[info exists ::port_reference::chosen($group)] && $::port_reference::chosen($group) ne $pin} {
+      utl::error FLW 970 "The $group ports in $::env(CVF_ECO_BASE)/6_final.sdc refer to more than one register."
+    }
+    set ::port_reference::chosen($group) $pin
   }
 }
 close $channel

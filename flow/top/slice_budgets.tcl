@@ -134,49 +134,44 @@ proc slice_mean {slice scene} {
   return [expr {[dict get $found clk_fuse $scene] * 1e12 + [dict get $::latency $scene]}]
 }
 
-# The port reference that sign-off and flat timing take at each corner
+# The port references that sign-off and flat timing take at each corner
 # The flow reads both corners in one session, and the constraints' helper
-# then refers every clk_fuse port delay to the one register that lies
-# nearest the mean arrival at both corners at once. Sign-off and flat
-# timing read one corner a session and take the register nearest that
-# corner's mean. On rebuild 5 the flow's register stood 11 ps after the
-# mean at SS and 15 ps before it at FF, so this session read the lanes'
-# arrivals later at SS and earlier at FF than sign-off does, and each lane
-# budget 11 to 15 ps short. The offset of each corner (sign-off's register
-# less the flow's, midway between early and late) moves the arrivals at the
-# lanes' inputs, which come from the top's ports.
+# then refers each port group's delays to the one register nearest the
+# group's mean at both corners at once. Sign-off and flat timing read one
+# corner a session and take the register nearest that corner's mean. The
+# offset of each group and corner (the group's mean less the flow's
+# register, midway between early and late) moves the arrivals at the lane
+# inputs, which come from the west ports, and the required times at the
+# lane outputs, which go to the east ports. It is read afresh each time,
+# since the slices' clocks move the groups' means.
 proc reference_offsets {} {
-  set flow_pins {}
-  foreach key [array names ::clock_arrival::chosen clk_fuse,*] {
-    lappend flow_pins $::clock_arrival::chosen($key)
-  }
-  if {[llength $flow_pins] != 1} {
-    utl::error FLW 970 "Expected one reference register of clk_fuse in the constraints, found [llength $flow_pins]."
-  }
-  set flow_pin [lindex $flow_pins 0]
-  lassign [::clock_arrival::measure clk_fuse] name pins means
   set offsets [dict create]
-  foreach scene {slow fast} {
-    if {![dict exists $means $scene] || ![dict exists $pins $flow_pin $scene]} {
-      utl::error FLW 970 "No $scene arrival of clk_fuse at the top's registers."
+  foreach group {west east} {
+    if {![info exists ::port_reference::chosen($group)]} {
+      utl::error FLW 970 "No $group port reference in the constraints."
     }
-    set mean [dict get $means $scene]
-    set nearest ""
-    dict for {pin corners} $pins {
-      set off [expr {abs([dict get $corners $scene] - $mean)}]
-      if {$nearest eq "" || $off < [lindex $nearest 0]} {
-        set nearest [list $off $pin]
+    set flow_pin $::port_reference::chosen($group)
+    set targets [::port_reference::group_means clk_fuse $group]
+    set found [::clock_arrival::at_vertex [lindex [$flow_pin vertices] 0] rise 1]
+    foreach scene {slow fast} {
+      if {![dict exists $targets $scene] || ![dict exists $found clk_fuse $scene]} {
+        utl::error FLW 970 "No $scene arrival of clk_fuse at the $group port reference or its registers."
       }
+      dict set offsets $group $scene [expr {([dict get $targets $scene] - [dict get $found clk_fuse $scene]) * 1e12}]
     }
-    set signoff_pin [lindex $nearest 1]
-    set offset [expr {([dict get $pins $signoff_pin $scene] - [dict get $pins $flow_pin $scene]) * 1e12}]
-    dict set offsets $scene $offset
-    puts [format "Port reference at %s: the constraints take %s, sign-off %s, %+.1f ps from it" \
-      $scene [sta::get_full_name $flow_pin] [sta::get_full_name $signoff_pin] $offset]
   }
   return $offsets
 }
-set ::reference_offset [reference_offsets]
+proc report_reference_offsets {offsets} {
+  dict for {group scenes} $offsets {
+    set flow_pin $::port_reference::chosen($group)
+    dict for {scene offset} $scenes {
+      puts [format "Port reference of the %s ports at %s: the constraints take %s, %+.1f ps from the group's mean" \
+        $group $scene [sta::get_full_name $flow_pin] $offset]
+    }
+  }
+}
+report_reference_offsets [reference_offsets]
 
 # Each budgeted lane pin's margin of a slice at SS and at FF, in ps
 # A dict from the pin's name to {SS FF}; a side without a timed path is "".
@@ -190,6 +185,7 @@ proc pin_margins {slice {requireds 1}} {
   }
   set mean_slow [slice_mean $slice slow]
   set mean_fast [slice_mean $slice fast]
+  set offsets [reference_offsets]
   set margins [dict create]
   foreach item [dict get $::budget_pins $slice] {
     lassign $item pin direction low high
@@ -197,16 +193,22 @@ proc pin_margins {slice {requireds 1}} {
       set late [data_time $pin max slow arrival]
       set early [data_time $pin min fast arrival]
       if {$late ne ""} {
-        set late [expr {$late + [dict get $::reference_offset slow]}]
+        set late [expr {$late + [dict get $offsets west slow]}]
       }
       if {$early ne ""} {
-        set early [expr {$early + [dict get $::reference_offset fast]}]
+        set early [expr {$early + [dict get $offsets west fast]}]
       }
       set slow_margin [expr {$late eq "" ? "" : $mean_slow + $high - $late}]
       set fast_margin [expr {$early eq "" ? "" : $early - $mean_fast - $low}]
     } else {
       set late [data_time $pin max slow required]
       set early [data_time $pin min fast required]
+      if {$late ne ""} {
+        set late [expr {$late + [dict get $offsets east slow]}]
+      }
+      if {$early ne ""} {
+        set early [expr {$early + [dict get $offsets east fast]}]
+      }
       set slow_margin [expr {$late eq "" ? "" : $late - ($mean_slow + $::budget_period - $high - [dict get $::uncertainty setup])}]
       set fast_margin [expr {$early eq "" ? "" : ($mean_fast + [dict get $::uncertainty hold] - $low) - $early}]
     }

@@ -36,7 +36,7 @@ endif
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.v $(TOP_ROOT)/rtl/lib/*.v $(TOP_ROOT)/rtl/lib/*.vh)) \
                    $(TOP_ROOT)/rtl/slice/cvf_slice.v \
                    $(TOP_CONFIG) $(TOP_ROOT)/flow/common/synthesis.mk $(TOP_ROOT)/flow/common/dont_use.mk \
-                   $(TOP_ROOT)/flow/top/cvf_top.sdc $(TOP_ROOT)/views/pll/cvf_pll_ss.lib \
+                   $(TOP_ROOT)/flow/top/cvf_top.sdc $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/views/pll/cvf_pll_ss.lib \
                    $(TOP_STAMPS)/views.sha256
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 \
                        $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_ROOT)/flow/top/pdn.tcl $(TOP_ROOT)/flow/top/post_pdn.tcl \
@@ -138,7 +138,7 @@ TOP_ORFS_BACKEND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOM
                    NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)' \
                    SLICE_VIEWS=$(TOP_VIEWS)
 
-TOP_CTS_INPUTS = $(TOP_PLACED) $(TOP_BACKEND) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/cvf_top.sdc \
+TOP_CTS_INPUTS = $(TOP_PLACED) $(TOP_BACKEND) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/cvf_top.sdc $(TOP_ROOT)/flow/top/port_reference.tcl \
                  $(TOP_ROOT)/flow/top/pre_cts.tcl $(TOP_ROOT)/flow/top/post_cts.tcl \
                  $(TOP_ROOT)/flow/top/slice_clock_legs.tcl $(TOP_ROOT)/flow/top/slice_balance.tcl \
                  $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
