@@ -5,8 +5,9 @@
 # path: {mode corner slack_ps endpoint data_pins masters report}, where
 # data_pins and masters are the pins of the data path from the launch to
 # the endpoint and their cells' masters (sign-off's reports are in ns). A
-# path without a slack or an endpoint stops the caller with an error.
-proc other_mode_hold_paths {signoff_dir} {
+# path without a slack or an endpoint stops the caller with an error. The
+# modes in left_out are skipped; give none to read func as well.
+proc other_mode_hold_paths {signoff_dir {left_out func}} {
   set reports [lsort [glob -nocomplain $signoff_dir/timing/*/*/hold.rpt]]
   if {![llength $reports]} {
     error "No hold reports in $signoff_dir/timing."
@@ -15,7 +16,7 @@ proc other_mode_hold_paths {signoff_dir} {
   foreach report $reports {
     set corner [file tail [file dirname $report]]
     set mode [file tail [file dirname [file dirname $report]]]
-    if {$mode eq "func"} continue
+    if {$mode in $left_out} continue
     set channel [open $report]
     set text [read $channel]
     close $channel

@@ -47,7 +47,7 @@ TOP_ECO2_SWAPS_ONLY ?= 1
 TOP_ECO2_FLAT_DIR ?=
 TOP_ECO2_INPUTS = $(if $(TOP_ECO2_FLAT_DIR),$(TOP_ECO2_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO2_FLAT_DIR)/func_FF/budget_pins.tsv) \
                   $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
                     timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
 
@@ -64,11 +64,11 @@ TOP_ECO3_SIGNOFF_DIR ?=
 TOP_ECO3_FLAT_DIR ?=
 TOP_ECO3_INPUTS = $(if $(TOP_ECO3_FLAT_DIR),$(TOP_ECO3_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO3_FLAT_DIR)/func_FF/budget_pins.tsv) \
                   $(TOP_STAMPS)/eco2.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl \
                   $(TOP_ROOT)/flow/top/eco_capture_plan.tcl $(TOP_ROOT)/flow/top/eco_mode_session.tcl \
                   $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO3_SIGNOFF_DIR),$(addprefix $(TOP_ECO3_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
-                    timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
+                    timing/func/FF/effective.sdc $(foreach mode,func shift,$(foreach corner,SS TT FF,timing/$(mode)/$(corner)/hold.rpt))))
 
 # One ECO round: variant, database to repair, further variables
 # The round writes its 5_route.odb, which the flow's final report and GDS
@@ -114,8 +114,9 @@ top-eco2: $(TOP_STAMPS)/eco2.done
 $(TOP_STAMPS)/eco3.sha256: $(TOP_STAMPS)/eco2.done top-force
 	$(call top_hash,$(TOP_ECO3_INPUTS))
 
-# With a sign-off run, the capture-side swaps for the other modes' hold
-# misses are planned first on that run's own sessions (eco_capture_plan.tcl)
+# With a sign-off run, the capture-side swaps for hold misses whose data
+# path has no slower cell left, in any mode, are planned first on that
+# run's own sessions (eco_capture_plan.tcl)
 TOP_ECO3_PLAN := $(TOP_WORK)/eco_plans/eco3/capture_swaps.txt
 $(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.sha256
 	rm -rf $(dir $(TOP_ECO3_PLAN))

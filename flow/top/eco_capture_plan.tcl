@@ -9,9 +9,14 @@
 # path has no hold check (the reset is asynchronous there), so the ECO's
 # session cannot see what a swap does to it.
 #
+# The same holds in func for a path whose data cells are all RVT already:
+# on the release build of d0b3939 the third round left three func hold
+# misses of up to -0.4 ps at FF, two of them after the second round had
+# slowed every cell on their paths.
+#
 # For each hold miss under zero that the sign-off run (CVF_PLAN_SIGNOFF)
-# reports in a mode other than func, whose data path holds no cell with a
-# slower threshold left, this script moves the capture side earlier: the
+# reports in any mode, whose data path holds no cell with a slower
+# threshold left, this script moves the capture side earlier: the
 # endpoint's register, then the buffers that clock it, nearest first, one
 # threshold faster at a time. Each step is timed in a fresh session of
 # that mode and corner as the sign-off run reads it (eco_mode_session.tcl),
@@ -80,10 +85,10 @@ proc faster {master} {
   return ""
 }
 
-# The misses, from the hold reports of the other modes
+# The misses, from the hold reports of every mode
 source [file join [file dirname [info script]] .. common hold_reports.tcl]
 set misses {}
-foreach item [other_mode_hold_paths $signoff] {
+foreach item [other_mode_hold_paths $signoff {}] {
   lassign $item mode corner slack_ps endpoint data_pins masters
   if {$slack_ps >= 0} continue
   set slower_left 0
@@ -142,7 +147,7 @@ if {[llength $swaps]} {
   }
 }
 set channel [open $out w]
-puts $channel "# Capture-side threshold swaps for hold misses of the other modes"
+puts $channel "# Capture-side threshold swaps for hold misses with no slower data cell"
 puts $channel "# Written by flow/top/eco_capture_plan.tcl from [file normalize $signoff]"
 foreach miss $misses {
   puts $channel "# miss: $miss"
