@@ -284,6 +284,9 @@ geometry, so the marks are only carried.
 * while history is enabled and the committed history is less than 954
   pixels ahead of the next pixel (the refill lead of the plan).
 
+In every other cycle of a frame ``cur_ready`` is high. It rises at most one
+cycle after the last of these conditions ends.
+
 Fused volume port
 -----------------
 
@@ -324,7 +327,8 @@ A history pixel accepted at edge n can be committed at edge n+2 at the
 earliest, under the commit rule of the refill schedule. When the frame's
 commit is applied, both buffers are empty and no pixel of the frame has
 been issued. ``hist_ready`` is low in every other cycle, and during a
-fusion reset as given under `Resets`_.
+fusion reset as given under `Resets`_. ``hist_valid`` may fall without a
+transfer, and the data may change while ``hist_ready`` is low.
 
 When the first pixel of a frame with history is held back and the history
 stream is always valid, exactly 1,053 history pixels are accepted: rows 0
@@ -383,7 +387,8 @@ keep their value through a ring reset.
      - ``CTRL``
      - RW
      - [0] ``COMMIT``: write 1 to request a commit, reads 1 while it is
-       pending. [1] ``FUSE_HOLD``: holds the fusion domain in reset while 1.
+       pending. [1] ``FUSE_HOLD``: holds the fusion domain in reset while 1,
+       for at least its minimum length (see `Resets`_).
        [2] ``CANCEL_CLR``: write 1 to clear ``STATUS.CANCELLED``, reads 0.
        Reset 0.
    * - 0x02
@@ -393,7 +398,9 @@ keep their value through a ring reset.
        reset cancelled a pending commit (sticky). [2] ``LOCK``, PLL lock.
        [3] ``FUSE_RESET``, the fusion domain is in reset (from ``rst_n``,
        a low ``LOCK`` or ``FUSE_HOLD``) or its release has not yet been
-       seen by the ring domain. [31:16] ``COMMIT_FRAME``, the
+       seen by the ring domain. It reads 0 at most 4 ``clk_fuse`` cycles
+       plus 4 ``ring_clk`` cycles after the last cause ends.
+       [31:16] ``COMMIT_FRAME``, the
        frame number that took the last commit.
    * - 0x03
      - ``PLL``
@@ -469,8 +476,9 @@ Requests that meet
      - Refused (``err``).
    * - Ring reset while a commit is pending
      - ``PENDING`` clears. The commit is applied in full if the fusion domain
-       had already taken it, and not at all otherwise, so the next frame
-       either starts with it or waits for a new commit.
+       had already begun to apply it, and not at all otherwise, so the next
+       frame either starts with it or waits for a new commit. A commit that
+       waits for the previous frame to drain is not applied.
    * - Ring flit during a ring reset
      - Dropped.
    * - Refill write against read of the same SRAM in one cycle
@@ -505,26 +513,33 @@ fusion reset no pixel is accepted before a commit made after it.
 
 A ring reset clears ``CTRL``, ``STATUS``, ``PLL`` and the commit handshake,
 drops flits and leaves the shadow registers, the fusion domain and the PLL
-running.
+running. At any other divider setting the ring reset returns the PLL to
+1.0625 GHz, and its low ``LOCK`` resets the fusion domain.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Reset
-     - Minimum low time
-   * - ``rst_n``
-     - 20 ns: 4 ``clk_fuse`` cycles to assert, clear and reach the ring
-       domain through its synchronizer, which takes 3 ``ring_clk`` cycles.
-   * - ``ring_rst_n``
-     - 20 ns: 4 ``ring_clk`` cycles.
+     - Minimum length
+   * - ``rst_n`` low
+     - 4 ``clk_fuse`` cycles plus 3 ``ring_clk`` cycles (20 ns at the rated
+       clocks), to assert, clear and reach the ring domain through its
+       synchronizer.
+   * - ``ring_rst_n`` low
+     - 4 ``ring_clk`` cycles (20 ns at the rated clock).
+   * - ``CTRL.FUSE_HOLD`` at 1
+     - 4 ``clk_fuse`` cycles plus 3 ``ring_clk`` cycles (20 ns at the rated
+       clocks), as for ``rst_n``.
 
-The first pixel can be offered in the cycle after ``cur_ready`` rises. A
-ring flit captured at the first or second rising edge of ``ring_clk`` after
-``ring_rst_n`` rises is dropped, and flits are handled normally from the
-third edge on. After a fusion reset the fusion domain takes a commit only
-once it has seen the commit request low, so a request left over from
-before the reset is never applied.
+The first pixel can be offered in the cycle after ``cur_ready`` rises.
+Flits captured at the first two ``ring_clk`` edges after ``ring_rst_n``
+falls are still handled, and later ones are dropped. A ring flit captured
+at the first or second rising edge of ``ring_clk`` after ``ring_rst_n``
+rises is dropped, and flits are handled normally from the third edge on.
+After a fusion reset the fusion domain takes a commit only once it has seen
+the commit request low, so a request left over from before the reset is
+never applied.
 
 Slice ports
 -----------

@@ -183,11 +183,13 @@ buffers' state, and the slices' buffers follow it two cycles later.
   edge n+1 and reaches the slices' buffer at edge n+3.
 * At each broadcast edge, the head of each buffer is committed when it
   belongs to the stripe being read, its row r satisfies r <= y + 8 for the
-  row y of the last pixel issued in that stripe (-1 before the first), and
-  its SRAM is not read by the command issued at the same edge. Both buffers
-  may commit at one edge. A blocked head holds only its own buffer.
-* The history of stripe k+1 is committed only after the last pixel of
-  stripe k has been issued. At that point all slots are free again.
+  row y of the last pixel issued in that stripe at an earlier broadcast
+  edge (-1 before the first), and its SRAM is not read by the command
+  issued at the same edge. Both buffers may commit at one edge. A blocked
+  head holds only its own buffer.
+* The history of stripe k+1 is committed from the broadcast edge after the
+  one that issues the last pixel of stripe k. At that point all slots are
+  free again.
 * ``hist_ready`` is high only while both buffers (with pushes in flight)
   hold at most 14 entries.
 
@@ -208,6 +210,11 @@ The sustained rate of this schedule is given by the cycle model in
 from -24 to +24 pixels are in the table below, which ``make rate`` writes.
 
 .. include:: ../model/sustained_rate.rst
+
+The model counts the row permission from the pixel issued at the same
+edge, one edge earlier than the design. Counted as the design does, the
+sweep that ``make rate`` runs second gives the same rates, so both readings
+meet the target of 0.85 pixel per cycle.
 
 Frames and commits
 ------------------
@@ -305,9 +312,11 @@ setup window. The ready outputs fall one cycle before the logic behind them
 resets. The reset lengths and their effects are in the interface document.
 
 The PLL divider registers reset to the 1.0625 GHz setting (``FB_DIV`` 17,
-``POST_DIV`` 0), so a ring reset alone leaves the PLL running. A divider
-change is accepted only while ``CTRL.FUSE_HOLD`` holds the fusion domain in
-reset, and a low ``LOCK`` also resets the fusion domain.
+``POST_DIV`` 0), so a ring reset alone leaves the PLL running. At any other
+divider setting the ring reset returns the PLL to 1.0625 GHz, and its low
+``LOCK`` resets the fusion domain. A divider change is accepted only while
+``CTRL.FUSE_HOLD`` holds the fusion domain in reset, and a low ``LOCK`` also
+resets the fusion domain.
 
 PLL
 ---

@@ -18,7 +18,7 @@ class ScheduleError(Exception):
 
 class Schedule:
     def __init__(self, rows, stripes, residual, row_offset=0, lead=954, depth=16,
-                 ready_limit=14, permission=8, ready_delay=0):
+                 ready_limit=14, permission=8, ready_delay=0, row_edge="same"):
         self.rows = rows
         self.stripes = stripes
         self.residual = residual
@@ -28,6 +28,7 @@ class Schedule:
         self.ready_limit = ready_limit
         self.permission = permission
         self.ready_delay = ready_delay
+        self.row_edge = row_edge
         self.pixels = STRIPE_WIDTH * rows
 
         self.first_accept = [None] * stripes
@@ -100,6 +101,7 @@ class Schedule:
             in_flight = accepted
 
             # issue broadcast command
+            permitted_row = last_row
             reads = None
             issued = None
             stripe_done = False
@@ -128,7 +130,9 @@ class Schedule:
                     continue
                 stripe, index = buffer[0]
                 r, c = divmod(index, STRIPE_WIDTH)
-                if stripe != read_stripe or r > last_row + self.permission:
+                # The design counts the row of a pixel issued at an earlier edge
+                limit_row = permitted_row if self.row_edge == "earlier" else last_row
+                if stripe != read_stripe or r > limit_row + self.permission:
                     continue
                 if reads is not None and reads[2 * (r & 1) + (c & 1)] == c >> 6:
                     self.blocked[stripe] += 1
@@ -238,6 +242,9 @@ def main():
     parser.add_argument("--permission", type=int, default=8)
     parser.add_argument("--ready-delay", type=int, default=0,
                         help="extra cycles between a commit and the cur_ready it allows")
+    parser.add_argument("--row-edge", choices=("same", "earlier"), default="same",
+                        help="count the permitted row from the pixel issued at the same "
+                             "broadcast edge, or only at an earlier one as the design does")
     parser.add_argument("--output", help="write the RST table here")
     parser.add_argument("--verbose", action="store_true",
                         help="print the stall pattern of the first residual")
@@ -253,13 +260,13 @@ def main():
 
     print(f"cycle model: {args.stripes} stripes of {args.rows} rows, lead {args.lead}, "
           f"buffers 2 x {args.depth}, ready limit {args.ready_limit}, dy {args.dy}, "
-          f"ready delay {args.ready_delay}")
+          f"ready delay {args.ready_delay}, row counted from the {args.row_edge} edge")
     results = []
     try:
         for residual in residuals:
             schedule = Schedule(args.rows, args.stripes, residual, args.dy, args.lead,
                                 args.depth, args.ready_limit, args.permission,
-                                args.ready_delay)
+                                args.ready_delay, args.row_edge)
             if args.verbose and residual == residuals[0]:
                 schedule.trace = []
             schedule.run()

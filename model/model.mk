@@ -6,9 +6,10 @@ CASES_DIR := $(MODEL_DIR)/../tests/cases/small
 
 .PHONY: rate cases
 
-# regenerate the sustained-rate table
+# regenerate the sustained-rate table, then sweep with the design's row count
 rate:
 	$(MODEL_PYTHON) $(MODEL_DIR)/cycle_model.py --output $(MODEL_DIR)/sustained_rate.rst
+	$(MODEL_PYTHON) $(MODEL_DIR)/cycle_model.py --row-edge earlier
 
 # regenerate the small bit-exact case
 cases:

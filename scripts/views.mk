@@ -148,7 +148,8 @@ views-slice: views-inputs
 	  cmp -s $$views/$$file $(VIEWS_TOP_SLICE)/$$file || \
 	    echo "views: note: the top was timed with another $$file than the one handed over"; \
 	done; \
-	for file in cvf_slice.lef cvf_slice_slow.lib cvf_slice_typical.lib cvf_slice_fast.lib cvf_slice.v cvf_slice.gds; do \
+	for file in cvf_slice.lef cvf_slice_slow.lib cvf_slice_typical.lib cvf_slice_fast.lib cvf_slice.v cvf_slice.gds \
+	            cvf_slice_slow.latency cvf_slice_typical.latency cvf_slice_fast.latency; do \
 	  cp $$views/$$file $$out/$$file; \
 	  $(call views_record,slice,cvf_slice/$$file,copy of the slice flow views (make slice-views),$$views/$$file); \
 	done; \
