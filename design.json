@@ -77,7 +77,10 @@
       "+test=reset_both",
       "+test=commit",
       "+test=pll",
-      "+test=ring"
+      "+test=ring",
+      "+test=last_pixel",
+      "+test=ring_commit",
+      "+test=relock"
     ]
   },
   "spec": "doc/plan.rst",

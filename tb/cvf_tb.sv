@@ -251,6 +251,8 @@ module cvf_tb;
     int   cur_gap_left = 0;
     int   hist_gap_left = 0;
     bit   cur_hold = 1'b0;
+    int   last_pause_frame = -1;
+    int   last_pause_left = 0;
     localparam int REFILL_DEPTH = 1024 + 29;
     bit   hist_hold = 1'b0;
     bit   junk_valid = 1'b1;
@@ -523,6 +525,16 @@ module cvf_tb;
                 return;
             end
 
+            // The commit is applied once the previous frame's last pixel has
+            // left, and hist_ready rises two edges after the apply at the
+            // earliest, so the neighbour sees it one edge later still.
+            if (frame_end_edge >= 0 && at_edge < frame_end_edge + LEAVE_EDGES + 3)
+                fail($sformatf("hist_ready of frame %0d seen %0d edges after the previous frame's last pixel, before that pixel left (%0d)",
+                               hist_frame, at_edge - frame_end_edge, LEAVE_EDGES + 3));
+            else if (frame_end_edge >= 0)
+                $display("hist_ready of frame %0d first seen %0d edges after the previous frame's last pixel", hist_frame,
+                         at_edge - frame_end_edge);
+
             // The frame has started: empty buffers, no pixel issued
             refill_open = 1'b1;
             refill_tracking = 1'b1;
@@ -640,6 +652,14 @@ module cvf_tb;
     bit      rst_release_req = 1'b0;
     int      mismatches_shown = 0;
 
+    // Edge of the previous frame's last acceptance, -1 after a fusion reset.
+    // The next commit is applied only once that pixel has left (edge + 16),
+    // and it writes 64 gate table entries before the next frame's first
+    // pixel.
+    localparam int LEAVE_EDGES = 16;
+    localparam int APPLY_EDGES = 64;
+    int      frame_end_edge = -1;
+
     function automatic string pixel_diff(pixel_t got, pixel_t want);
         for (int p = 0; p < planes; p++)
             if (got.data[8 * p +: 8] !== want.data[8 * p +: 8])
@@ -667,8 +687,12 @@ module cvf_tb;
         stripe_pixels = 128 * cfg.rows;
         stripe = cur_index / stripe_pixels;
         offset = cur_index % stripe_pixels;
-        if (cur_index == 0)
+        if (cur_index == 0) begin
             fused_frame = new[frame_pixels(cfg)];
+            if (frame_end_edge >= 0 && tick < frame_end_edge + LEAVE_EDGES + APPLY_EDGES)
+                fail($sformatf("frame %0d pixel 0 accepted %0d edges after the previous frame's last pixel, before it left and the next commit's gate table followed (%0d)",
+                               cur_frame, tick - frame_end_edge, LEAVE_EDGES + APPLY_EDGES));
+        end
 
         // Check the refill lead at the port
         if (cfg.hist_en) begin
@@ -717,6 +741,7 @@ module cvf_tb;
             prev_rows = cfg.rows;
             prev_valid = 1'b1;
             $display("frame %0d of epoch %0d: all %0d pixels accepted at cycle %0d", cur_frame, epoch, cur_index, tick);
+            frame_end_edge = tick;
             frames_since_reset++;
             cur_frame++;
             cur_index = 0;
@@ -784,7 +809,9 @@ module cvf_tb;
     endtask
 
     // Pick the values to drive for the next edge
-    function automatic bit gap(inout int left, input int pct);
+    // The count is passed by reference, because Verilator 5.046 does not
+    // copy an inout argument in when the function returns early.
+    function automatic bit gap(ref int left, input int pct);
         if (left > 0) begin
             left--;
             return 1'b1;
@@ -894,6 +921,13 @@ module cvf_tb;
                 drive_cur_junk = plan.size() > 0 && cur_frame >= plan.size() && !from_file;
                 if (drive_cur_junk && !junk_valid)
                     cur_offer = 1'b0;
+
+                // Hold back the last pixel of one frame
+                if (cur_offer && !drive_cur_junk && cur_frame == last_pause_frame &&
+                    cur_index == frame_pixels(plan_cfg(cur_frame)) - 1 && last_pause_left > 0) begin
+                    cur_offer = 1'b0;
+                    last_pause_left--;
+                end
             end
         end
 
@@ -1461,6 +1495,7 @@ module cvf_tb;
     function automatic void note_fusion_reset();
         frames_since_reset = 0;
         refill_live = 1'b0;
+        frame_end_edge = -1;
     endfunction
 
     // rst_n changes at any phase of clk_fuse. A change between edges E and
@@ -2318,6 +2353,283 @@ module cvf_tb;
         run_plan(frames);
     endtask
 
+    // Wait for the planned frames to end. A stall is an error, and a fusion
+    // reset then clears it so that the later cases still run.
+    task automatic finish_plan(string label, int limit_cycles);
+        status_t status;
+        longint progress;
+        int quiet;
+        progress = accepted_total;
+        quiet = 0;
+        while (!(cur_frame >= plan.size() && expected.size() == 0 && committer_done)) begin
+            @(posedge tb_clk);
+            if (accepted_total != progress) begin
+                progress = accepted_total;
+                quiet = 0;
+            end else begin
+                quiet++;
+            end
+            if (quiet > limit_cycles) begin
+                fail($sformatf("%s: stalled for %0d cycles at frame %0d pixel %0d, history frame %0d pixel %0d", label,
+                               limit_cycles, cur_frame, cur_index, hist_frame, hist_index));
+                stop_committer();
+                fuse_reset_async(20.0);
+                wait_status(3, 1'b0, 50, status);
+                if (status.cancelled)
+                    expect_write(8'h01, 32'h4, 1'b0, "CANCEL_CLR");
+                return;
+            end
+        end
+        wait_ticks(40);
+    endtask
+
+    // The last pixel of frame A comes after a pause with frame B's commit
+    // pending. B must be applied only once that pixel has left, which the
+    // checks on B's hist_ready and first pixel see, and the pixel keeps A's
+    // settings.
+    task automatic run_last_pixel();
+        cfg_t frames[$];
+        cfg_t first;
+        cfg_t second;
+        status_t status;
+        int pauses [6] = '{43, 15, 14, 16, 43, 100};
+        int kinds [6] = '{0, 0, 0, 1, 2, 2};
+        string names [3] = '{"one row without history", "new pose with history", "same settings"};
+        junk_valid = 1'b1;
+        first = base_cfg(1, 9, 1'b1);
+        random_gate(first);
+        for (int n = 0; n < 6; n++) begin
+            case (kinds[n])
+                0: begin
+                    second = base_cfg(1, 1, 1'b0);
+                    second.rot[0] = 32'(PIXEL / 3);
+                end
+                1: begin
+                    second = base_cfg(1, 9, 1'b1);
+                    second.rot[0] = 32'(PIXEL / 2);
+                    second.rot[1] = 32'(-(PIXEL / 2));
+                    random_gate(second);
+                end
+                default: second = first;
+            endcase
+            frames.delete();
+            frames.push_back(first);
+            frames.push_back(second);
+            $display("last_pixel case %0d: frame A's last pixel held back %0d cycles, frame B %s", n, pauses[n],
+                     names[kinds[n]]);
+
+            // Random costs against random history, so B's settings show
+            prev_valid = 1'b0;
+            last_pause_frame = 0;
+            last_pause_left = pauses[n];
+            run_plan_background(frames);
+            while (!(cur_frame > 0 || cur_index >= frame_pixels(first) - 1))
+                @(posedge tb_clk);
+            read_status(status);
+            if (!status.pending && cur_frame == 0)
+                fail($sformatf("last_pixel case %0d: frame B's commit not pending while A's last pixel is held back", n));
+            finish_plan($sformatf("last_pixel case %0d", n), 5000);
+            if (stripe_first[1][0] >= 0)
+                $display("last_pixel case %0d: A's last pixel accepted at edge %0d, B's first pixel %0d edges later", n,
+                         stripe_last[0][0], stripe_first[1][0] - stripe_last[0][0]);
+        end
+        last_pause_frame = -1;
+
+        // A source that offers a pixel in about 6% of cycles. The frames
+        // differ in one register, so each commit is pending long before the
+        // previous frame ends.
+        frames.delete();
+        second = base_cfg(1, 1, 1'b1);
+        random_gate(second);
+        for (int f = 0; f < 6; f++) begin
+            second.rot[0] = 32'(f * PIXEL / 3);
+            frames.push_back(second);
+        end
+        cur_gap_pct = 50;
+        gap_max = 30;
+        $display("last_pixel: six frames of 128 pixels from a sparse source");
+        run_plan_background(frames);
+        finish_plan("last_pixel sparse source", 5000);
+        void'(report_rates("last_pixel sparse source"));
+        cur_gap_pct = 0;
+    endtask
+
+    // A ring reset while the fusion domain applies frame A's commit leaves
+    // that commit without its acknowledge. A COMMIT sent from the first
+    // handled ring_clk edge after the release on must stay pending until A
+    // has ended, then be applied to frame 1 and named by COMMIT_FRAME.
+    task automatic run_ring_commit();
+        cfg_t frames[$];
+        cfg_t cfg;
+        status_t status;
+        logic [31:0] unused;
+        bit err;
+        bit dropped;
+        bit cleared;
+        int flit_negedge;
+        int release_negedge;
+        int taken_of_first;
+        junk_valid = 1'b1;
+        cfg = base_cfg(1, 4, 1'b1);
+        random_gate(cfg);
+        frames.push_back(cfg);
+        frames.push_back(cfg);
+        for (int delay = 0; delay < 8; delay++) begin
+            plan = frames;
+            start_epoch();
+            write_cfg(cfg, 1'b0);
+
+            // COMMIT of frame A, then ring_rst_n from the second ring_clk
+            // edge after the one that takes it
+            flit_negedge = commit_flit_negedge;
+            fork
+                expect_write(8'h01, 32'h1, 1'b0, "COMMIT of frame A");
+                begin
+                    wait (commit_flit_negedge != flit_negedge);
+                    while (ring_negedge < commit_flit_negedge + 1) begin
+                        @(negedge ring_clk);
+                        #0.1;
+                    end
+                    ring_reset(4);
+                end
+            join
+            if (ring_fall_at != commit_flit_negedge + 2)
+                fail($sformatf("ring_commit: ring_rst_n fell %0d ring_clk cycles after the COMMIT flit, not 2",
+                               ring_fall_at - commit_flit_negedge));
+
+            // COMMIT again, captured at ring_clk edge 3 + delay after the release
+            release_negedge = ring_rise_at;
+            while (ring_negedge < release_negedge + 1 + delay) begin
+                @(negedge ring_clk);
+                #0.1;
+            end
+            ring_access(1'b1, 8'h01, 32'h1, unused, err, dropped);
+            if (commit_flit_negedge != release_negedge + 2 + delay)
+                fail($sformatf("ring_commit: COMMIT sent %0d ring_clk cycles after the release, not %0d",
+                               commit_flit_negedge - release_negedge, 2 + delay));
+            if (dropped || err)
+                fail($sformatf("ring_commit: COMMIT at ring_clk edge %0d after ring_rst_n rose: dropped %0b err %0b",
+                               3 + delay, dropped, err));
+
+            // PENDING until frame A has ended, then COMMIT_FRAME names frame 1
+            cleared = 1'b0;
+            for (int i = 0; i < 400 && !cleared; i++) begin
+                read_status(status);
+                cleared = !status.pending;
+            end
+            taken_of_first = cur_frame > 0 ? frame_pixels(cfg) : cur_index;
+            if (!cleared)
+                fail($sformatf("ring_commit: COMMIT at edge %0d after the release still pending after 400 reads", 3 + delay));
+            else if (taken_of_first < frame_pixels(cfg) || status.frame != frame_base + 1 || status.cancelled)
+                fail($sformatf("ring_commit: COMMIT at edge %0d after the release acknowledged with COMMIT_FRAME %0d and CANCELLED %0b when frame A had %0d of %0d pixels in, expected COMMIT_FRAME %0d after all",
+                               3 + delay, status.frame, status.cancelled, taken_of_first, frame_pixels(cfg),
+                               frame_base + 1));
+            else
+                $display("ring_commit: COMMIT at edge %0d after the release acknowledged with COMMIT_FRAME %0d after frame A",
+                         3 + delay, status.frame);
+
+            // Frame A from its own commit, frame 1 from the new one
+            finish_plan($sformatf("ring_commit at edge %0d", 3 + delay), 5000);
+        end
+    endtask
+
+    // After a fusion reset whose last cause to end is a low LOCK,
+    // FUSE_RESET must clear at most 4 clk_fuse plus 4 ring_clk cycles after
+    // LOCK returns, and a COMMIT then starts a frame. STATUS shows LOCK only
+    // after it has returned, and each read is captured at least 2 ring_clk
+    // cycles after the one before, so the third read after the one that
+    // finds LOCK 1 is late enough at FB_DIV 16 and 17.
+    task automatic expect_relock_release(string label);
+        cfg_t frames[$];
+        status_t status;
+        int reads;
+        wait_status(2, 1'b1, 400, status);
+        reads = 0;
+        while (status.fuse_reset && reads < 3) begin
+            read_status(status);
+            reads++;
+        end
+        if (status.fuse_reset) begin
+            fail($sformatf("%s: FUSE_RESET still 1 in %0d reads after LOCK returned", label, reads));
+            fuse_reset_async(20.0);
+            wait_status(3, 1'b0, 50, status);
+        end else begin
+            $display("%s: FUSE_RESET 0 in read %0d after LOCK returned", label, reads);
+        end
+        ready_forbidden = 1'b0;
+        frames.push_back(base_cfg(1, 2, 1'b0));
+        run_plan_background(frames);
+        finish_plan(label, 3000);
+    endtask
+
+    // Change FB_DIV between 16 and 17
+    function automatic int other_divider();
+        return pll_fb == 17 ? 16 : 17;
+    endfunction
+
+    task automatic run_relock();
+        status_t status;
+        int divider;
+        junk_valid = 1'b1;
+
+        // ring_rst_n alone returns the PLL from 16 to 17
+        for (int n = 0; n < 8; n++) begin
+            pll_change(16, 0, 1'b0);
+            wait_ring(rand_range(0, 15));
+            note_fusion_reset();
+            fuzzy_drop = 1'b1;
+            ready_forbidden = 1'b1;
+            ring_reset(4 + n % 3);
+            wait_ring(2);
+            wait_status(2, 1'b0, 10, status);
+            expect_relock_release($sformatf("relock ring reset %0d (%0d ns)", n, 20 + 5 * (n % 3)));
+        end
+
+        // FUSE_HOLD cleared while LOCK is low after a divider write
+        for (int n = 0; n < 6; n++) begin
+            divider = other_divider();
+            note_fusion_reset();
+            fuzzy_drop = 1'b1;
+            expect_write(8'h01, 32'h2, 1'b0, "FUSE_HOLD set");
+            ready_forbidden = 1'b1;
+            expect_write(8'h03, 32'(divider), 1'b0, "PLL write with FUSE_HOLD");
+            wait_status(2, 1'b0, 10, status);
+            wait_ring(rand_range(0, 24));
+            expect_write(8'h01, 32'h0, 1'b0, "FUSE_HOLD clear while LOCK is low");
+            read_status(status);
+            if (status.lock || !status.fuse_reset)
+                fail($sformatf("relock hold %0d: LOCK %0b FUSE_RESET %0b after FUSE_HOLD cleared, expected 0 and 1", n,
+                               status.lock, status.fuse_reset));
+            expect_relock_release($sformatf("relock hold %0d (FB_DIV %0d)", n, divider));
+        end
+
+        // rst_n released while LOCK is low
+        for (int n = 0; n < 6; n++) begin
+            divider = other_divider();
+            #(rand_range(0, 940) / 1000.0);
+            if ($realtime == west_edge_at)
+                #0.001;
+            rst_n = 1'b0;
+            fusion_reset_fell();
+            fuzzy_drop = 1'b1;
+            ready_forbidden = 1'b1;
+            expect_write(8'h01, 32'h2, 1'b0, "FUSE_HOLD set");
+            expect_write(8'h03, 32'(divider), 1'b0, "PLL write with FUSE_HOLD");
+            expect_write(8'h01, 32'h0, 1'b0, "FUSE_HOLD clear");
+            wait_status(2, 1'b0, 10, status);
+            wait_ring(rand_range(0, 16));
+            #(rand_range(0, 4999) / 1000.0);
+            if ($realtime == west_edge_at)
+                #0.001;
+            rst_n = 1'b1;
+            fusion_reset_rose();
+            read_status(status);
+            if (status.lock)
+                fail($sformatf("relock rst_n %0d: LOCK 1 soon after rst_n rose, expected 0", n));
+            expect_relock_release($sformatf("relock rst_n %0d (FB_DIV %0d)", n, divider));
+        end
+    endtask
+
     task automatic run_ring();
         logic [31:0] value;
         bit err;
@@ -2517,6 +2829,9 @@ module cvf_tb;
             "commit": run_commit();
             "pll": run_pll();
             "ring": run_ring();
+            "last_pixel": run_last_pixel();
+            "ring_commit": run_ring_commit();
+            "relock": run_relock();
             default: fail({"unknown test ", test_name});
         endcase
         $display("%s: %0d pixels accepted, %0d without history, %0d cycles", test_name, accepted_total, nohist_total, cycle);
