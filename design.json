@@ -77,10 +77,7 @@
       "+test=reset_both",
       "+test=commit",
       "+test=pll",
-      "+test=ring",
-      "+test=last_pixel",
-      "+test=ring_commit",
-      "+test=relock"
+      "+test=ring"
     ]
   },
   "spec": "doc/plan.rst",

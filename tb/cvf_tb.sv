@@ -2046,10 +2046,14 @@ module cvf_tb;
         // PENDING a ring reset cleared: the write is refused
         ring_noise_pct = 0;
         wait_ticks(100);
+        plan.push_back(cfg_from_shadow());
         expect_write(8'h01, 32'h1, 1'b0, "COMMIT between frames");
         ring_reset(4);
         wait_ring(2);
         expect_write(8'h05, 32'h0, 1'b1, "shadow write while a commit is applied after a ring reset");
+
+        // Run the frame of that commit, so the fusion domain ends idle
+        finish_plan("frame of the commit applied across a ring reset", 5000);
     endtask
 
     // Start ring_rst_n, at its minimum length, at falling edge N + 1 + k of
@@ -2381,6 +2385,65 @@ module cvf_tb;
             end
         end
         wait_ticks(40);
+    endtask
+
+    // Phases of a run
+    string phase_name = "";
+    int    phase_errors = 0;
+
+    function automatic void phase_result();
+        $display("phase %s of %s: %0d errors", phase_name, test_name, errors - phase_errors);
+    endfunction
+
+    // Start the next phase from the state that power-on leaves: the last
+    // plan drained, no frame planned or committed, default stimulus, and
+    // STATUS, PLL and the fusion clock as after the resets. A state that
+    // differs is an error of the phase before.
+    task automatic next_phase(string name);
+        status_t status;
+        logic [31:0] value;
+        real want_period;
+        phase_result();
+
+        // Drain the last plan
+        finish_plan({phase_name, " before the next phase"}, 5000);
+
+        // Restore the default stimulus
+        cur_gap_pct = 0;
+        hist_gap_pct = 0;
+        gap_max = 8;
+        cur_gap_left = 0;
+        hist_gap_left = 0;
+        cur_hold = 1'b0;
+        hist_hold = 1'b0;
+        junk_valid = 1'b1;
+        ring_noise_pct = 0;
+        ring_request_gap = 0;
+        last_pause_frame = -1;
+        last_pause_left = 0;
+        commit_phase.delete();
+        first_access_check = 1'b0;
+        fuzzy_drop = 1'b0;
+        prev_valid = 1'b0;
+        plan.delete();
+        start_epoch();
+
+        // Check the registers and the clock
+        read_status(status);
+        if (!status.lock || status.fuse_reset || status.pending || status.cancelled)
+            fail($sformatf("%s: STATUS LOCK %0b FUSE_RESET %0b PENDING %0b CANCELLED %0b before the next phase, expected 1 0 0 0",
+                           phase_name, status.lock, status.fuse_reset, status.pending, status.cancelled));
+        ring_read(8'h03, value);
+        if (value !== 32'd17 || pll_fb != 17 || pll_post != 0)
+            fail($sformatf("%s: PLL reads %08h before the next phase, expected FB_DIV 17 POST_DIV 0", phase_name, value));
+        want_period = ref_period_ns / 17.0;
+        if (west_period < 0.999 * want_period || west_period > 1.001 * want_period)
+            fail($sformatf("%s: clk_out_west period %0.4f ns before the next phase, expected %0.4f", phase_name,
+                           west_period, want_period));
+
+        phase_name = name;
+        phase_errors = errors;
+        $display("phase %s of %s from %0.3f us", name, test_name, $realtime / 1000.0);
     endtask
 
     // The last pixel of frame A comes after a pause with frame B's commit
@@ -2803,6 +2866,7 @@ module cvf_tb;
         for (int i = 0; i < 128; i++)
             shadow_known[i] = 1'b0;
         $display("test %s seed %0d", test_name, seed);
+        phase_name = test_name;
         watchdog_ns = 500000.0;
         fork
             begin
@@ -2824,16 +2888,27 @@ module cvf_tb;
             "nohist": run_nohist();
             "edges": run_edge_cases();
             "reset_fuse": run_reset_fuse();
-            "reset_ring": run_reset_ring();
+            "reset_ring": begin
+                run_reset_ring();
+                next_phase("ring_commit");
+                run_ring_commit();
+            end
             "reset_both": run_reset_both();
-            "commit": run_commit();
-            "pll": run_pll();
+            "commit": begin
+                run_commit();
+                next_phase("last_pixel");
+                run_last_pixel();
+            end
+            "pll": begin
+                run_pll();
+                next_phase("relock");
+                run_relock();
+            end
             "ring": run_ring();
-            "last_pixel": run_last_pixel();
-            "ring_commit": run_ring_commit();
-            "relock": run_relock();
             default: fail({"unknown test ", test_name});
         endcase
+        if (phase_name != test_name)
+            phase_result();
         $display("%s: %0d pixels accepted, %0d without history, %0d cycles", test_name, accepted_total, nohist_total, cycle);
         $display("hist_ready checked against the refill schedule in %0d cycles, high in %0d", refill_checked,
                  refill_ready_cycles);

@@ -53,7 +53,7 @@ else
     shift
 fi
 
-runs=${*:-"vectors workload residual backpressure nohist edges reset_fuse reset_ring reset_both commit pll ring last_pixel ring_commit relock"}
+runs=${*:-"vectors workload residual backpressure nohist edges reset_fuse reset_ring reset_both commit pll ring"}
 failed=0
 total_start=$(date +%s.%N)
 cd "$root"

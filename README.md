@@ -32,6 +32,14 @@ edges +18.0 ps, hold across +6.6 ps, the tightest budget +0.9 ps). Unless
 a row says otherwise, the figures below come from this top and the slice
 inside it. The picture above is that database.
 
+Every top layout named here was built before the top's RTL changed in
+c62eb5d (three faults of the commit and reset control, mended at their
+causes) and its func constraints in 90115aa (each data port group now
+counts from the mean clock arrival at its own port registers). The top
+figures therefore describe the earlier RTL and constraints. No top of the
+present RTL has been laid out or signed off yet; a clean build of it is
+recorded under Open.
+
 On the slice that a clean build of 297ec9b made from synthesis, the
 routed ECO of commit 2151d89 in its two rounds (run by hand there, the
 second against a whole sign-off run of the first) gives `SIGNOFF PASS
@@ -41,9 +49,9 @@ not been made (see Open).
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
-now hold as a goal at each level. The RTL last changed in f775466
-(forwarded clocks, the top's chain ports, and the slice's simulation
-checkers, which synthesis drops).
+now hold as a goal at each level. The slice's RTL last changed in
+f775466 (its simulation checkers, which synthesis drops), and the top's
+in c62eb5d (the commit and reset faults).
 
 ## Targets and results
 
