@@ -731,6 +731,24 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0
      - 0 (router)
      - -
+   * - release build, 90115aa and later
+     - slice detailed route (running at this writing)
+     - both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench phases of the commit and reset faults
+     - RTL (Verilator), before and after c62eb5d
+     - top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records are *Slice placement* (slice runs 1 to 5), *Top placement* (top
 runs 1 to 9, 12 to 14), *Slice routing* (slice 6), *Slice ECO*, *Top clock tree and
@@ -747,4 +765,6 @@ in *Release runs*. Top rebuilds 4 and 5 are in *Top rebuild 4: repeated clock
 legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
 the slice padded in SLVT*, rebuild 6 in *Top rebuild 6: the slices balanced
 on their lane budgets*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
-derived budgets*.
+derived budgets*. The clean build of 90115aa is in *Release build at
+90115aa*, and the bench phases of the top's commit and reset faults in
+*Commit and reset faults of the top*.

@@ -581,3 +581,27 @@ d0b3939):
   by 0.4 ps or less, which the third round could not reach, since its
   capture-side plan covers only the other modes' misses. The run was
   still going when this record was written.
+
+  The machine was replaced before the next working session, and the
+  build folder with it, so the rest of that run (its DRC, and the own
+  checks and views after it) was never seen.
+
+Release build at 90115aa
+------------------------
+
+A fresh clone at ``/work/release6`` whose ``build`` is a link to an empty
+folder. ``make signoff-slice`` started at 01:07 UTC on 2026-12-28 on
+58a12bc, since the slice's RTL and flow do not change with the top's
+faults, and was stopped at 01:17 UTC in the slice's tree stage, once the
+top's RTL (c62eb5d) and constraints (90115aa) had landed. ``make
+signoff`` then started at 01:17 UTC at 90115aa. Its later commits
+(58db5c3 to the closing commit) were pulled into the clone while it ran.
+None of them changes an input of a stage before the top's third swap
+round: 58db5c3 changes ``flow/common/hold_reports.tcl``, an input of the
+slice's routed ECO, and was pulled before that stage began.
+
+* The unit and four-state checks passed; the slice's synthesis,
+  floorplan and placement stages came from the first start (their stamps
+  hold), and its tree stage ran again.
+* The slice's global route ended by 02:00 UTC, and its detailed route was
+  running at 02:45 UTC.

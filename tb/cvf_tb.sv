@@ -107,6 +107,12 @@ module cvf_tb;
         $finish(0);
     endfunction
 
+    // Compare a measured clock period with the divider setting's. The PLL
+    // model's half period is rounded to the simulator's precision.
+    function automatic bit period_near(realtime measured, real want);
+        return measured > 0.995 * want && measured < 1.005 * want;
+    endfunction
+
     function automatic void fail(string message);
         errors++;
         $display("ERROR at %0.3f ns cycle %0d: %s", $realtime, cycle, message);
@@ -1855,7 +1861,7 @@ module cvf_tb;
         cfg.hist_en = 1'b1;
         frames.push_back(cfg);
         run_plan(frames);
-        if (west_period < 0.999 || west_period > 1.001)
+        if (!period_near(west_period, ref_period_ns / 16.0))
             fail($sformatf("clk_out_west period %0.3f ns after FB_DIV 16", west_period));
         pll_change(17, 0, 1'b0);
         frames.delete();
@@ -2437,7 +2443,7 @@ module cvf_tb;
         if (value !== 32'd17 || pll_fb != 17 || pll_post != 0)
             fail($sformatf("%s: PLL reads %08h before the next phase, expected FB_DIV 17 POST_DIV 0", phase_name, value));
         want_period = ref_period_ns / 17.0;
-        if (west_period < 0.999 * want_period || west_period > 1.001 * want_period)
+        if (!period_near(west_period, want_period))
             fail($sformatf("%s: clk_out_west period %0.4f ns before the next phase, expected %0.4f", phase_name,
                            west_period, want_period));
 
@@ -2693,6 +2699,135 @@ module cvf_tb;
         end
     endtask
 
+    // At any divider setting but the reset one, a ring reset returns the PLL
+    // to 1.0625 GHz and the low LOCK resets the fusion domain. Frame B's
+    // commit is pending at FB_DIV 4 and POST_DIV 3 (31.25 MHz), and the
+    // fusion domain takes it 17 edges after frame A's last pixel is
+    // accepted. ring_rst_n is swept over that take, so the fusion reset cuts
+    // the commit before, at or just after the take. B never runs. A COMMIT
+    // at the first handled ring_clk edge after the release is refused, or
+    // taken and cancelled when LOCK falls too late for the ring domain to
+    // see it by then. The next COMMIT is frame 0 and runs with its own
+    // settings.
+    task automatic run_slow_ring();
+        cfg_t frames[$];
+        cfg_t first;
+        cfg_t second;
+        cfg_t third;
+        status_t status;
+        logic [31:0] value;
+        logic [31:0] unused;
+        bit err;
+        bit dropped;
+        int last_edge;
+        int release_negedge;
+        int reads;
+        realtime edge_at;
+        realtime fall_at;
+        int refused_count;
+        refused_count = 0;
+        junk_valid = 1'b1;
+        for (int n = 0; n < 15; n++) begin
+            first = base_cfg(1, 1, 1'b0);
+            first.rot[0] = 32'(n * PIXEL / 5);
+            random_gate(first);
+            second = base_cfg(1, 1, 1'b0);
+            second.rot[0] = 32'(PIXEL / 2);
+            random_gate(second);
+            third = base_cfg(1, 2, 1'b1);
+            third.rot[0] = 32'(PIXEL + PIXEL / 4);
+            third.rot[3] = 32'(-(PIXEL / 8));
+            random_gate(third);
+
+            // Run frame A at 31.25 MHz and hold its last pixel until B is pending
+            pll_change(4, 3, 1'b0);
+            if (!period_near(west_period, ref_period_ns * 2.0))
+                fail($sformatf("slow_ring case %0d: clk_out_west period %0.3f ns at FB_DIV 4 POST_DIV 3, expected %0.3f", n,
+                               west_period, ref_period_ns * 2.0));
+            frames.delete();
+            frames.push_back(first);
+            frames.push_back(second);
+            last_pause_frame = 0;
+            last_pause_left = 1 << 30;
+            run_plan_background(frames);
+            while (!(cur_index == frame_pixels(first) - 1 && committed.size() == 2 && !commit_in_flight))
+                @(posedge tb_clk);
+            stop_committer();
+            read_status(status);
+            if (!status.pending)
+                fail($sformatf("slow_ring case %0d: frame B's commit not pending before A's last pixel", n));
+
+            // Release A's last pixel, after which no pixel may take B
+            last_pause_left = 0;
+            while (cur_frame == 0)
+                @(posedge tb_clk);
+            last_edge = frame_end_edge;
+            void'(committed.pop_back());
+            while (west_edges < last_edge + 13)
+                @(posedge tb_clk);
+            edge_at = west_edge_at;
+            #(edge_at + 30.0 + 10.0 * n - $realtime);
+            note_fusion_reset();
+            fuzzy_drop = 1'b1;
+            ready_forbidden = 1'b1;
+            ring_reset(4);
+            fall_at = $realtime - 20.0;
+
+            // Send a COMMIT to the first handled edge after the release. A
+            // COMMIT taken there must be cancelled, so it is no frame's.
+            release_negedge = ring_rise_at;
+            while (ring_negedge < release_negedge + 1) begin
+                @(negedge ring_clk);
+                #0.1;
+            end
+            ring_access(1'b1, 8'h01, 32'h1, unused, err, dropped);
+            if (commit_flit_negedge != release_negedge + 2)
+                fail($sformatf("slow_ring case %0d: COMMIT sent %0d ring_clk cycles after the release, not 2", n,
+                               commit_flit_negedge - release_negedge));
+            if (dropped)
+                fail($sformatf("slow_ring case %0d: COMMIT at the first handled edge after the ring reset dropped", n));
+            if (err)
+                refused_count++;
+            else if (!dropped)
+                void'(committed.pop_back());
+
+            // Wait for the relock at FB_DIV 17 and the end of the fusion reset
+            wait_status(2, 1'b1, 400, status);
+            reads = 0;
+            while (status.fuse_reset && reads < 3) begin
+                read_status(status);
+                reads++;
+            end
+            if (status.fuse_reset || status.pending || status.cancelled !== !err)
+                fail($sformatf("slow_ring case %0d: FUSE_RESET %0b PENDING %0b CANCELLED %0b %0d reads after LOCK returned, expected 0 0 %0b",
+                               n, status.fuse_reset, status.pending, status.cancelled, reads, !err));
+            if (status.cancelled)
+                expect_write(8'h01, 32'h4, 1'b0, "CANCEL_CLR");
+            ready_forbidden = 1'b0;
+            ring_read(8'h03, value);
+
+            // Commit frame C, which must be frame 0
+            plan.delete();
+            plan.push_back(third);
+            start_epoch();
+            write_cfg(third, 1'b0);
+            expect_write(8'h01, 32'h1, 1'b0, "COMMIT after the ring reset at FB_DIV 4");
+            wait_status(0, 1'b0, 400, status);
+            if (status.frame != 0 || status.cancelled)
+                fail($sformatf("slow_ring case %0d: COMMIT_FRAME %0d CANCELLED %0b after the first commit since the fusion reset, expected 0 and 0",
+                               n, status.frame, status.cancelled));
+            $display("slow_ring case %0d: ring_rst_n fell %0.1f ns after edge L + 13 (take due at L + 17, 128 ns after it), COMMIT at the first handled edge %0s, the next one frame %0d",
+                     n, fall_at - edge_at, err ? "refused" : "taken and cancelled", status.frame);
+            finish_plan($sformatf("slow_ring case %0d", n), 3000);
+            if (!period_near(west_period, ref_period_ns / 17.0))
+                fail($sformatf("slow_ring case %0d: clk_out_west period %0.4f ns after the ring reset, expected %0.4f", n,
+                               west_period, ref_period_ns / 17.0));
+        end
+        last_pause_frame = -1;
+        $display("slow_ring: the COMMIT at the first handled edge after the ring reset was refused in %0d of 15 cases, taken and cancelled in the rest",
+                 refused_count);
+    endtask
+
     task automatic run_ring();
         logic [31:0] value;
         bit err;
@@ -2903,6 +3038,8 @@ module cvf_tb;
                 run_pll();
                 next_phase("relock");
                 run_relock();
+                next_phase("slow_ring");
+                run_slow_ring();
             end
             "ring": run_ring();
             default: fail({"unknown test ", test_name});

@@ -70,7 +70,7 @@ typical-only SRAM view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 32.9 s |
+| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 49.2 s one after another (`tb/run_bench.sh` on the RTL of c62eb5d) |
 | Fixed latency | at most 24 cycles | 17, checked on every pixel | testbench |
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
@@ -163,7 +163,9 @@ inputs changes.
   each at its minimum length alone and together from random states, and in
   each cycle of the commit handshake); `hist_ready` checked cycle by cycle
   against the refill occupancy rule; the fused outputs after a fusion
-  reset. 12 runs pass in 32.9 s. The top's mutant run has no survivor.
+  reset; the commit and reset faults of c62eb5d, each in a phase of an
+  existing run. 12 runs pass in 49.2 s one after another, and sign-off's
+  `lock`, `design` and `bench` pass at both levels.
 - The slice's simulation checkers wait for a functional reset after a scan
   shift, so a gate-level run that shifts chain data into a slice's `rst` no
   longer fires them.
@@ -253,8 +255,57 @@ inputs changes.
   do. On the slice that a clean build made from synthesis, the two rounds
   (run by hand) give `SIGNOFF PASS cvf_slice` (*Release runs*).
 
+- The top's commit and reset control (c62eb5d). The next commit waits
+  until the previous frame's last pixel has left, however long the pause
+  before that pixel. A `COMMIT` written just after a ring reset waits for
+  the commit that the reset orphaned, is applied to the next frame and is
+  acknowledged with that frame's number. `FUSE_RESET` clears once `LOCK`
+  returns, whichever edge the fusion reset's end and `LOCK`'s return reach
+  the ring domain at. Each fault has a bench phase that fails on the RTL
+  before the mend (*Commit and reset faults of the top*).
+- The func constraints count each data port group, west (`cur_*`,
+  `hist_*`) and east (`fused_*`), from the mean clock arrival at its own
+  port registers, in the top and inside the slices, which is where the
+  forwarded clocks' lead D is measured (`flow/top/port_reference.tcl`,
+  90115aa). Sign-off, flat timing, the tree stage's balance and the swap
+  rounds read the same groups. It was tried on a floorplanned top only
+  (see Open).
+- The documents give the reset lengths and `FUSE_HOLD`'s minimum in cycles
+  that hold at every PLL setting, the bound within which `FUSE_RESET`
+  clears, the wait for `LOCK` to fall and rise in the PLL procedure, the
+  ring reset at other divider settings, and the refill schedule's row count
+  as the design has it. The cycle model counts that way with `--row-edge
+  earlier`, and `make rate` gives the same table with it.
+
 ## Open
 
+- No top of the present RTL and constraints has been laid out, so the
+  top's rows of the targets table, its flat timing and the forwarded
+  clocks' lead D describe rebuild 6 of the RTL before c62eb5d and the
+  constraints before 90115aa. A clean build of the present state (`make
+  signoff` in a fresh clone, from 01:17 UTC on 2026-12-28 at 90115aa, with
+  the later commits pulled in) was in the slice's detailed route at 02:45
+  UTC (*Release build at 90115aa*).
+- The third swap round plans capture-side swaps for func hold misses
+  whose data path has no slower cell left, as it did for the other modes
+  (58db5c3), for the three func hold endpoints at FF that failed the
+  whole sign-off run of the release build of d0b3939 (-0.37 ps at
+  `u_refill_seq/hist_take`). It has not run yet.
+- Bench coverage of the commit and reset faults: the first fault was not
+  run at `WEIGHT_BITS` 5, which the bench's reference does not model; no
+  phase holds `FUSE_HOLD` for exactly its minimum length; the ring reset
+  of the second fault starts at one phase of the handshake only
+  (*Commit and reset faults of the top*, What the phases do not cover).
+  The top's mutant run keeps one survivor, `withdrawn` in `cvf_frame_ctrl`
+  stuck at 0: the ring domain's wait for an idle fusion domain covers a
+  commit orphaned by a ring reset at every specified clock and reset
+  length, so no stimulus within the specification tells the two apart
+  (`tb/README.rst`, Mutants).
+- The PLL procedure of the integration guide writes `PLL` right after
+  `FUSE_HOLD` without waiting for `FUSE_RESET`, so the dividers can change
+  in the fusion domain's last cycles before its reset, and its third step
+  waits for `LOCK` to fall, which a `PLL` write that leaves the dividers
+  unchanged never makes happen.
 - The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
   pending list stands. Run again with signoff 1.6d on rebuild 6's third
   round, the check still feeds each slice's current in at the centre node
