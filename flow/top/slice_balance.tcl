@@ -220,6 +220,88 @@ foreach slice $slices {
   report_slice $slice "trimmed ([join [lmap buffer [delay_chain $slice] {[$buffer getMaster] getName}] {, }])"
 }
 
+# Pad the input lanes of a slice that is clocked late
+# A slice comes no earlier than its one delay buffer, and on the release
+# build of 90115aa the tree clocked slices 2 and 5 so late against the west
+# ports' mean that their current lanes missed the minimum budget at FF
+# (-14.8 and -4.5 ps) with 42 to 45 ps to spare at SS. Such a lane gets a
+# delay buffer right at the slice pin, one more each round while it misses
+# at FF, and only while its room at SS stays above the pad's cost. A pad
+# that leaves the lane short at SS is taken out again.
+set ::pad_cell BUFx2_ASAP7_75t_R
+set ::pad_count 0
+set pad_target_ps 5.0
+set pad_slow_cost_ps 25.0
+
+proc add_lane_pad {pin_name} {
+  global pad_cell pad_count dbu
+  set pin [get_pins $pin_name]
+  set slice [get_cells -of_objects $pin]
+  set box [[sta::sta_to_db_inst $slice] getBBox]
+  set iterm [[sta::sta_to_db_inst $slice] findITerm [get_property $pin lib_pin_name]]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? $x - 1.5 : $x + 1.5}]
+  set name [get_full_name $slice]_lane_pad_$pad_count
+  insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  incr pad_count
+  return $name
+}
+
+proc remove_lane_pad {name pin_name} {
+  set buffer [[ord::get_db_block] findInst $name]
+  set slice [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  set iterm [$slice findITerm [get_property [get_pins $pin_name] lib_pin_name]]
+  set upstream [[$buffer findITerm A] getNet]
+  set downstream [$iterm getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $downstream
+  $iterm connect $upstream
+}
+
+foreach slice $slices {
+  set inputs [dict create]
+  foreach item [dict get $::budget_pins $slice] {
+    lassign $item pin direction
+    if {$direction eq "input"} {
+      dict set inputs [get_full_name $pin] 1
+    }
+  }
+  set kept 0
+  set dropped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set added [dict create]
+    dict for {name sides} [pin_margins $slice] {
+      lassign $sides slow fast
+      if {![dict exists $inputs $name] || $fast eq "" || $slow eq ""} continue
+      if {$fast >= $pad_target_ps || $slow < $pad_target_ps + $pad_slow_cost_ps} continue
+      dict set added $name [add_lane_pad $name]
+    }
+    if {![dict size $added]} break
+    estimate_parasitics -placement
+    set margins [pin_margins $slice]
+    set removed 0
+    dict for {name pad} $added {
+      if {[lindex [dict get $margins $name] 0] < $pad_target_ps} {
+        remove_lane_pad $pad $name
+        incr removed
+      }
+    }
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+    incr kept [expr {[dict size $added] - $removed}]
+    incr dropped $removed
+    if {$removed == [dict size $added]} break
+  }
+  if {$kept || $dropped} {
+    report_slice $slice "padded ($kept lane pads kept, $dropped taken out)"
+  }
+}
+
 puts "Slices after the balance:"
 foreach slice $slices {
   report_slice $slice "balanced"

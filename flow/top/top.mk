@@ -134,8 +134,10 @@ top-picture: $(TOP_STAMPS)/place.done
 TOP_BACKEND   = $(TOP_ROOT)/flow/top/backend.mk
 TOP_PLACED    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# These stages run after the slice's, alone on the machine, on 14 threads:
+# at 8, the top's detailed route took 3 h 17 min.
 TOP_ORFS_BACKEND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) WORK_HOME=$(TOP_WORK) \
-                   NUM_CORES=8 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)' \
+                   NUM_CORES=14 DONT_USE_CELLS='$(CVF_DONT_USE_CELLS)' FILL_CELLS='$(TOP_FILL_CELLS)' \
                    SLICE_VIEWS=$(TOP_VIEWS)
 
 TOP_CTS_INPUTS = $(TOP_PLACED) $(TOP_BACKEND) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/cvf_top.sdc $(TOP_ROOT)/flow/top/port_reference.tcl \
