@@ -732,12 +732,23 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0 (router)
      - -
    * - release build, 90115aa and later
-     - slice detailed route (running at this writing)
+     - slice signed off (``SIGNOFF PASS``, setup +0.56, hold +4.5); top
+       global route, stopped in detailed route to take the lane pads; the
+       top again from placement at 8a0c82e
      - both
+     - +1.23 (top, global route)
+     - 0
+     - -2.89 (top, global route)
+     - 0
      - -
      - -
-     - -
-     - -
+   * - lane pads trial on the release build's placement (``build/top8``)
+     - global route
+     - top
+     - +1.22
+     - 0
+     - +6.99
+     - 0
      - -
      - -
    * - bench phases of the commit and reset faults
@@ -766,5 +777,6 @@ legs and trimmed delay buffers* and *Top rebuild 5: the balance offset, on
 the slice padded in SLVT*, rebuild 6 in *Top rebuild 6: the slices balanced
 on their lane budgets*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
 derived budgets*. The clean build of 90115aa is in *Release build at
-90115aa*, and the bench phases of the top's commit and reset faults in
+90115aa*, the pads trial in *Lane pads at the tree stage, tried on the
+release build's placement*, and the bench phases of the top's commit and reset faults in
 *Commit and reset faults of the top*.

@@ -594,14 +594,87 @@ folder. ``make signoff-slice`` started at 01:07 UTC on 2026-12-28 on
 58a12bc, since the slice's RTL and flow do not change with the top's
 faults, and was stopped at 01:17 UTC in the slice's tree stage, once the
 top's RTL (c62eb5d) and constraints (90115aa) had landed. ``make
-signoff`` then started at 01:17 UTC at 90115aa. Its later commits
-(58db5c3 to the closing commit) were pulled into the clone while it ran.
-None of them changes an input of a stage before the top's third swap
-round: 58db5c3 changes ``flow/common/hold_reports.tcl``, an input of the
-slice's routed ECO, and was pulled before that stage began.
+signoff`` then started at 01:17 UTC at 90115aa. Commits 58db5c3 to
+aad061d were pulled into the clone while it ran: 58db5c3 changes
+``flow/common/hold_reports.tcl``, an input of the slice's routed ECO, and
+was pulled before that stage began; the others change the testbench,
+documents and records.
 
 * The unit and four-state checks passed; the slice's synthesis,
   floorplan and placement stages came from the first start (their stamps
   hold), and its tree stage ran again.
-* The slice's global route ended by 02:00 UTC, and its detailed route was
-  running at 02:45 UTC.
+* Slice: global route by 02:00 UTC, detailed route by 02:52, the routed
+  ECO's first round stopped on DRT-1231 as on the earlier clean builds and
+  went on after the pin access repair; its partial run failed
+  ``output_hold/func/FF`` (-2.9 ps at ``fused_data[9]``, 3 endpoints), and
+  the round of swaps against it followed. The slice's sign-off run
+  (``build/signoff/cvf_slice.full``, to 04:20 UTC) gives the same figures
+  as the clean build of 1997cb1::
+
+    SIGNOFF PASS cvf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=4486 ... power_mw=53.252 period_ns=0.941 setup_slack_ns=0.000556 hold_slack_ns=0.004536
+
+  The views give the slice's mean insertion delay as 242.9 ps at SS,
+  183.9 ps at TT and 150.6 ps at FF.
+* Top, from 04:20 UTC: synthesis, floorplan and placement, then the tree
+  stage with the new constraints. The flow's references for the port
+  groups (one register for both corners)::
+
+    Port reference of the west ports at slow: the constraints take u_frame_ctrl/rot[158]$_DFF_P_/CLK, -13.2 ps from the group's mean
+    Port reference of the west ports at fast: the constraints take u_frame_ctrl/rot[158]$_DFF_P_/CLK, -1.6 ps from the group's mean
+    Port reference of the east ports at slow: the constraints take u_frame_ctrl/rot[166]$_DFF_P_/CLK, -12.1 ps from the group's mean
+    Port reference of the east ports at fast: the constraints take u_frame_ctrl/rot[166]$_DFF_P_/CLK, -0.9 ps from the group's mean
+
+  The balance left slices 2 and 5 at their least one delay buffer with
+  their current lanes short at FF, with room to spare at SS::
+
+    Slice u_slice_2 balanced: 1 delay buffers, model setup 106.5 ps at slow, hold 8.4 ps at fast; budgets 42.8 ps at slow (u_slice_2/fused_data[7]), -14.8 ps at fast (u_slice_2/cur_data[47])
+    Slice u_slice_5 balanced: 1 delay buffers, model setup 85.4 ps at slow, hold 19.2 ps at fast; budgets 44.6 ps at slow (u_slice_5/hist_data[37]), -4.5 ps at fast (u_slice_5/cur_data[44])
+
+  As built, before the balance, the slices' FF budgets spread from -26.3
+  ps (slice 7) to +29.5 ps (slice 6), so the tree clocks them up to about
+  50 ps apart against the west ports' mean, and a slice that is late can
+  not be moved earlier than its one buffer. The tree stage's report read
+  setup +1.12 ps and hold +8.05 ps, and global route setup +1.23 ps and
+  hold -2.89 ps on its parasitics.
+* The run was stopped at 05:15 UTC in the top's detailed route, to take
+  the lane pads of the tree stage (8a0c82e, below) and 14 threads for the
+  top's backend. The top's stages were then started by hand in the same
+  folder, as the chain starts them (``make top-place``, then ``make
+  top-final top-check-floorplan top-check-bumps``), from 05:16 UTC; the
+  top's placement ran again because its stage hashes ``top.mk``. The
+  whole ``make signoff`` is to run again over the stamped stages.
+
+Lane pads at the tree stage, tried on the release build's placement
+-------------------------------------------------------------------
+
+A copy of the release build's top up to placement (``build/top8``), run
+through ``make top-cts`` and ``make top-grt`` with the flow of 8a0c82e.
+The balance and trim gave the same lines as the release build; the pads
+then followed::
+
+    Slice u_slice_2 padded (256 lane pads kept, 0 taken out): 1 delay buffers, model setup 49.5 ps at slow, hold 31.2 ps at fast; budgets 8.6 ps at slow (u_slice_2/hist_data[37]), 6.9 ps at fast (u_slice_2/cur_data[47])
+    Slice u_slice_5 padded (128 lane pads kept, 0 taken out): 1 delay buffers, model setup 56.3 ps at slow, hold 30.8 ps at fast; budgets 14.4 ps at slow (u_slice_5/hist_data[37]), 6.6 ps at fast (u_slice_5/cur_data[41])
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree stage, flow's reading
+     - Without pads
+     - With pads
+   * - Worst lane budget at FF
+     - -14.8 ps (slice 2)
+     - +5.8 ps (slice 3)
+   * - Worst lane budget at SS
+     - +12.9 ps (slice 6)
+     - +8.6 ps (slice 2)
+   * - Setup, hold (tree stage report)
+     - +1.12, +8.05 ps
+     - +1.12, +8.05 ps
+   * - Global route: overflow, setup, hold
+     - 0, +1.23, -2.89 ps
+     - 0, +1.22, +6.99 ps
+
+These are the flow's two-corner readings on estimated and global route
+parasitics; flat timing on the routed top decides.

@@ -268,7 +268,8 @@ inputs changes.
   port registers, in the top and inside the slices, which is where the
   forwarded clocks' lead D is measured (`flow/top/port_reference.tcl`,
   90115aa). Sign-off, flat timing, the tree stage's balance and the swap
-  rounds read the same groups. It was tried on a floorplanned top only
+  rounds read the same groups. It has run through the release build's
+  tree stage and global route; no routed top has been timed with it yet
   (see Open).
 - The documents give the reset lengths and `FUSE_HOLD`'s minimum in cycles
   that hold at every PLL setting, the bound within which `FUSE_RESET`
@@ -279,13 +280,25 @@ inputs changes.
 
 ## Open
 
-- No top of the present RTL and constraints has been laid out, so the
-  top's rows of the targets table, its flat timing and the forwarded
-  clocks' lead D describe rebuild 6 of the RTL before c62eb5d and the
-  constraints before 90115aa. A clean build of the present state (`make
-  signoff` in a fresh clone, from 01:17 UTC on 2026-12-28 at 90115aa, with
-  the later commits pulled in) was in the slice's detailed route at 02:45
-  UTC (*Release build at 90115aa*).
+- No top of the present RTL and constraints has been laid out to the
+  end, so the top's rows of the targets table, its flat timing and the
+  forwarded clocks' lead D describe rebuild 6 of the RTL before c62eb5d
+  and the constraints before 90115aa. A clean build of the present state
+  (`make signoff` in a fresh clone, from 01:17 UTC on 2026-12-28 at
+  90115aa, with the later commits pulled in) signed the slice off again
+  with the figures of the earlier clean build (`SIGNOFF PASS cvf_slice: 29
+  passed`, setup +0.56 ps, hold +4.5 ps, 53.25 mW). Its top's tree stage,
+  on the new port references, left slices 2 and 5 short of their current
+  lanes' minimum budget at FF (-14.8 and -4.5 ps, with 42 to 45 ps to
+  spare at SS): the tree clocks them late against the west ports' mean,
+  and the balance cannot move a slice earlier than its one delay buffer.
+  The tree stage now pads such lanes at the slice pin (8a0c82e; every
+  slice then +5.8 ps or more at FF and +8.6 ps or more at SS, and global
+  route has 0 overflow and hold +6.99 ps). The top was started again from
+  placement with the pads and was in detailed route, on 14 threads, from
+  05:34 UTC (*Release build at 90115aa*, *Lane pads at the tree stage,
+  tried on the release build's placement*). Its swap rounds, sign-off run,
+  flat timing, clock-lead check and views have not run yet.
 - The third swap round plans capture-side swaps for func hold misses
   whose data path has no slower cell left, as it did for the other modes
   (58db5c3), for the three func hold endpoints at FF that failed the
@@ -365,10 +378,13 @@ inputs changes.
   forwarded clocks' lead inside its ranges, and the top's whole sign-off
   run fails `slack` on three func hold endpoints at FF (-0.37 ps at
   `u_refill_seq/hist_take`, 0.79 ps in all) that the third round's
-  capture-side plan, which covers the other modes only, did not reach. A
+  capture-side plan, which then covered the other modes only, did not
+  reach (it covers func too from 58db5c3). That build folder was lost with
+  its machine before the run's DRC, own checks and views were seen. A
   clean build with three swap rounds at the top and the sign-off and flat
   runs between them takes longer than one working session on this
-  machine.
+  machine, so it is resumed in its folder by `make signoff`, whose stages
+  rerun only where their inputs' content changed.
 - On a development top built from the clean build's slice views, the
   three swap rounds close sign-off's func hold, but the slices' lane
   budgets in flat timing fail at FF on slices 0, 3, 5 and 7 (up to -5.0
