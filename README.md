@@ -43,9 +43,11 @@ recorded under Open.
 On the slice that a clean build of 297ec9b made from synthesis, the
 routed ECO of commit 2151d89 in its two rounds (run by hand there, the
 second against a whole sign-off run of the first) gives `SIGNOFF PASS
-cvf_slice` (*Release runs*: setup +0.56 ps, hold +4.5 ps). That slice is
-not the one inside the top above. Release 1.0, a whole clean build, has
-not been made (see Open).
+cvf_slice` (*Release runs*: setup +0.56 ps, hold +4.5 ps). The clean
+builds of 1997cb1 and of 90115aa made the same slice within `make
+signoff`, with the same figures (`SIGNOFF PASS cvf_slice: 29 passed`,
+*Release build at 90115aa*). That slice is not the one inside the top
+above. Release 1.0, a whole clean build, has not been made (see Open).
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
