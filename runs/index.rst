@@ -734,7 +734,8 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - release build, 90115aa and later
      - slice signed off (``SIGNOFF PASS``, setup +0.56, hold +4.5); top
        global route, stopped in detailed route to take the lane pads; the
-       top again from placement at 8a0c82e
+       top again from placement at 8a0c82e, in detailed route from 05:37
+       UTC (global route: setup +1.22, hold +6.99, 0 overflow)
      - both
      - +1.23 (top, global route)
      - 0

@@ -643,7 +643,11 @@ documents and records.
   folder, as the chain starts them (``make top-place``, then ``make
   top-final top-check-floorplan top-check-bumps``), from 05:16 UTC; the
   top's placement ran again because its stage hashes ``top.mk``. The
-  whole ``make signoff`` is to run again over the stamped stages.
+  tree stage gave the trial's lines below (256 and 128 pads), and global
+  route (to 05:36 UTC) the trial's figures: 0 overflow, 253,472 um, setup
+  +1.22 ps, hold +6.99 ps. Detailed route started at 05:37 UTC on 14
+  threads and was running when this record was written. The whole ``make
+  signoff`` is to run again over the stamped stages.
 
 Lane pads at the tree stage, tried on the release build's placement
 -------------------------------------------------------------------

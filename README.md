@@ -297,8 +297,9 @@ inputs changes.
   The tree stage now pads such lanes at the slice pin (8a0c82e; every
   slice then +5.8 ps or more at FF and +8.6 ps or more at SS, and global
   route has 0 overflow and hold +6.99 ps). The top was started again from
-  placement with the pads and was in detailed route, on 14 threads, from
-  05:34 UTC (*Release build at 90115aa*, *Lane pads at the tree stage,
+  placement with the pads; its global route gave the trial's figures, and
+  it was in detailed route, on 14 threads, from 05:37 UTC (*Release build
+  at 90115aa*, *Lane pads at the tree stage,
   tried on the release build's placement*). Its swap rounds, sign-off run,
   flat timing, clock-lead check and views have not run yet.
 - The third swap round plans capture-side swaps for func hold misses
