@@ -734,14 +734,15 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
    * - release build, 90115aa and later
      - slice signed off (``SIGNOFF PASS``, setup +0.56, hold +4.5); top
        global route, stopped in detailed route to take the lane pads; the
-       top again from placement at 8a0c82e, in detailed route from 05:37
-       UTC (global route: setup +1.22, hold +6.99, 0 overflow)
+       top again from placement at 8a0c82e: global route (setup +1.22,
+       hold +6.99, 0 overflow), detailed route 0 violations in 1 h 29 min
+       on 14 threads, final stage
      - both
-     - +1.23 (top, global route)
+     - +38.86 (top, final, flow's extraction)
      - 0
-     - -2.89 (top, global route)
+     - -15.20 (top, final, flow's extraction)
      - 0
-     - -
+     - 0 (router)
      - -
    * - lane pads trial on the release build's placement (``build/top8``)
      - global route

@@ -645,9 +645,20 @@ documents and records.
   top's placement ran again because its stage hashes ``top.mk``. The
   tree stage gave the trial's lines below (256 and 128 pads), and global
   route (to 05:36 UTC) the trial's figures: 0 overflow, 253,472 um, setup
-  +1.22 ps, hold +6.99 ps. Detailed route started at 05:37 UTC on 14
-  threads and was running when this record was written. The whole ``make
-  signoff`` is to run again over the stamped stages.
+  +1.22 ps, hold +6.99 ps.
+* Detailed route, 05:37 to 07:06 UTC (1 h 29 min on 14 threads): 9,901
+  violations after the first pass, 59 after the fifth, a cluster of about
+  37 in the band beside the PLL (``u_refill_seq`` nets against the grid
+  and the PLL's halo) for several passes, then 0; 218,208 um. The mend
+  stage found nothing to route again.
+* Final stage to 07:15 UTC. On the flow's single extraction: setup +38.86
+  ps; hold -15.20 ps at ``cur_valid`` into ``line_valid[0]``, a top
+  register on the west ports, whose input delays now count from the west
+  group's mean rather than the top registers'. ``top-check-floorplan`` and
+  ``top-check-bumps`` pass.
+* ``make signoff`` started again at 07:25 UTC in the same folder, to run
+  the sign-off chain over the stamped stages; it reruns the slice's
+  sign-off run first.
 
 Lane pads at the tree stage, tried on the release build's placement
 -------------------------------------------------------------------

@@ -297,11 +297,14 @@ inputs changes.
   The tree stage now pads such lanes at the slice pin (8a0c82e; every
   slice then +5.8 ps or more at FF and +8.6 ps or more at SS, and global
   route has 0 overflow and hold +6.99 ps). The top was started again from
-  placement with the pads; its global route gave the trial's figures, and
-  it was in detailed route, on 14 threads, from 05:37 UTC (*Release build
-  at 90115aa*, *Lane pads at the tree stage,
-  tried on the release build's placement*). Its swap rounds, sign-off run,
-  flat timing, clock-lead check and views have not run yet.
+  placement with the pads, gave the trial's global route, and routed with
+  no violation (1 h 29 min on 14 threads, 218,208 um). Its final stage
+  reads setup +38.86 ps and hold -15.20 ps on the flow's extraction, at
+  `cur_valid` into a top register of the west ports (*Release build at
+  90115aa*, *Lane pads at the tree stage, tried on the release build's
+  placement*). Its swap rounds, sign-off run, flat timing, clock-lead
+  check and views had not run when this was written; `make signoff` was
+  resuming over the stamped stages.
 - The third swap round plans capture-side swaps for func hold misses
   whose data path has no slower cell left, as it did for the other modes
   (58db5c3), for the three func hold endpoints at FF that failed the
