@@ -658,7 +658,21 @@ documents and records.
   ``top-check-bumps`` pass.
 * ``make signoff`` started again at 07:25 UTC in the same folder, to run
   the sign-off chain over the stamped stages; it reruns the slice's
-  sign-off run first.
+  sign-off run first, which gave ``SIGNOFF PASS cvf_slice: 29 passed``
+  again.
+* First swap round on sign-off's parasitics: 18 threshold swaps, no cell
+  moved and no wire changed; hold at ``u_refill_seq/hist_ready`` and
+  ``cur_ready`` 2.0 and 3.4 ps in its session, 6.8 and 5.8 ps after the
+  swaps. Its partial sign-off run (``build/signoff/cvf_top.eco_timing``,
+  to about 08:20 UTC) holds every hold item and fails setup at SS on the
+  west inputs, which now count from the west group's mean::
+
+    fail setup/func/SS: -0.022712 ns (at least 0), cur_valid to u_refill_seq/cur_ready$_SDFF_PP0_/D; 2 of 7381 endpoints miss, by 0.02542 ns in all
+    figures: period_ns=16 setup_slack_ns=-0.022712 hold_slack_ns=0.001193
+
+  The chain went on to the first round's flat run and the second round,
+  which mends setup misses by swaps too; they were running when this
+  record was written.
 
 Lane pads at the tree stage, tried on the release build's placement
 -------------------------------------------------------------------

@@ -302,9 +302,12 @@ inputs changes.
   reads setup +38.86 ps and hold -15.20 ps on the flow's extraction, at
   `cur_valid` into a top register of the west ports (*Release build at
   90115aa*, *Lane pads at the tree stage, tried on the release build's
-  placement*). Its swap rounds, sign-off run, flat timing, clock-lead
-  check and views had not run when this was written; `make signoff` was
-  resuming over the stamped stages.
+  placement*). Its first swap round's partial sign-off run holds every
+  hold item and fails setup at SS by 22.7 ps at `cur_valid` into
+  `u_refill_seq/cur_ready`, a west input that now counts from the west
+  group's mean. The later rounds, the whole sign-off run, flat timing, the
+  clock-lead check and the views had not run when this was written; `make
+  signoff` was resuming over the stamped stages.
 - The third swap round plans capture-side swaps for func hold misses
   whose data path has no slower cell left, as it did for the other modes
   (58db5c3), for the three func hold endpoints at FF that failed the
