@@ -72,9 +72,9 @@ signoff-slice: slice-check-floorplan slice-views
 # alone, repair against a partial sign-off run of the round before (its
 # parasitics, its FF reference for the outputs and its shift-mode hold
 # reports) and a flat run of it (the slices' lane margins, pin by pin);
-# the third round also plans the capture side of shift-mode hold misses
-# on that sign-off run's own sessions. The third round's database is the
-# top that is signed off.
+# both first plan, on that sign-off run's own sessions, faster thresholds
+# for its setup misses and the capture side of hold misses with no slower
+# data cell. The third round's database is the top that is signed off.
 FLAT_ROUND = $(MAKE) flat-timing FLAT_SESSIONS="func:SS func:FF" FLAT_WORK=build/flat_$(1) \
 	  FLAT_TOP_RESULTS=build/top/results/asap7/cvf_top/$(1) \
 	  $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=build/signoff/cvf_top.$(1)_timing/parasitics/$(corner).spef) \

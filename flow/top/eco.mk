@@ -9,7 +9,7 @@
 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cvf_top/eco
 TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                 $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_input_delays.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                  $(TOP_ROOT)/signoff/cvf_slice.toml
 
 # Parasitics for the ECO
@@ -47,9 +47,10 @@ TOP_ECO2_SWAPS_ONLY ?= 1
 TOP_ECO2_FLAT_DIR ?=
 TOP_ECO2_INPUTS = $(if $(TOP_ECO2_FLAT_DIR),$(TOP_ECO2_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO2_FLAT_DIR)/func_FF/budget_pins.tsv) \
                   $(TOP_STAMPS)/eco.sha256 $(TOP_STAMPS)/eco2.swaps $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
+                  $(TOP_ROOT)/flow/top/eco_capture_plan.tcl $(TOP_ROOT)/flow/top/eco_mode_session.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_input_delays.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO2_SIGNOFF_DIR),$(addprefix $(TOP_ECO2_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
-                    timing/func/FF/effective.sdc $(foreach corner,SS TT FF,timing/shift/$(corner)/hold.rpt)))
+                    timing/func/FF/effective.sdc $(foreach mode,func shift,$(foreach corner,SS TT FF,timing/$(mode)/$(corner)/hold.rpt timing/$(mode)/$(corner)/setup.rpt))))
 
 # Third round
 # A round of threshold swaps alone on the second round's database, against
@@ -64,11 +65,24 @@ TOP_ECO3_SIGNOFF_DIR ?=
 TOP_ECO3_FLAT_DIR ?=
 TOP_ECO3_INPUTS = $(if $(TOP_ECO3_FLAT_DIR),$(TOP_ECO3_FLAT_DIR)/func_SS/budget_pins.tsv $(TOP_ECO3_FLAT_DIR)/func_FF/budget_pins.tsv) \
                   $(TOP_STAMPS)/eco2.sha256 $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/flow/top/eco.mk \
-                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl \
+                  $(TOP_ROOT)/flow/top/eco_clock_trim.tcl $(TOP_ROOT)/flow/top/eco_forwarded_clocks.tcl $(TOP_ROOT)/flow/top/eco_input_delays.tcl $(TOP_ROOT)/flow/top/eco_lanes.tcl $(TOP_ROOT)/flow/common/net_drivers.tcl $(TOP_ROOT)/flow/common/hold_reports.tcl $(TOP_ROOT)/flow/top/slice_budgets.tcl $(TOP_ROOT)/flow/top/port_reference.tcl \
                   $(TOP_ROOT)/flow/top/eco_capture_plan.tcl $(TOP_ROOT)/flow/top/eco_mode_session.tcl \
                   $(TOP_ROOT)/scripts/path_times.tcl $(TOP_ROOT)/scripts/slice_config.tcl \
                   $(if $(TOP_ECO3_SIGNOFF_DIR),$(addprefix $(TOP_ECO3_SIGNOFF_DIR)/,parasitics/SS.spef parasitics/FF.spef \
-                    timing/func/FF/effective.sdc $(foreach mode,func shift,$(foreach corner,SS TT FF,timing/$(mode)/$(corner)/hold.rpt))))
+                    timing/func/FF/effective.sdc $(foreach mode,func shift,$(foreach corner,SS TT FF,timing/$(mode)/$(corner)/hold.rpt timing/$(mode)/$(corner)/setup.rpt))))
+
+# The plan of a round with a sign-off run of its base: variant, sign-off
+# run. Threshold swaps for that run's setup misses and for its hold misses
+# with no slower data cell, each timed on the run's own sessions
+# (eco_capture_plan.tcl). The plan runs in the checkout, whose build folder
+# the sessions' scripts name.
+define top_eco_plan
+	rm -rf $(TOP_WORK)/eco_plans/$(1)
+	mkdir -p $(TOP_WORK)/eco_plans/$(1)
+	cd $(TOP_ROOT) && CVF_PLAN_SIGNOFF=$(abspath $(2)) CVF_PLAN_OUT=$(TOP_WORK)/eco_plans/$(1)/capture_swaps.txt \
+	  openroad -no_splash -no_init -threads 1 -exit $(TOP_ROOT)/flow/top/eco_capture_plan.tcl > $(TOP_WORK)/eco_plans/$(1)/plan.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/eco_plans/$(1)/plan.log; exit 1; }
+endef
 
 # One ECO round: variant, database to repair, further variables
 # The round writes its 5_route.odb, which the flow's final report and GDS
@@ -104,7 +118,8 @@ $(TOP_STAMPS)/eco2.sha256: $(TOP_STAMPS)/eco.done top-force
 	$(call top_hash,$(TOP_ECO2_INPUTS))
 
 $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.sha256
-	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR))) CVF_ECO_SWAPS_ONLY=$(TOP_ECO2_SWAPS_ONLY) $(if $(TOP_ECO2_FLAT_DIR),CVF_ECO_FLAT_DIR=$(abspath $(TOP_ECO2_FLAT_DIR))))
+	$(if $(TOP_ECO2_SIGNOFF_DIR),$(call top_eco_plan,eco2,$(TOP_ECO2_SIGNOFF_DIR)))
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),$(if $(TOP_ECO2_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO2_SIGNOFF_DIR)) CVF_ECO_SWAP_LIST=$(TOP_WORK)/eco_plans/eco2/capture_swaps.txt) CVF_ECO_SWAPS_ONLY=$(TOP_ECO2_SWAPS_ONLY) $(if $(TOP_ECO2_FLAT_DIR),CVF_ECO_FLAT_DIR=$(abspath $(TOP_ECO2_FLAT_DIR))))
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
@@ -114,16 +129,12 @@ top-eco2: $(TOP_STAMPS)/eco2.done
 $(TOP_STAMPS)/eco3.sha256: $(TOP_STAMPS)/eco2.done top-force
 	$(call top_hash,$(TOP_ECO3_INPUTS))
 
-# With a sign-off run, the capture-side swaps for hold misses whose data
-# path has no slower cell left, in any mode, are planned first on that
-# run's own sessions (eco_capture_plan.tcl)
+# With a sign-off run, the setup swaps and the capture-side swaps for hold
+# misses whose data path has no slower cell left, in any mode, are planned
+# first on that run's own sessions (eco_capture_plan.tcl)
 TOP_ECO3_PLAN := $(TOP_WORK)/eco_plans/eco3/capture_swaps.txt
 $(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.sha256
-	rm -rf $(dir $(TOP_ECO3_PLAN))
-	mkdir -p $(dir $(TOP_ECO3_PLAN))
-	$(if $(TOP_ECO3_SIGNOFF_DIR),CVF_PLAN_SIGNOFF=$(abspath $(TOP_ECO3_SIGNOFF_DIR)) CVF_PLAN_OUT=$(TOP_ECO3_PLAN) \
-	  openroad -no_splash -no_init -threads 1 -exit $(TOP_ROOT)/flow/top/eco_capture_plan.tcl > $(dir $(TOP_ECO3_PLAN))plan.log 2>&1 \
-	  || { tail -20 $(dir $(TOP_ECO3_PLAN))plan.log; exit 1; })
+	$(if $(TOP_ECO3_SIGNOFF_DIR),$(call top_eco_plan,eco3,$(TOP_ECO3_SIGNOFF_DIR)))
 	$(call top_eco_round,eco3,$(TOP_ECO2_RESULTS),$(if $(TOP_ECO3_SIGNOFF_DIR),CVF_ECO_SIGNOFF_DIR=$(abspath $(TOP_ECO3_SIGNOFF_DIR)) CVF_ECO_SWAP_LIST=$(TOP_ECO3_PLAN)) CVF_ECO_SWAPS_ONLY=1 CVF_ECO_TRIM_SLICES=0 $(if $(TOP_ECO3_FLAT_DIR),CVF_ECO_FLAT_DIR=$(abspath $(TOP_ECO3_FLAT_DIR))))
 	touch $@
 

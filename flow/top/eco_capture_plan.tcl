@@ -1,4 +1,5 @@
-# Capture-side swaps for hold misses that the routed ECO's session cannot time
+# Setup swaps, and capture-side swaps for hold misses, that the routed
+# ECO's session cannot time
 #
 # Run in openroad ahead of a round of threshold swaps (eco.mk). The ECO's
 # session reads the func constraints with both corners loaded. Sign-off
@@ -26,53 +27,92 @@
 # and corner that the run timed, and the script stops with an error where
 # it would lower any worst slack there under zero.
 #
+# Setup is planned the same way, and first. The ECO's session counts the
+# port groups' delays from the flow's one register for both corners, and on
+# the release build of 90115aa it read the setup of cur_valid to
+# u_refill_seq/cur_ready 41 ps better than sign-off did (+18.5 against
+# -22.7 ps at SS). For each endpoint that the sign-off run's setup reports
+# in func mode under CVF_PLAN_SETUP_TARGET_PS (10 ps), the cells of its
+# data path, slowest first, go one threshold faster at a time, each step
+# timed in that mode and corner's session and kept where it raises the
+# endpoint's slack, until the endpoint reaches the target. A faster cell
+# shortens hold paths through it as well: where the kept list would lower
+# a worst slack of any mode and corner under zero, the last setup swaps
+# are dropped one at a time until it does not. The script stops with an
+# error where an endpoint stays under zero.
+#
 # Writes CVF_PLAN_OUT: one line a swap, "instance master", with comments
-# that give the miss and the slacks. With no such miss the list is empty.
+# that give the misses and the slacks. With no such miss the list is empty.
 set signoff $::env(CVF_PLAN_SIGNOFF)
 set out $::env(CVF_PLAN_OUT)
 set work [file dirname $out]
 set session_script [file join [file dirname [info script]] eco_mode_session.tcl]
 set target_ps [expr {[info exists ::env(CVF_PLAN_TARGET_PS)] ? $::env(CVF_PLAN_TARGET_PS) : 1.0}]
+set setup_target_ps [expr {[info exists ::env(CVF_PLAN_SETUP_TARGET_PS)] ? $::env(CVF_PLAN_SETUP_TARGET_PS) : 10.0}]
 file mkdir $work
+
+# Sessions run in parallel, one thread each; each item of jobs is
+# {mode corner swaps endpoints}, and each result {worst_min worst_max
+# {endpoint {min max}} capture_list}, in the same order
+proc run_sessions {jobs} {
+  set commands {}
+  set logs {}
+  set index 0
+  foreach job $jobs {
+    lassign $job mode corner swaps endpoints
+    set list_file $::work/plan_swaps_$index.txt
+    set channel [open $list_file w]
+    foreach swap $swaps {
+      puts $channel $swap
+    }
+    close $channel
+    set log $::work/plan_${mode}_${corner}_$index.log
+    lappend logs $log
+    lappend commands "env CVF_PLAN_SESSION='$::signoff/timing/$mode/$corner' CVF_PLAN_SWAPS='$list_file' \
+      CVF_PLAN_ENDPOINTS='[join $endpoints " "]' openroad -no_splash -no_init -threads 1 -exit '$::session_script' > '$log' 2>&1 || echo \$? > '$log.failed' &"
+    file delete $log.failed
+    incr index
+  }
+  if {[catch {exec sh -c "[join $commands \n]\nwait"} message]} {
+    error "The plan's sessions stopped: $message"
+  }
+  set results {}
+  foreach job $jobs log $logs {
+    lassign $job mode corner swaps endpoints
+    if {[file exists $log.failed]} {
+      error "The $mode $corner session stopped ($log)."
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set worst [dict create]
+    set slacks [dict create]
+    set capture {}
+    foreach line [split $text \n] {
+      if {[regexp {^WORST (min|max) (-?[0-9.]+)$} $line -> side value]} {
+        dict set worst $side $value
+      } elseif {[regexp {^SLACK (min|max) (\S+) (\S+)$} $line -> side value name]} {
+        dict set slacks $name $side $value
+      } elseif {[regexp {^CAPTURE (\S+) (\S+)$} $line -> name master]} {
+        lappend capture [list $name $master]
+      }
+    }
+    if {![dict exists $worst min] || ![dict exists $worst max]} {
+      error "The $mode $corner session ($log) gave no worst slack."
+    }
+    foreach name $endpoints {
+      if {![dict exists $slacks $name min] || ![dict exists $slacks $name max]} {
+        error "The $mode $corner session ($log) gave no slack at $name."
+      }
+    }
+    lappend results [list [dict get $worst min] [dict get $worst max] $slacks $capture]
+  }
+  return $results
+}
 
 # One session; returns {worst_min worst_max {endpoint {min max}} capture_list}
 proc run_session {mode corner swaps endpoints} {
-  set list_file $::work/plan_swaps.txt
-  set channel [open $list_file w]
-  foreach swap $swaps {
-    puts $channel $swap
-  }
-  close $channel
-  set log $::work/plan_${mode}_${corner}.log
-  set env_vars [list CVF_PLAN_SESSION=$::signoff/timing/$mode/$corner CVF_PLAN_SWAPS=$list_file \
-                  CVF_PLAN_ENDPOINTS=[join $endpoints " "]]
-  if {[catch {exec env {*}$env_vars openroad -no_splash -no_init -threads 1 -exit $::session_script >& $log} message]} {
-    error "The $mode $corner session stopped ($log): $message"
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set worst [dict create]
-  set slacks [dict create]
-  set capture {}
-  foreach line [split $text \n] {
-    if {[regexp {^WORST (min|max) (-?[0-9.]+)$} $line -> side value]} {
-      dict set worst $side $value
-    } elseif {[regexp {^SLACK (min|max) (\S+) (\S+)$} $line -> side value name]} {
-      dict set slacks $name $side $value
-    } elseif {[regexp {^CAPTURE (\S+) (\S+)$} $line -> name master]} {
-      lappend capture [list $name $master]
-    }
-  }
-  if {![dict exists $worst min] || ![dict exists $worst max]} {
-    error "The $mode $corner session ($log) gave no worst slack."
-  }
-  foreach name $endpoints {
-    if {![dict exists $slacks $name min]} {
-      error "The $mode $corner session ($log) gave no slack at $name."
-    }
-  }
-  return [list [dict get $worst min] [dict get $worst max] $slacks $capture]
+  return [lindex [run_sessions [list [list $mode $corner $swaps $endpoints]]] 0]
 }
 
 proc faster {master} {
@@ -85,8 +125,117 @@ proc faster {master} {
   return ""
 }
 
-# The misses, from the hold reports of every mode
+# Setup: the endpoints under the target in func, worst first, from the
+# setup reports of every corner
 source [file join [file dirname [info script]] .. common hold_reports.tcl]
+set setup_ends [dict create]
+foreach item [signoff_report_paths $signoff setup.rpt {shift}] {
+  lassign $item mode corner slack_ps endpoint data_pins masters report delays
+  if {$slack_ps >= $setup_target_ps} continue
+  if {[dict exists $setup_ends $endpoint] && [lindex [dict get $setup_ends $endpoint] 2] <= $slack_ps} continue
+  # The data path's cells with a faster threshold left, slowest first
+  set cells {}
+  foreach pin [lrange $data_pins 0 end-1] master [lrange $masters 0 end-1] delay [lrange $delays 0 end-1] {
+    set split [string last / $pin]
+    if {$split <= 0 || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+    if {[faster $master] eq ""} continue
+    lappend cells [list [string range $pin 0 [expr {$split - 1}]] $master $delay]
+  }
+  dict set setup_ends $endpoint [list $mode $corner $slack_ps [lsort -real -decreasing -index 2 $cells]]
+}
+set swaps {}
+set setup_steps {}
+set setup_misses {}
+foreach endpoint [dict keys $setup_ends] {
+  lassign [dict get $setup_ends $endpoint] mode corner slack_ps cells
+  lappend setup_misses [list $mode $corner $endpoint $slack_ps]
+  puts [format "Plan: %s %s %s sets up %.1f ps in sign-off" $mode $corner $endpoint $slack_ps]
+  set now [dict get [lindex [run_session $mode $corner $swaps [list $endpoint]] 2] $endpoint max]
+  puts "Plan: the session reads $now ps there"
+  foreach cell $cells {
+    lassign $cell name master delay
+    # An earlier endpoint's step may have made it faster already
+    foreach swap $swaps {
+      if {[lindex $swap 0] eq $name} {
+        set master [lindex $swap 1]
+      }
+    }
+    while {$now < $setup_target_ps} {
+      set next [faster $master]
+      if {$next eq ""} break
+      set trial [concat [lsearch -all -inline -not -index 0 $swaps $name] [list [list $name $next]]]
+      set after [dict get [lindex [run_session $mode $corner $trial [list $endpoint]] 2] $endpoint max]
+      puts "Plan: $name ([format %.1f $delay] ps) from $master to $next: $now to $after ps"
+      if {$after <= $now + 0.2} break
+      set swaps $trial
+      lappend setup_steps [list $name $master]
+      set now $after
+      set master $next
+    }
+    if {$now >= $setup_target_ps} break
+  }
+  puts "Plan: $endpoint sets up $now ps in the session after the swaps"
+}
+
+# A faster cell also shortens the hold paths through it: every mode and
+# corner is timed with the setup swaps, and the last are dropped until no
+# worst slack falls under zero where it was not under zero before
+set sessions {}
+foreach session [lsort [glob -type d $signoff/timing/*/*]] {
+  lappend sessions [list [file tail [file dirname $session]] [file tail $session]]
+}
+proc lowered {swaps} {
+  if {![info exists ::base_results]} {
+    set jobs {}
+    foreach session $::sessions {
+      lappend jobs [list {*}$session {} {}]
+    }
+    set ::base_results [run_sessions $jobs]
+  }
+  set jobs {}
+  foreach session $::sessions {
+    lappend jobs [list {*}$session $swaps {}]
+  }
+  set problems {}
+  foreach session $::sessions base [lrange $::base_results 0 end] result [run_sessions $jobs] {
+    lassign $base base_min base_max
+    lassign $result new_min new_max
+    puts "Plan: [join $session { }] worst hold $base_min to $new_min ps, setup $base_max to $new_max ps"
+    if {($new_min < 0 && $new_min < $base_min) || ($new_max < 0 && $new_max < $base_max)} {
+      lappend problems [join $session " "]
+    }
+  }
+  return $problems
+}
+# Each step is {instance master before it}; a cell swapped twice goes
+# back one step
+while {[llength $setup_steps] && [llength [set problems [lowered $swaps]]]} {
+  lassign [lindex $setup_steps end] name before
+  set setup_steps [lrange $setup_steps 0 end-1]
+  puts "Plan: the setup swaps lower a worst slack under zero in [join $problems {, }]; $name goes back to $before"
+  set swaps [lsearch -all -inline -not -index 0 $swaps $name]
+  if {[lsearch -index 0 $setup_steps $name] >= 0} {
+    lappend swaps [list $name $before]
+  }
+}
+set setup_left {}
+if {[llength $setup_misses]} {
+  set jobs {}
+  foreach miss $setup_misses {
+    lassign $miss mode corner endpoint
+    lappend jobs [list $mode $corner $swaps [list $endpoint]]
+  }
+  foreach miss $setup_misses result [run_sessions $jobs] {
+    lassign $miss mode corner endpoint slack_ps
+    set after [dict get [lindex $result 2] $endpoint max]
+    puts [format "Plan: %s %s %s sets up %.1f ps in sign-off, %s ps with the swaps" $mode $corner $endpoint $slack_ps $after]
+    if {$after < 0} {
+      lappend setup_left "$endpoint ($after ps)"
+    }
+  }
+}
+
+# The hold misses, from the hold reports of every mode
 set misses {}
 foreach item [other_mode_hold_paths $signoff {}] {
   lassign $item mode corner slack_ps endpoint data_pins masters
@@ -104,7 +253,6 @@ foreach item [other_mode_hold_paths $signoff {}] {
   lappend misses [list $mode $corner $endpoint $slack_ps]
 }
 
-set swaps {}
 foreach miss $misses {
   lassign $miss mode corner endpoint slack_ps
   puts [format "Plan: %s %s %s holds %.1f ps with no slower cell on its path" $mode $corner $endpoint $slack_ps]
@@ -132,23 +280,17 @@ foreach miss $misses {
   }
 }
 
-# Every mode and corner with the list
+# Every mode and corner with the whole list
 set problems {}
 if {[llength $swaps]} {
-  foreach session [lsort [glob -type d $signoff/timing/*/*]] {
-    set corner [file tail $session]
-    set mode [file tail [file dirname $session]]
-    lassign [run_session $mode $corner {} {}] base_min base_max
-    lassign [run_session $mode $corner $swaps {}] new_min new_max
-    puts "Plan: $mode $corner worst hold $base_min to $new_min ps, setup $base_max to $new_max ps"
-    if {($new_min < 0 && $new_min < $base_min) || ($new_max < 0 && $new_max < $base_max)} {
-      lappend problems "$mode $corner"
-    }
-  }
+  set problems [lowered $swaps]
 }
 set channel [open $out w]
-puts $channel "# Capture-side threshold swaps for hold misses with no slower data cell"
+puts $channel "# Threshold swaps for setup misses, and capture-side swaps for hold misses with no slower data cell"
 puts $channel "# Written by flow/top/eco_capture_plan.tcl from [file normalize $signoff]"
+foreach miss $setup_misses {
+  puts $channel "# setup miss: $miss"
+}
 foreach miss $misses {
   puts $channel "# miss: $miss"
 }
@@ -157,6 +299,9 @@ foreach swap $swaps {
 }
 close $channel
 if {[llength $problems]} {
-  error "The capture-side swaps lower a worst slack under zero in: [join $problems {, }]"
+  error "The planned swaps lower a worst slack under zero in: [join $problems {, }]"
+}
+if {[llength $setup_left]} {
+  error "The setup swaps leave endpoints under zero: [join $setup_left {, }]"
 }
 puts "Plan: [llength $swaps] swaps written to $out"

@@ -215,3 +215,6 @@ for {set swap 0} {$swap < 8 && [dict size $arrivals]} {incr swap} {
 
 # Then the forwarded clocks' lead, with a flat run of the base database
 source [file join [file dirname [info script]] eco_forwarded_clocks.tcl]
+
+# Then the input ports' delays as sign-off counts them
+source [file join [file dirname [info script]] eco_input_delays.tcl]
