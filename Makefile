@@ -22,7 +22,7 @@ TOP_SIGNOFF_RESULTS := build/top/results/asap7/cvf_top/eco3
 -include tests/scan/scan.mk
 -include tests/exceptions/exceptions.mk
 
-.PHONY: help ci function-top function-slice early-slice early-top xcheck unit signoff signoff-slice signoff-top
+.PHONY: help ci function-top function-slice early-slice early-top xcheck unit signoff signoff-slice signoff-top top-rounds
 
 help:
 	@echo "make ci        lock, design and bench at both levels, slice to placement, early checks"
@@ -31,6 +31,7 @@ help:
 	@echo "make xcheck    four-state reset run"
 	@echo "make signoff   every level from a clean build to GDS, the sign-off runs, the own checks and the views"
 	@echo "make views     hand-off views of both levels and the PLL, with their manifest, in build/views"
+	@echo "make top-rounds  the top's ECO rounds and sign-off run, from the routed top and the slice's sign-off run"
 
 # Sign-off groups that need only the sources
 # Mutants and coverage are drawn over the whole RTL at the top, whose bench
@@ -98,6 +99,12 @@ signoff-top: signoff-slice
 	$(MAKE) top-place
 	$(MAKE) top-final top-check-floorplan top-check-bumps
 	$(SIGNOFF) run signoff/cvf_top.toml -D top_variant=base --only parasitics -j 2 --out build/signoff/cvf_top.base_parasitics
+	$(MAKE) top-rounds
+
+# The top's ECO rounds and its whole sign-off run, from the routed top, the
+# base parasitics and the slice's sign-off run as they stand; each round's
+# stamp skips it while its inputs are unchanged
+top-rounds:
 	$(MAKE) top-eco $(TOP_ROUND1)
 	$(call PARTIAL_ROUND,eco)
 	$(call FLAT_ROUND,eco)
