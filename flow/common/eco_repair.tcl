@@ -356,12 +356,8 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
       puts [format "ECO input: setup %.2f ps in this session, which a round of swaps alone does not repair" $setup_ps]
     }
   }
-  # Setup misses are mended only by the faster thresholds that the level's
-  # plan found on sign-off's own sessions (CVF_ECO_SWAP_LIST), which the
-  # sign-off run of this round then judges
-  set planned [expr {[info exists ::env(CVF_ECO_SWAP_LIST)] && $::env(CVF_ECO_SWAP_LIST) ne ""}]
-  if {([llength $setup_misses] && !$planned) || $electrical > 0} {
-    utl::error FLW 979 "A round of threshold swaps alone repairs no slew or capacitance violation, and setup only by a plan on sign-off's sessions."
+  if {[llength $setup_misses] || $electrical > 0} {
+    utl::error FLW 979 "A round of threshold swaps alone repairs no setup, slew or capacitance violation."
   }
   set slower {SL L L R}
   source [file join [file dirname [info script]] net_drivers.tcl]
@@ -405,14 +401,9 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
     puts "Threshold swap: [$inst getName] from $master to $target"
     return $master
   }
-  # Setup at slow of the worst path through a cell's outputs, and its
-  # endpoint: on the release build of 90115aa a port buffer slowed for hold
-  # at line_valid[0] also fed u_refill_seq/cur_ready, whose setup sign-off
-  # then failed
-  proc setup_through {name} {
-    set path [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
-                -path_delay max -scenes slow]
-    return [expr {$path eq "" ? {1e9 none} : [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]}]
+  proc port_setup_ps {port} {
+    set path [find_timing_paths -to [get_ports $port] -path_delay max -scenes slow]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
   }
   set offset_cache [dict create]
   foreach port [dict keys $references] {
@@ -444,10 +435,9 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
       while {[output_hold_ps $port] < $hold_margin_ps} {
         set before [swap_slower $inst]
         if {$before eq ""} break
-        lassign [setup_through [$inst getName]] late late_end
-        if {$late < $hold_margin_ps} {
+        if {[port_setup_ps $port] < $hold_margin_ps} {
           replace_cell [get_cells [$inst getName]] $before
-          puts "Threshold swap: [$inst getName] back to $before, setup through it ($late_end)"
+          puts "Threshold swap: [$inst getName] back to $before, setup of $port"
           break
         }
         incr swaps
@@ -523,10 +513,10 @@ if {[info exists ::env(CVF_ECO_SWAPS_ONLY)] && $::env(CVF_ECO_SWAPS_ONLY)} {
         if {$now >= $hold_margin_ps} break
         set before [swap_slower $inst]
         if {$before eq ""} break
-        lassign [setup_through $name] late late_end
-        if {$late < $hold_margin_ps} {
+        set late [find_timing_paths -to $endpoint -path_delay max -scenes slow]
+        if {$late ne "" && [get_property $late slack] < $hold_margin_ps} {
           replace_cell [get_cells $name] $before
-          puts "Threshold swap: $name back to $before, setup through it ($late_end)"
+          puts "Threshold swap: $name back to $before, setup of $end_name"
           break
         }
         incr swaps

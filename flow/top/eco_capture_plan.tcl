@@ -27,13 +27,14 @@
 # and corner that the run timed, and the script stops with an error where
 # it would lower any worst slack there under zero.
 #
-# Setup is planned the same way, and first. The ECO's session counts the
-# port groups' delays from the flow's one register for both corners, and on
-# the release build of 90115aa it read the setup of cur_valid to
+# Setup is planned the same way, and first: on the release build of
+# 90115aa the ECO's session read the setup of cur_valid to
 # u_refill_seq/cur_ready 41 ps better than sign-off did (+18.5 against
-# -22.7 ps at SS). For each endpoint that the sign-off run's setup reports
-# in func mode under CVF_PLAN_SETUP_TARGET_PS (10 ps), the cells of its
-# data path, slowest first, go one threshold faster at a time, each step
+# -22.7 ps at SS), because it counted the west inputs' delays from another
+# register than sign-off's helper takes. For each endpoint whose worst path
+# sets up under CVF_PLAN_SETUP_TARGET_PS (10 ps) in a func session of the
+# sign-off run (each corner's, as eco_mode_session.tcl lists them), the
+# cells of that path, slowest first, go one threshold faster at a time, each step
 # timed in that mode and corner's session and kept where it raises the
 # endpoint's slack, until the endpoint reaches the target. A faster cell
 # shortens hold paths through it as well: where the kept list would lower
@@ -52,14 +53,16 @@ set setup_target_ps [expr {[info exists ::env(CVF_PLAN_SETUP_TARGET_PS)] ? $::en
 file mkdir $work
 
 # Sessions run in parallel, one thread each; each item of jobs is
-# {mode corner swaps endpoints}, and each result {worst_min worst_max
-# {endpoint {min max}} capture_list}, in the same order
+# {mode corner swaps endpoints ?setup_below_ps?}, and each result
+# {worst_min worst_max {endpoint {min max}} capture_list {endpoint {slack
+# cells}}}, in the same order, where cells are {instance master delay_ps}
+# along the endpoint's worst setup path (with setup_below_ps only)
 proc run_sessions {jobs} {
   set commands {}
   set logs {}
   set index 0
   foreach job $jobs {
-    lassign $job mode corner swaps endpoints
+    lassign $job mode corner swaps endpoints setup_below
     set list_file $::work/plan_swaps_$index.txt
     set channel [open $list_file w]
     foreach swap $swaps {
@@ -69,7 +72,7 @@ proc run_sessions {jobs} {
     set log $::work/plan_${mode}_${corner}_$index.log
     lappend logs $log
     lappend commands "env CVF_PLAN_SESSION='$::signoff/timing/$mode/$corner' CVF_PLAN_SWAPS='$list_file' \
-      CVF_PLAN_ENDPOINTS='[join $endpoints " "]' openroad -no_splash -no_init -threads 1 -exit '$::session_script' > '$log' 2>&1 || echo \$? > '$log.failed' &"
+      CVF_PLAN_SETUP_BELOW='$setup_below' CVF_PLAN_ENDPOINTS='[join $endpoints " "]' openroad -no_splash -no_init -threads 1 -exit '$::session_script' > '$log' 2>&1 || echo \$? > '$log.failed' &"
     file delete $log.failed
     incr index
   }
@@ -88,6 +91,7 @@ proc run_sessions {jobs} {
     set worst [dict create]
     set slacks [dict create]
     set capture {}
+    set setup [dict create]
     foreach line [split $text \n] {
       if {[regexp {^WORST (min|max) (-?[0-9.]+)$} $line -> side value]} {
         dict set worst $side $value
@@ -95,6 +99,16 @@ proc run_sessions {jobs} {
         dict set slacks $name $side $value
       } elseif {[regexp {^CAPTURE (\S+) (\S+)$} $line -> name master]} {
         lappend capture [list $name $master]
+      } elseif {[regexp {^SETUP_END (-?[0-9.]+) (\S+)$} $line -> value name]} {
+        dict set setup $name [list $value {}]
+      } elseif {[regexp {^SETUP_CELL (\S+) (\S+) (\S+) (-?[0-9.]+)$} $line -> name cell master delay]} {
+        if {![dict exists $setup $name]} {
+          error "The $mode $corner session ($log) lists a cell of $name before its slack."
+        }
+        dict set setup $name [list [lindex [dict get $setup $name] 0] \
+          [concat [lindex [dict get $setup $name] 1] [list [list $cell $master $delay]]]]
+      } elseif {[string match SETUP_* $line]} {
+        error "Unparsed line in $log: '$line'"
       }
     }
     if {![dict exists $worst min] || ![dict exists $worst max]} {
@@ -105,7 +119,7 @@ proc run_sessions {jobs} {
         error "The $mode $corner session ($log) gave no slack at $name."
       }
     }
-    lappend results [list [dict get $worst min] [dict get $worst max] $slacks $capture]
+    lappend results [list [dict get $worst min] [dict get $worst max] $slacks $capture $setup]
   }
   return $results
 }
@@ -125,23 +139,30 @@ proc faster {master} {
   return ""
 }
 
-# Setup: the endpoints under the target in func, worst first, from the
-# setup reports of every corner
-source [file join [file dirname [info script]] .. common hold_reports.tcl]
+# Setup: the endpoints under the target in each func session, each with
+# its worst corner's path
+set setup_jobs {}
+foreach session [lsort [glob -nocomplain -type d $signoff/timing/func/*]] {
+  lappend setup_jobs [list func [file tail $session] {} {} $setup_target_ps]
+}
+if {![llength $setup_jobs]} {
+  error "No func sessions in $signoff/timing."
+}
 set setup_ends [dict create]
-foreach item [signoff_report_paths $signoff setup.rpt {shift}] {
-  lassign $item mode corner slack_ps endpoint data_pins masters report delays
-  if {$slack_ps >= $setup_target_ps} continue
-  if {[dict exists $setup_ends $endpoint] && [lindex [dict get $setup_ends $endpoint] 2] <= $slack_ps} continue
-  # The data path's cells with a faster threshold left, slowest first
-  set cells {}
-  foreach pin [lrange $data_pins 0 end-1] master [lrange $masters 0 end-1] delay [lrange $delays 0 end-1] {
-    set split [string last / $pin]
-    if {$split <= 0 || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
-    if {[faster $master] eq ""} continue
-    lappend cells [list [string range $pin 0 [expr {$split - 1}]] $master $delay]
+foreach job $setup_jobs result [run_sessions $setup_jobs] {
+  lassign $job mode corner
+  dict for {endpoint found} [lindex $result 4] {
+    lassign $found slack_ps path_cells
+    if {[dict exists $setup_ends $endpoint] && [lindex [dict get $setup_ends $endpoint] 2] <= $slack_ps} continue
+    # The path's cells with a faster threshold left, slowest first
+    set cells {}
+    foreach cell $path_cells {
+      if {[faster [lindex $cell 1]] ne ""} {
+        lappend cells $cell
+      }
+    }
+    dict set setup_ends $endpoint [list $mode $corner $slack_ps [lsort -real -decreasing -index 2 $cells]]
   }
-  dict set setup_ends $endpoint [list $mode $corner $slack_ps [lsort -real -decreasing -index 2 $cells]]
 }
 set swaps {}
 set setup_steps {}
@@ -149,9 +170,13 @@ set setup_misses {}
 foreach endpoint [dict keys $setup_ends] {
   lassign [dict get $setup_ends $endpoint] mode corner slack_ps cells
   lappend setup_misses [list $mode $corner $endpoint $slack_ps]
-  puts [format "Plan: %s %s %s sets up %.1f ps in sign-off" $mode $corner $endpoint $slack_ps]
-  set now [dict get [lindex [run_session $mode $corner $swaps [list $endpoint]] 2] $endpoint max]
-  puts "Plan: the session reads $now ps there"
+  puts [format "Plan: %s %s %s sets up %.1f ps in its session" $mode $corner $endpoint $slack_ps]
+  set now $slack_ps
+  if {[llength $swaps]} {
+    # An earlier endpoint's swaps may have moved it
+    set now [dict get [lindex [run_session $mode $corner $swaps [list $endpoint]] 2] $endpoint max]
+    puts "Plan: the session reads $now ps there with the swaps so far"
+  }
   foreach cell $cells {
     lassign $cell name master delay
     # An earlier endpoint's step may have made it faster already
@@ -228,7 +253,7 @@ if {[llength $setup_misses]} {
   foreach miss $setup_misses result [run_sessions $jobs] {
     lassign $miss mode corner endpoint slack_ps
     set after [dict get [lindex $result 2] $endpoint max]
-    puts [format "Plan: %s %s %s sets up %.1f ps in sign-off, %s ps with the swaps" $mode $corner $endpoint $slack_ps $after]
+    puts [format "Plan: %s %s %s sets up %.1f ps in its session, %s ps with the swaps" $mode $corner $endpoint $slack_ps $after]
     if {$after < 0} {
       lappend setup_left "$endpoint ($after ps)"
     }
@@ -236,10 +261,16 @@ if {[llength $setup_misses]} {
 }
 
 # The hold misses, from the hold reports of every mode
+source [file join [file dirname [info script]] .. common hold_reports.tcl]
 set misses {}
 foreach item [other_mode_hold_paths $signoff {}] {
   lassign $item mode corner slack_ps endpoint data_pins masters
   if {$slack_ps >= 0} continue
+  # An output's hold is the ECO's, by the cells from the port back
+  if {[string first / $endpoint] < 0} {
+    puts "Plan: $mode $corner output $endpoint holds [format %.1f $slack_ps] ps, for the ECO"
+    continue
+  }
   set slower_left 0
   foreach master [lrange $masters 0 end-1] {
     if {[regexp {_ASAP7_75t_(SL|L)$} $master] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {

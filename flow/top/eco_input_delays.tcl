@@ -90,4 +90,26 @@ foreach group [dict keys $::port_reference::groups] {
 }
 puts "Input delays set again as sign-off counts them: $input_delay_lines"
 puts [format "Worst slack with them: setup %.1f ps at slow, hold %.1f ps at fast" \
-  [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# The slices' lane margins (slice_budgets.tcl) add to each arrival the
+# offset from the flow's register to its group's mean. The input delays now
+# carry the part of it up to sign-off's register, so from here on the
+# margins add only the rest: on the release build of 90115aa a round that
+# added the whole offset as well counted up to 36 ps twice on the west
+# lanes and made 568 lane swaps for it.
+rename reference_offsets reference_offsets_flow
+proc reference_offsets {} {
+  set offsets [reference_offsets_flow]
+  dict for {group scenes} $::group_offsets {
+    dict for {scene applied} $scenes {
+      dict set offsets $group $scene [expr {[dict get $offsets $group $scene] - $applied}]
+    }
+  }
+  return $offsets
+}
+dict for {group scenes} [reference_offsets] {
+  dict for {scene offset} $scenes {
+    puts [format "Lane margins of the %s ports at %s now add %+.1f ps" $group $scene $offset]
+  }
+}

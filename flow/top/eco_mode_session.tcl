@@ -13,6 +13,13 @@
 #   CAPTURE <instance> <master>      the endpoint's register, then the
 #                                    buffers that clock it (clock gates
 #                                    passed through), nearest first
+# and, where CVF_PLAN_SETUP_BELOW (ps) is set, for the worst max path of
+# each endpoint under it (up to 200 endpoints):
+#   SETUP_END <ps> <endpoint>        its slack
+#   SETUP_CELL <endpoint> <instance> <master> <ps>
+#                                    each combinational cell of its data
+#                                    path and the delay to its output
+# An endpoint is a pin or, for an output, the port's name.
 # It judges nothing: the swaps go into the routed ECO, and the sign-off
 # run of its database judges them.
 set dir $::env(CVF_PLAN_SESSION)
@@ -78,18 +85,44 @@ foreach file $::so::sdc {
 foreach side {min max} {
   puts [format "WORST %s %.3f" $side [expr {[sta::worst_slack_cmd $side] * 1e12}]]
 }
+# The liberty files' time unit is the picosecond
+if {[info exists ::env(CVF_PLAN_SETUP_BELOW)] && $::env(CVF_PLAN_SETUP_BELOW) ne ""} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::env(CVF_PLAN_SETUP_BELOW) -sort_by_slack] {
+    set end_pin [get_property $path endpoint]
+    set end_name [get_full_name $end_pin]
+    puts [format "SETUP_END %.3f %s" [get_property $path slack] $end_name]
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+          puts [format "SETUP_CELL %s %s %s %.3f" $end_name [get_full_name $cell] $master [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+  }
+}
 source [file join [file dirname [info script]] .. common net_drivers.tcl]
 foreach name [split $::env(CVF_PLAN_ENDPOINTS) " "] {
   if {$name eq ""} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    puts stderr "No pin $name"
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts stderr "No pin or port $name"
     exit 1
   }
   foreach side {min max} {
     set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
     puts [format "SLACK %s %s %s" $side [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}] $name]
   }
+  if {[string first / $name] < 0} continue
   set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   puts "CAPTURE [$register getName] [[$register getMaster] getName]"
   set clock_pin [get_pins -quiet "[$register getName]/CLK"]
