@@ -117,6 +117,7 @@ define flat_run
 	for session in $(2); do \
 	  out=$(1)/$${session%%:*}_$${session##*:}; head -n 1 $$out/summary.txt 2>/dev/null || echo "FIGURE flat_timing $$session result=FAIL (no summary)"; \
 	  grep '^BUDGETS' $$out/budgets.rpt 2>/dev/null; \
+	  grep '^PORTS' $$out/summary.txt 2>/dev/null; \
 	  grep '^FIGURE clock_lead' $$out/summary.txt 2>/dev/null; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; \

@@ -29,7 +29,7 @@ proc ps {seconds} {
 
 # Write the summary and leave with the verdict
 proc finish {} {
-  global corner mode out problems notes estimate figures lead_lines
+  global corner mode out problems notes estimate figures lead_lines port_lines
   set result [expr {[llength $problems] ? "FAIL" : ($estimate ? "ESTIMATE" : "PASS")}]
   if {$estimate && $result eq "FAIL"} {
     set result "FAIL-ESTIMATE"
@@ -41,7 +41,7 @@ proc finish {} {
   append line " result=$result"
   set report [open $out/summary.txt w]
   puts $report $line
-  foreach text $lead_lines {
+  foreach text [concat $port_lines $lead_lines] {
     puts $report $text
   }
   foreach text $problems {
@@ -56,7 +56,7 @@ proc finish {} {
   close $report
   progress "done in [expr {[clock seconds] - $::started}] s"
   puts $line
-  foreach text $lead_lines {
+  foreach text [concat $port_lines $lead_lines] {
     puts $text
   }
   if {$estimate} {
@@ -68,6 +68,7 @@ proc finish {} {
 set estimate 0
 set figures {}
 set lead_lines {}
+set port_lines {}
 
 # Check the inputs
 set libraries $::env(FLAT_LIBS)
@@ -462,6 +463,66 @@ if {$mode eq "func"} {
   source [file join [file dirname [info script]] budgets.tcl]
 } else {
   note "slice port budgets are checked in func only"
+}
+
+# The data port groups against the mean arrival at their port registers
+# The constraints can refer a port's delay to a pin only, so they take the
+# register nearest the group's mean (port_reference.tcl). Each group's worst
+# port slack is read here and moved by that register's distance r from the
+# mean (its arrival minus the mean): inputs by +r for setup and -r for hold,
+# outputs by -r for setup and +r for hold. A group under zero so fails, as
+# the interface specification counts every delay from that mean (Port
+# timing).
+if {$mode eq "func"} {
+  if {![namespace exists ::port_reference] || ![array size ::port_reference::chosen]} {
+    problem "the constraints name no port group reference"
+  }
+  set port_worst ""
+  foreach group [lsort [array names ::port_reference::chosen]] {
+    set pin $::port_reference::chosen($group)
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set means [::port_reference::group_means clk_fuse $group]
+    if {![dict exists $found clk_fuse] || [llength $means] != 2} {
+      problem "no arrival of clk_fuse at the $group ports' reference or its registers"
+      continue
+    }
+    if {[info exists ::env(FLAT_PORT_OFFSET_PS)]} {
+      # A made-up distance, to see the check fail
+      set offset [expr {$::env(FLAT_PORT_OFFSET_PS) * 1e-12}]
+      note "the $group reference is taken $::env(FLAT_PORT_OFFSET_PS) ps from its mean (FLAT_PORT_OFFSET_PS)"
+    } else {
+      set offset [expr {[lindex [dict get $found clk_fuse] 1] - [lindex $means 1]}]
+    }
+    set sides [dict get $::port_reference::groups $group]
+    foreach {direction key} {input inputs output outputs} {
+      if {![llength [dict get $sides $key]]} continue
+      set ports [get_ports -quiet -filter "direction == $direction" [dict get $sides $key]]
+      if {![llength $ports]} {
+        problem "no $direction port of the $group group ([dict get $sides $key])"
+        continue
+      }
+      set where [expr {$direction eq "input" ? "-from" : "-to"}]
+      set path [lindex [find_timing_paths $where $ports -path_delay $side] 0]
+      if {$path eq ""} {
+        problem "no timed $check path through the $group group's $key"
+        continue
+      }
+      set sign [expr {($direction eq "input") == ($side eq "max") ? 1 : -1}]
+      set slack [$path slack]
+      set from_mean [expr {$slack + $sign * $offset}]
+      set line [format "PORTS group=%s ports=%s check=%s sdc_ps=%s reference_from_mean_ps=%s from_mean_ps=%s at=%s" \
+        $group $key $check [ps $slack] [ps $offset] [ps $from_mean] [get_full_name [$path pin]]]
+      progress $line
+      lappend port_lines $line
+      if {$port_worst eq "" || $from_mean < $port_worst} {
+        set port_worst $from_mean
+      }
+      if {$from_mean < 0} {
+        problem "the $group group's $key miss $check by [ps $from_mean] ps counted from their port registers' mean"
+      }
+    }
+  }
+  lappend figures port_${check}_from_mean_ps [expr {$port_worst eq "" ? "none" : [ps $port_worst]}]
 }
 
 # Measure the lead of the forwarded clocks
