@@ -414,6 +414,23 @@ while {[llength $queue]} {
   while {[gets $channel line] >= 0} {
     incr number
     if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+      # A file named by a variable of the same file, as cvf_top.sdc names
+      # port_reference.tcl: the .tcl name in that variable's first 'set',
+      # beside the file
+      if {[regexp {^\$\{?(\w+)\}?$} $sourced -> variable]} {
+        set resolved ""
+        foreach candidate [split [exec cat $file] \n] {
+          if {[regexp "^\\s*set\\s+$variable\\s.*\[^A-Za-z0-9_.-\](\[A-Za-z0-9_.-\]+\\.tcl)" $candidate -> name]} {
+            set resolved [file join [file dirname $file] $name]
+            break
+          }
+        }
+        if {$resolved eq "" || ![file exists $resolved]} {
+          fail "cannot resolve 'source $sourced' in $file"
+          continue
+        }
+        set sourced $resolved
+      }
       lappend queue $sourced
     }
     if {[regexp {^\s*#} $line] || ![regexp {set_max_transition} $line]} continue
