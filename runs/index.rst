@@ -744,6 +744,29 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0
      - 0 (router)
      - -
+   * - release build, first swap round at a4db9ab
+     - round with the input delays as sign-off counts them: 10 swaps;
+       partial sign-off run 30 of 30 slack items; second round stopped
+       (lane margins counted the west offset twice)
+     - top
+     - +3.07 (sign-off, SS)
+     - 0
+     - +1.19 (sign-off, func FF)
+     - -
+     - -
+     - -
+   * - release build, ``make top-rounds`` at 744ca21
+     - three swap rounds (13, 9 and 3 changes), partial sign-off and flat
+       runs between them, whole sign-off run: ``SIGNOFF FAIL cvf_top``,
+       26 passed; clocks (slew at TT), sdc (west input delays, pending),
+       record failed; ir open. Flat timing passes
+     - top
+     - +17.98 (sign-off, SS)
+     - 0
+     - +1.19 (sign-off, func FF)
+     - 0
+     - 0 (sign-off routing, DRC)
+     - 2,631.9
    * - lane pads trial on the release build's placement (``build/top8``)
      - global route
      - top

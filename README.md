@@ -9,45 +9,30 @@ and eight hardened copies of `cvf_slice`, each owning 8 disparity planes in
 eight `fakeram_256x64` SRAMs. Two forwarded clocks, `clk_out_west` and
 `clk_out_east`, carry the fusion clock to the neighbours on the data ports.
 
-![Routed top of rebuild 6 after its three swap rounds: eight slices, the band with the PLL in the middle](runs/top_routed.png)
+![Routed top of the release build after its three swap rounds: eight slices, the band with the PLL in the middle](runs/top_routed.png)
 
-The design is **not signed off**: only `SIGNOFF PASS` counts, and the
-top's sign-off run is open on one pending row. The slice gives
-`SIGNOFF PASS cvf_slice` (*Slice sign-off run 5*,
-`build/signoff/cvf_slice.run5`: setup +7.9 ps, hold +4.6 ps, 53.3 mW), on
-slice route 6 with its history lanes budgeted at 604 ps. The top, *Top
-rebuild 6* on that slice (flow of commit c9a31d0 with the global route
-fix of e1525e2; swap rounds by the flows of 34c6a40, 7ecbc13 and ad4ab6a),
-routed with no violation and was repaired by three rounds of threshold
-swaps alone. Its sign-off run gives `SIGNOFF OPEN cvf_top (not signed
-off): 28 passed; open: ir` (`build/signoff/cvf_top.rebuild6_eco3`,
-configuration of ad4ab6a): every check passes but `ir`, whose pending row
-records that the tool feeds each slice's current in at the centre of its
-straps (5.51% VDD, 4.18% VSS). The project's own IR check, which stands in
-for that row, passes on this database (0.736% VDD, 1.041% VSS worst, the
-slices 0.35 to 0.54%). Flat timing of both levels passes on it in both
-modes, with every slice budget met in all eight
-places (*Flat run on top rebuild 6's third round*: setup across the
-edges +18.0 ps, hold across +6.6 ps, the tightest budget +0.9 ps). Unless
-a row says otherwise, the figures below come from this top and the slice
-inside it. The picture above is that database.
-
-Every top layout named here was built before the top's RTL changed in
-c62eb5d (three faults of the commit and reset control, mended at their
-causes) and its func constraints in 90115aa (each data port group now
-counts from the mean clock arrival at its own port registers). The top
-figures therefore describe the earlier RTL and constraints. No top of the
-present RTL has been laid out or signed off yet; a clean build of it is
-recorded under Open.
-
-On the slice that a clean build of 297ec9b made from synthesis, the
-routed ECO of commit 2151d89 in its two rounds (run by hand there, the
-second against a whole sign-off run of the first) gives `SIGNOFF PASS
-cvf_slice` (*Release runs*: setup +0.56 ps, hold +4.5 ps). The clean
-builds of 1997cb1 and of 90115aa made the same slice within `make
-signoff`, with the same figures (`SIGNOFF PASS cvf_slice: 29 passed`,
-*Release build at 90115aa*). That slice is not the one inside the top
-above. Release 1.0, a whole clean build, has not been made (see Open).
+The design is **not signed off**: only `SIGNOFF PASS` counts. The slice
+gives `SIGNOFF PASS cvf_slice: 29 passed` on the release build (a clean
+build from synthesis at 90115aa: setup +0.56 ps, hold +4.5 ps, 53.25 mW;
+`build/signoff/cvf_slice.full`). The top of the present RTL (c62eb5d) and
+constraints (90115aa) was built on that slice, routed with no violation,
+and repaired by three rounds of threshold swaps (`make top-rounds` at
+744ca21; *Release build at 90115aa*). Its sign-off run gives `SIGNOFF
+FAIL cvf_top: 26 passed; failed: clocks; open: ir, sdc`
+(`build/signoff/cvf_top.record`, configuration of 0170061, which wrote
+the top's rows of `runs/signoff.csv`): every slack item of both modes at
+the three corners passes (setup +17.98 ps, hold +1.19 ps), DRC, LVS and
+routing pass; `clocks` fails on four register clock pins of one leaf at
+69.4 ps of slew at TT (limit 60), whose registers stand about 42 um from
+their leaf buffer in the flow's database; `sdc` and `ir` are pending
+rows (`tool:`): sign-off counts the west input delays from the mean of
+all the fusion clock's registers, where the interface specification
+counts them from the west ports' own registers, and its IR check feeds
+each slice's current in at the centre of its straps. Flat timing of both levels passes on this database in both
+modes, with every slice budget met in all eight places and every data
+port group met from its port registers' mean (*Release build at
+90115aa*). Unless a row says otherwise, the top figures below come from
+this database; the picture above is it.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -57,41 +42,42 @@ in c62eb5d (the commit and reset faults).
 
 ## Targets and results
 
-Slice figures come from *Slice sign-off run 5*, on slice route 6 (flow of
-commit 905332f, history lanes then budgeted at 600 ps; its timing views are
-byte-identical when written on 604 ps). Top figures come from *Top rebuild
-6*: built by the flow of c9a31d0 and e1525e2 on slice route 6's views,
-repaired by three rounds of threshold swaps (flows of 34c6a40, 7ecbc13
-and ad4ab6a), and from its sign-off run
-`build/signoff/cvf_top.rebuild6_eco3` (configuration of ad4ab6a). Flat timing comes from the same database (*Flat run on top
-rebuild 6's third round*, commit ad4ab6a). Timing is setup at the slow
-corner with scan flops, clock gates, 5% OCV and 30 ps uncertainty, hold
-at the fast corner; before routing it uses estimated wires. At the top it
-rests on the slices' timing models, and everything rests on the
-typical-only SRAM view.
+Figures come from the release build (*Release build at 90115aa*): a
+clean build from synthesis in a fresh clone, the slice by `make signoff`
+at 90115aa and its sign-off run `build/signoff/cvf_slice.full`, the top's
+stages to routing by the flow of 8a0c82e, its three swap rounds by `make
+top-rounds` at 744ca21, and the top's sign-off runs
+`build/signoff/cvf_top.full` (configuration of 744ca21) and
+`build/signoff/cvf_top.record` (0170061), own checks and flat timing
+(`build/flat`, `build/flat_ports`) on the third round's database. Timing is setup
+at the slow corner with scan flops, clock gates, 5% OCV and 30 ps
+uncertainty, hold at the fast corner; before routing it uses estimated
+wires. At the top it rests on the slices' timing models, and everything
+rests on the typical-only SRAM view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 49.2 s one after another (`tb/run_bench.sh` on the RTL of c62eb5d) |
+| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 49.2 s one after another (`tb/run_bench.sh` on the RTL of c62eb5d); sign-off's `bench` and `gatesim` pass on the release top |
 | Fixed latency | at most 24 cycles | 17, checked on every pixel | testbench |
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
-| Slice cells | about 24,000 | 27,738 after synthesis | Slice sign-off run 5 |
-| Top cells | about 16,000 | 13,296 after synthesis, 18,688 placed (2,767 flops: 2,763 scan flops in chains of 904 and 1,859, and the 4 reset synchronizer flops); cell area 2,629.8 um2 routed | Top sign-off on rebuild 6's third round |
-| SLVT share | at most 32% | top 14.4% of 18,688 cells, slice 19.3% of 33,046, on the signed-off databases | `make top-check-layout` on rebuild 6's third round |
-| Slice utilization | 52% | 54.38% routed (cells, taps and macros over the core) | `make top-check-layout` on rebuild 6's third round |
+| Slice cells | about 24,000 | 27,738 after synthesis, 32,770 placed | slice sign-off run of the release build |
+| Top cells | about 16,000 | 13,375 after synthesis, 18,685 placed (without fill and taps); cell area 2,631.9 um2 routed | top sign-off run of the release build; `make top-check-layout` |
+| SLVT share | at most 32% | top 13.9% of 18,685 cells, slice 19.4% of 32,770 | `make top-check-layout` on the release top |
+| Slice utilization | 52% | 54.25% routed (cells, taps and macros over the core) | `make top-check-layout` on the release top |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
-| Slice sign-off, routed | SIGNOFF PASS | PASS, 28 checks: setup +7.9 ps, hold +4.6 ps, DRC and LVS clean, 53.3 mW, cell area 4,510.1 um2 | Slice sign-off run 5 (run 4 on the 600 ps history budget alike) |
-| Slice budgets in their own block | met | derived budgets (lanes 540 ps and 604 ps in, minima -45 ps, broadcasts and reset 560 ps): met in run 5; room inside the slice at SS: current lanes +35.1 ps, history lanes +8.7 ps; hold at FF +5.6 and +5.9 ps | Slice sign-off run 5, `make slice-lanes` |
-| Top after the clock tree | met | setup +1.56 ps, hold +7.35 ps (estimated wires); lane budget margins of every slice +2.8 ps or more at SS and FF (placement estimate) | Top rebuild 6 |
-| Top global route | no overflow | 0 overflow; setup +2.06 ps, hold -1.97 ps on global route's parasitics, lanes kept from its repair | Top rebuild 6 |
-| Top detailed route | no violation | 0 in 34 passes (2 h 38 min, 8 threads, 217,009 um); final report setup +10.15 ps | Top rebuild 6 |
-| Top sign-off, routed | SIGNOFF PASS | OPEN: 28 checks pass, only the `ir` row open (pending, `tool:`); setup +10.15 ps, hold +0.32 ps (func FF), +0.46 ps (shift FF), +10.4 ps at TT; port skew 39.7 ps of 47.05, clock slew 41.8 ps of 60; DRC, LVS and routing clean; 435.07 mW, cell area 2,629.8 um2. The second round alone failed on the shift hold of `rst_n` (-4.54 ps) | `build/signoff/cvf_top.rebuild6_eco3`; `build/signoff/cvf_top.rebuild6_eco2` |
-| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.51% VDD, 4.18% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.736% VDD, 1.041% VSS worst, the slices 0.35 to 0.54%; PLL pins 0.336%/0.356% | `build/signoff/cvf_top.rebuild6_eco3`; *Layout checks on top rebuild 6's third round* |
-| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +18.0 ps, in the top +10.2 ps, inside slices +7.9 ps; func FF hold across +6.6 ps, in the top +0.3 ps, inside slices +6.0 ps; shift passes (hold +0.6 ps); every budget met, tightest +2.1 ps at SS (slice 7's history lanes) and +0.9 ps at FF (slice 7's current lanes) | Flat run on top rebuild 6's third round |
-| Lead D of the forwarded clocks | in the interface table's range | west 429.3/324.1/265.3 ps, east 400.8/296.1/236.4 ps at SS/TT/FF, inside the table's ranges | Flat run on top rebuild 6's third round (TT in its own session) |
-| Top scan runs | every chain shifts, capture passes | on rebuild 6's final netlist: 18 chains shift with fixed and random inputs (4,944 cycles), the input fanout check passes, and 4 capture patterns of 41,291 flops equal the synthesized netlists | *Scan simulation*, *Top rebuild 6, third round* |
-| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns pass | `make scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice` on slice route 6 |
+| Slice sign-off, routed | SIGNOFF PASS | PASS, 29 checks: setup +0.56 ps (`hist_data[10]`), hold +4.5 ps, DRC and LVS clean, 53.25 mW, cell area 4,486.0 um2 | `build/signoff/cvf_slice.full` |
+| Slice budgets in their own block | met | met in the slice's sign-off run (lanes 540 ps and 604 ps in, minima -45 ps, broadcasts and reset 560 ps); the history lanes keep 0.56 ps of setup room inside the slice | `build/signoff/cvf_slice.full` |
+| Top after the clock tree | met | setup +1.12 ps, hold +8.05 ps (estimated wires); lane budgets +5.8 ps or more at FF, +8.6 ps or more at SS with the lane pads (flow's reading) | release build, tree stage |
+| Top global route | no overflow | 0 overflow; setup +1.22 ps, hold +6.99 ps on global route's parasitics | release build |
+| Top detailed route | no violation | 0 (1 h 29 min, 14 threads, 218,208 um); final stage setup +38.86 ps, hold -15.20 ps on the flow's extraction, before the swap rounds | release build |
+| Top sign-off, routed | SIGNOFF PASS | FAIL: 26 checks pass; `clocks` fails (clock-pin slew 69.4 ps of 60 at TT on 4 pins of one leaf); `sdc` (west input delays) and `ir` open on pending rows (`tool:`). Every slack item passes: setup +17.98 ps (func SS), hold +1.19 ps (func FF), output hold +5.07 ps, shift hold +1.95 ps; port skew 30.7 ps of 47.05 at SS; DRC, LVS and routing clean; 434.77 mW, cell area 2,631.9 um2 | `build/signoff/cvf_top.record` (`cvf_top.full` alike, with `record` failing on the earlier top's rows) |
+| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.50% VDD, 4.17% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.891% VDD, 1.155% VSS worst, PLL pins 0.315%/0.325% | `build/signoff/cvf_top.full`; `make top-check-ir`, `top-check-pll-ir` |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +11.9 ps, in the top +16.4 ps, inside slices +4.9 ps; func FF hold across +26.5 ps, in the top +1.2 ps, inside slices +6.1 ps; shift passes (setup +7,125.6 ps, hold +2.0 ps); every budget met, tightest +5.1 ps at SS (slice 5's history lanes) and +12.9 ps at FF (slice 5's current lanes) | `make flat-timing` on the release top (`build/flat`) |
+| Data port budgets from the port registers' mean | 400 ps and 500 ps in, 380 ps out (-30 and -50 ps minima) | met: counted from each group's port registers' mean, west inputs setup +10.3 ps and hold +23.3 ps, west outputs +112.1 and +61.5 ps, fused outputs +143.5 and +17.7 ps (the constraints' registers lie 1.6 and 18.7 ps before the west and east means at SS, 0.0 and 6.1 ps at FF) | `make flat-timing` at 3e72dfc on the release top (`build/flat_ports`) |
+| Lead D of the forwarded clocks | in the interface table's range | west 430.0/323.5/262.4 ps, east 401.5/293.4/230.1 ps at SS/TT/FF, inside the table's ranges | `make flat-timing` on the release top (TT in its own session) |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles, longest 2,408) and the input fanout check passes; capture patterns 0 and 1 of 4 (41,294 chain flops) equal the synthesized netlists, patterns 2 and 3 were running when this was written | `make scan` on the release top |
+| Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns of 4,816 flops pass | `make scan` (`scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice`) on the release slice |
 
 ## Using it
 
@@ -119,11 +105,11 @@ Other targets:
 | `make cases` | writes the bit-exact case `tests/cases/small` from the reference model |
 | `tb/run_bench.sh [RUN ...]` | builds the testbench with Verilator and runs it |
 | `make slice-synth` ... `slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's flow stages, its routed ECO and its views (abstract, a timing model and the mean insertion delay at each corner, netlist, SPEF, GDS); the ECO runs a repair round, a sign-off run of it with only parasitics and slack, and a round of threshold swaps against that run |
-| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone); `top-eco2` and `top-eco3` mend by threshold swaps alone what a sign-off run (`TOP_ECO2_SIGNOFF_DIR`, `TOP_ECO3_SIGNOFF_DIR`) and a flat run (`TOP_ECO2_FLAT_DIR`, `TOP_ECO3_FLAT_DIR`) of the round before still report: hold in the other modes, on the capture side where the path has no slower cell left, and the slices' lane windows pin by pin; the third round's database is the one signed off |
+| `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the top's flow stages on the slice's views; run `top-place` first, the later stages start from the placed database; `top-eco` repairs what the extracted final database still misses on sign-off's parasitics (`TOP_ECO_SPEF_DIR`; with `TOP_ECO_SWAPS_ONLY=1` by threshold swaps alone); `top-eco2` and `top-eco3` mend by threshold swaps alone what a sign-off run (`TOP_ECO2_SIGNOFF_DIR`, `TOP_ECO3_SIGNOFF_DIR`) and a flat run (`TOP_ECO2_FLAT_DIR`, `TOP_ECO3_FLAT_DIR`) of the round before still report: hold in the other modes, on the capture side where the path has no slower cell left, and the slices' lane windows pin by pin; the third round's database is the one signed off. `make top-rounds` runs the three rounds from the routed top, each with the partial sign-off run and flat run of the round before, and a plan of setup swaps timed on that sign-off run's func sessions (`flow/top/eco_capture_plan.tcl`), then the whole sign-off run |
 | `make scan-slice`, `scan-top`, `scan-capture-slice`, `scan-capture-top`, `scan` | shift every chain of the routed slice or the assembled top (Verilator, a few minutes), and capture cycles against the synthesized netlists (Icarus; the top takes about 90 minutes) |
 | `make scan-slice-random`, `scan-top-random`, `scan-fanout-slice`, `scan-fanout-top` | the shift test with every functional input random on each cycle, and the fanout of each input group, which back the shift-mode timing exceptions |
 | `make exceptions`, `exceptions-bad` | the func-mode cone of the PLL's `LOCK` ends only on its synchronizers' first stages (the proof of its hold exception), and the same check without `test_mode`'s case value, which must fail |
-| `make flat-timing`, `clock-lead` | both netlists in `sta` with each slice's SPEF: setup at SS and hold at FF in both modes, every slice port against its budget in all eight places, and the forwarded clocks' lead D at SS, TT and FF against the interface specification |
+| `make flat-timing`, `clock-lead` | both netlists in `sta` with each slice's SPEF: setup at SS and hold at FF in both modes, every slice port against its budget in all eight places, each data port group's worst slack counted from the mean arrival at its port registers, and the forwarded clocks' lead D at SS, TT and FF against the interface specification |
 | `make slice-lanes`, `slice-clock-paths` | the lanes', broadcasts' and reset's own slack inside the signed-off slice at SS and FF, the room it leaves for its budgets (with `SLICE_LANES_WHATIF_SLVT=1`, again with the history lanes' buffers in SLVT); the cell and wire delay of the top's clock path to each slice at SS and FF |
 | `make top-check-layout`, `top-check-pll-ir`, `top-check-bumps`, `top-check-ir` | slice utilization, SLVT share, PLL halo and routing over it on the routed top; PLL pin IR drop from the top's sign-off run; the committed bump list against the grid's; the top's static IR drop with each slice's load spread along its supply straps and each top cell at the power of the top's sign-off run (`TOP_IR_RUN`) |
 | `make slice-check-floorplan`, `top-check-floorplan` | floorplan and scan checks on the placed levels |
@@ -269,10 +255,10 @@ inputs changes.
   `hist_*`) and east (`fused_*`), from the mean clock arrival at its own
   port registers, in the top and inside the slices, which is where the
   forwarded clocks' lead D is measured (`flow/top/port_reference.tcl`,
-  90115aa). Sign-off, flat timing, the tree stage's balance and the swap
-  rounds read the same groups. It has run through the release build's
-  tree stage and global route; no routed top has been timed with it yet
-  (see Open).
+  90115aa). The tree stage's balance, the swap rounds and flat timing
+  read the same groups, and flat timing checks each group's worst port
+  slack counted from that mean (f6d21ab). The release top meets every
+  group's budgets there (*Release build at 90115aa*).
 - The documents give the reset lengths and `FUSE_HOLD`'s minimum in cycles
   that hold at every PLL setting, the bound within which `FUSE_RESET`
   clears, the wait for `LOCK` to fall and rise in the PLL procedure, the
@@ -280,39 +266,62 @@ inputs changes.
   as the design has it. The cycle model counts that way with `--row-edge
   earlier`, and `make rate` gives the same table with it.
 
+- The release build's top: the present RTL and constraints laid out on
+  the release slice, routed with no violation, and closed by three rounds
+  of threshold swaps (`make top-rounds`). The rounds set the west input
+  delays again, per corner, as sign-off counts them, and take the setup
+  swaps from a plan timed on the sign-off run's own func sessions
+  (`flow/top/eco_input_delays.tcl`, `flow/top/eco_capture_plan.tcl`):
+  every slack item of both modes passes, and flat timing passes with
+  every budget met.
+
 ## Open
 
-- No top of the present RTL and constraints has been laid out to the
-  end, so the top's rows of the targets table, its flat timing and the
-  forwarded clocks' lead D describe rebuild 6 of the RTL before c62eb5d
-  and the constraints before 90115aa. A clean build of the present state
-  (`make signoff` in a fresh clone, from 01:17 UTC on 2026-12-28 at
-  90115aa, with the later commits pulled in) signed the slice off again
-  with the figures of the earlier clean build (`SIGNOFF PASS cvf_slice: 29
-  passed`, setup +0.56 ps, hold +4.5 ps, 53.25 mW). Its top's tree stage,
-  on the new port references, left slices 2 and 5 short of their current
-  lanes' minimum budget at FF (-14.8 and -4.5 ps, with 42 to 45 ps to
-  spare at SS): the tree clocks them late against the west ports' mean,
-  and the balance cannot move a slice earlier than its one delay buffer.
-  The tree stage now pads such lanes at the slice pin (8a0c82e; every
-  slice then +5.8 ps or more at FF and +8.6 ps or more at SS, and global
-  route has 0 overflow and hold +6.99 ps). The top was started again from
-  placement with the pads, gave the trial's global route, and routed with
-  no violation (1 h 29 min on 14 threads, 218,208 um). Its final stage
-  reads setup +38.86 ps and hold -15.20 ps on the flow's extraction, at
-  `cur_valid` into a top register of the west ports (*Release build at
-  90115aa*, *Lane pads at the tree stage, tried on the release build's
-  placement*). Its first swap round's partial sign-off run holds every
-  hold item and fails setup at SS by 22.7 ps at `cur_valid` into
-  `u_refill_seq/cur_ready`, a west input that now counts from the west
-  group's mean. The later rounds, the whole sign-off run, flat timing, the
-  clock-lead check and the views had not run when this was written; `make
-  signoff` was resuming over the stamped stages.
-- The third swap round plans capture-side swaps for func hold misses
-  whose data path has no slower cell left, as it did for the other modes
-  (58db5c3), for the three func hold endpoints at FF that failed the
-  whole sign-off run of the release build of d0b3939 (-0.37 ps at
-  `u_refill_seq/hist_take`). It has not run yet.
+- The top gives `SIGNOFF FAIL`, not `SIGNOFF PASS` (`build/signoff/cvf_top.record`
+  on the release top). `clocks`: four registers, `line_sideband[170]`,
+  `[171]`, `[173]` and `[177]`, stand about 42 um from the buffer of
+  their leaf net `clknet_leaf_12_clk_fuse_root_regs`, and their clock
+  pins see 68.9 to 69.4 ps of slew at TT (limit 60 ps) where the buffer
+  drives 19.6 ps; the base database has the same leaf, an SLVT leaf
+  buffer gives 68.2 ps, and a routed ECO that inserts buffers has not
+  routed clean on the top, so the mend needs the top rebuilt from its
+  tree stage.
+- Pending rows, each with a `tool:` reason in `signoff/pending`: `ir`
+  (the check feeds each slice's current in at the centre of its straps:
+  5.50% VDD, 4.17% VSS; the own check that stands in, `make
+  top-check-ir`, passes at 0.891% and 1.155%) and `sdc` input_delay/func (sign-off counts every
+  port delay from the mean over the fusion clock's registers, the
+  interface specification from each group's own port registers; the west
+  group's reference lies 10.9 ps before sign-off's mean at SS, so the
+  item reads 389.1 and 489.1 ps against 400 and 500 ps). Flat timing's
+  port check stands in for the second.
+- The constraints can refer a port delay only to a pin, so each group
+  counts from the register nearest its mean, and the distance moves with
+  each clock tree: in flat timing on the release top that register lies
+  18.7 ps before the east group's mean at SS and 6.1 ps at FF, so the
+  timer reads the fused outputs' setup 18.7 ps tighter and their hold
+  6.1 ps looser than the interface specification counts them. Flat
+  timing's port check counts from the mean itself and passes; sign-off's
+  sessions, with the slices as blocks, take their own nearest register.
+- The flow's own stages, up to the final report, count each port group
+  from one register for both corners (`flow/top/port_reference.tcl`):
+  on the release top the west group's lay 35.9 ps before the group's
+  mean at SS and 24.1 ps at FF, so global route's hold repair put a
+  buffer (`hold4043`) on `cur_valid` for a hold miss that sign-off does
+  not see, and the final report read that setup 36 ps too well. Only the
+  swap rounds count as sign-off does; a fix in the stages needs the top
+  rebuilt.
+- The routed ECO's swaps for output hold check setup only at their own
+  port, and those for other hold misses only at their own endpoint, not
+  through every path of the swapped cell; a round of swaps alone stops on
+  any setup item that the sign-off run of its base fails.
+- Not rebuilt in one run: the release build's slice came from `make
+  signoff` at 90115aa, its top's stages from placement on by the flow of
+  8a0c82e, started by hand in the same folder, and its swap rounds and
+  sign-off run from `make top-rounds` at 744ca21; the slice's ECO stamp
+  was written again by hand after a stopped run had removed it, with the
+  hash of its inputs at 744ca21, which equals the hash that its views'
+  stamp was made from (*Release build at 90115aa*).
 - Bench coverage of the commit and reset faults: the first fault was not
   run at `WEIGHT_BITS` 5, which the bench's reference does not model; no
   phase holds `FUSE_HOLD` for exactly its minimum length; the ring reset
@@ -328,23 +337,12 @@ inputs changes.
   in the fusion domain's last cycles before its reset, and its third step
   waits for `LOCK` to fall, which a `PLL` write that leaves the dividers
   unchanged never makes happen.
-- The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`: the `ir` row of the
-  pending list stands. Run again with signoff 1.6d on rebuild 6's third
-  round, the check still feeds each slice's current in at the centre node
-  of each of its M6 straps and reads 5.51% VDD at `u_slice_0` and 4.18%
-  VSS at `u_slice_7` there. The own check that stands in, `make
-  top-check-ir`, spreads each slice's load along its straps and passes on
-  the same database (0.736% VDD, 1.041% VSS worst; *Layout checks on top
-  rebuild 6's third round*).
-- Margins are thin where the swap rounds closed them: sign-off's worst
-  hold is +0.3 ps in func at FF (inside the top) and +0.5 ps in shift at
-  FF (`scan_in[1]` into slice 0; the flow's SDC read that path 21 ps
-  better than shift sign-off, and now gives the chain inputs 25 ps more
-  hold, 628c857), and flat timing's tightest slice budget
-  is +0.9 ps (slice 7's current lanes at FF). Slices 5 and 7 take their
-  clocks over long legs with no channel for a repeater (114 and 79 um
-  across slices 4 and 5), which leaves their lanes a window of a few ps
-  between SS and FF.
+- Margins are thin where the swap rounds closed them: on the release
+  top sign-off's worst hold is +1.19 ps in func at FF (inside the top)
+  and +1.95 ps in shift at FF, and the slice's own setup room on its
+  history lanes is 0.56 ps (`hist_data[10]`). Slices 5 and 7 take their
+  clocks over long legs with no channel for a repeater, which leaves
+  their lanes a window of a few ps between SS and FF.
 - The flow's own reading of the lane budgets in the top's two-corner
   session stood up to 12 ps more pessimistic than flat timing at SS on
   slices 0 and 7 of rebuild 6 (4 ps on rebuild 5). About 4 ps of it is
@@ -356,44 +354,13 @@ inputs changes.
   top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
   after three passes, M1 and M2 spacing over the whole die, cause not
   found); rounds of threshold swaps alone stand in for it.
-- Not rebuilt from committed files: slice route 6 was built on the
-  600 ps history budget, now 604 ps, and rebuild 6's third round ran on
-  the second round's database as the earlier ECO scripts made it (`make
-  top-eco3` with `-o` on that round's stamp); a rebuild runs every round
-  with the present scripts. The slice that a clean build made from
-  synthesis signs off after the two-round ECO (run by hand), but with
-  0.56 ps of setup room on its history lanes (`hist_data[10]`), against
-  7.9 ps on slice route 6; no top has been built on it yet.
-- Release 1.0 has not been made. A `make signoff` from a clean checkout
-  of 24fcc56 signed the slice off again and rebuilt the top up to its
-  final stage with rebuild 3's netlist (*Clean build of 24fcc56*). A clean
-  build of 297ec9b stopped in the slice's routed ECO with RSZ-0074, whose
-  setup repair worked on scan enable paths that no sign-off mode times;
-  the ECO now judges setup with `scan_en` held at 0 (57487a0), and the
-  slice's ECO has a second round of threshold swaps against a partial
-  sign-off run of the first (2151d89). The partial runs between the top's
-  swap rounds may fail on slack without stopping the chain (1997cb1).
-  A clean build of 1997cb1 from 06:09 UTC on 2026-12-27 gave `SIGNOFF
-  PASS cvf_slice: 29 passed` (setup +0.56 ps, hold +4.5 ps) within the
-  run. Its top was restarted from synthesis at 628c857, whose SDC change
-  touches only the top, and routed with no violation; its first swap
-  round's partial sign-off run misses only func hold at FF (-2.0 ps at
-  `a1_col_base[3]`, which the second round mended on the development
-  top), and its shift hold at `scan_in[1]` holds +5.6 ps. The chain's
-  second round then ran the first again as a repair round, since the
-  rounds' variables were not passed on (fixed in d0b3939), and `make
-  signoff` was started again at d0b3939 (*Release build at 628c857*,
-  *Release build at d0b3939*). In it, the second round brought both
-  forwarded clocks' lead inside its ranges, and the top's whole sign-off
-  run fails `slack` on three func hold endpoints at FF (-0.37 ps at
-  `u_refill_seq/hist_take`, 0.79 ps in all) that the third round's
-  capture-side plan, which then covered the other modes only, did not
-  reach (it covers func too from 58db5c3). That build folder was lost with
-  its machine before the run's DRC, own checks and views were seen. A
-  clean build with three swap rounds at the top and the sign-off and flat
-  runs between them takes longer than one working session on this
-  machine, so it is resumed in its folder by `make signoff`, whose stages
-  rerun only where their inputs' content changed.
+- Release 1.0 has not been made: the release build (*Release build at
+  90115aa*) signs the slice off and closes the top's timing, but the top
+  fails `clocks` on one leaf's slew at TT, which needs the top rebuilt
+  from its tree stage, and its stages ran in one folder over several
+  starts rather than in one `make signoff`. Earlier clean builds, of
+  24fcc56, 297ec9b, 1997cb1, 628c857 and d0b3939, are recorded under
+  *Release runs*.
 - On a development top built from the clean build's slice views, the
   three swap rounds close sign-off's func hold, but the slices' lane
   budgets in flat timing fail at FF on slices 0, 3, 5 and 7 (up to -5.0
