@@ -87,6 +87,7 @@ views-top: views-inputs
 	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_TOP_SDC) > $(VIEWS_WORK)/top/cvf_top_views.sdc; \
 	if grep -q set_driving_cell $(VIEWS_WORK)/top/cvf_top_views.sdc; then \
 	  echo "views: set_driving_cell left in $(VIEWS_WORK)/top/cvf_top_views.sdc"; exit 1; fi; \
+	cp $(dir $(VIEWS_TOP_SDC))port_reference.tcl $(VIEWS_WORK)/top/port_reference.tcl; \
 	for view in $(VIEWS_CORNERS); do \
 	  role=$${view%%:*}; rest=$${view#*:}; flow=$${rest%%:*}; rest=$${rest#*:}; corner=$${rest%%:*}; pll=$${rest#*:}; \
 	  case $$flow in WC) libs='$(call views_flow_list,WC_NLDM_LIB_FILES)';; \
@@ -100,7 +101,7 @@ views-top: views-inputs
 	  echo "views: cvf_top $$role model from $$spef"; \
 	  VIEWS_LIBS="$$libs $$slice_lib $$pll_lib" VIEWS_ODB=$(VIEWS_TOP_ODB) VIEWS_SPEF=$$spef \
 	  VIEWS_SDC=$(VIEWS_WORK)/top/cvf_top_views.sdc VIEWS_CORNER=$$role VIEWS_OUT=$$out/cvf_top_$$role.lib \
-	  CVF_SCAN_FREE=$(VIEWS_SCAN_FREE) \
+	  CVF_SCAN_FREE=$(VIEWS_SCAN_FREE) CVF_SLICE_VIEWS=$(abspath $(VIEWS_TOP_SLICE)) SIGNOFF_ROLE=$$role \
 	    openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit $(VIEWS_ROOT)/scripts/views/timing_model.tcl \
 	    > $(VIEWS_WORK)/top/model_$$role.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/top/model_$$role.log; exit 1; }; \
 	  grep '^worst slack' $(VIEWS_WORK)/top/model_$$role.log; \
