@@ -76,7 +76,7 @@ rests on the typical-only SRAM view.
 | Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +11.9 ps, in the top +16.4 ps, inside slices +4.9 ps; func FF hold across +26.5 ps, in the top +1.2 ps, inside slices +6.1 ps; shift passes (setup +7,125.6 ps, hold +2.0 ps); every budget met, tightest +5.1 ps at SS (slice 5's history lanes) and +12.9 ps at FF (slice 5's current lanes) | `make flat-timing` on the release top (`build/flat`) |
 | Data port budgets from the port registers' mean | 400 ps and 500 ps in, 380 ps out (-30 and -50 ps minima) | met: counted from each group's port registers' mean, west inputs setup +10.3 ps and hold +23.3 ps, west outputs +112.1 and +61.5 ps, fused outputs +143.5 and +17.7 ps (the constraints' registers lie 1.6 and 18.7 ps before the west and east means at SS, 0.0 and 6.1 ps at FF) | `make flat-timing` at 3e72dfc on the release top (`build/flat_ports`) |
 | Lead D of the forwarded clocks | in the interface table's range | west 430.0/323.5/262.4 ps, east 401.5/293.4/230.1 ps at SS/TT/FF, inside the table's ranges | `make flat-timing` on the release top (TT in its own session) |
-| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles, longest 2,408) and the input fanout check passes; capture patterns 0 and 1 of 4 (41,294 chain flops) equal the synthesized netlists, patterns 2 and 3 were running when this was written | `make scan` on the release top |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles, longest 2,408) and the input fanout check passes; 4 capture patterns of 41,294 chain flops equal the synthesized netlists | `make scan` on the release top |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns of 4,816 flops pass | `make scan` (`scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice`) on the release slice |
 
 ## Using it
@@ -273,7 +273,9 @@ inputs changes.
   swaps from a plan timed on the sign-off run's own func sessions
   (`flow/top/eco_input_delays.tcl`, `flow/top/eco_capture_plan.tcl`):
   every slack item of both modes passes, and flat timing passes with
-  every budget met.
+  every budget met. The scan runs, the LOCK exception's proof and the
+  hand-off views (`make views`, 33 views with their manifest) are made
+  from that database.
 
 ## Open
 
