@@ -284,9 +284,12 @@ inputs changes.
   `[171]`, `[173]` and `[177]`, stand about 42 um from the buffer of
   their leaf net `clknet_leaf_12_clk_fuse_root_regs`, and their clock
   pins see 68.9 to 69.4 ps of slew at TT (limit 60 ps) where the buffer
-  drives 19.6 ps; the base database has the same leaf, an SLVT leaf
-  buffer gives 68.2 ps, and a routed ECO that inserts buffers has not
-  routed clean on the top, so the mend needs the top rebuilt from its
+  drives 19.6 ps. The tree stage's leaf split (`flow/top/post_cts.tcl`)
+  halved that leaf's 30 registers at the median of its 61 um extent, so
+  four of a far group stayed with eleven near ones, and the placement
+  estimate read them under the limit. An SLVT leaf buffer gives 68.2 ps,
+  and a routed ECO that inserts buffers has not routed clean on the top,
+  so the mend (a split at the widest gap) needs the top rebuilt from its
   tree stage.
 - Pending rows, each with a `tool:` reason in `signoff/pending`: `ir`
   (the check feeds each slice's current in at the centre of its straps:
