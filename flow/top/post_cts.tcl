@@ -97,10 +97,13 @@ estimate_parasitics -placement
 # 72 um around the PLL halo, and its far registers read 104 ps of clock
 # slew at TT against the 60 ps limit. A leaf that still has a clock pin
 # over the limit here gets a twin, a buffer of the same cell on the same
-# input net, which takes the half of the registers on one side of the
-# median of the wider extent. Both stand in the middle of their registers,
-# so each register keeps the same number of stages from the root. The
-# dummy loads stay on the first buffer. Up to three rounds.
+# input net. The registers, in order along the wider extent, are cut where
+# the larger of the two groups' extents (width plus height) is least, the
+# cut nearest the median among equals, so that registers that stand apart
+# go to different buffers, however the placement estimate reads the slew
+# of each group. Both buffers stand in the middle of their registers, so
+# each register keeps the same number of stages from the root. The dummy
+# loads stay on the first buffer. Up to three rounds.
 proc leaf_loads {buffer} {
   set registers {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -123,6 +126,32 @@ proc place_at_middle {buffer iterms} {
   set y [expr {round($sum_y / [llength $iterms] - ([$box yMax] - [$box yMin]) / 2.0)}]
   $buffer setLocation $x $y
   return [list $x $y]
+}
+proc group_extent {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+# The number of registers, in the given order, that stay on the first
+# buffer: the cut whose larger group extent is least, nearest the median
+# among equals
+proc split_cut {points} {
+  set count [llength $points]
+  set best_cut 0
+  set best_extent 0
+  set best_off 0
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set extent [expr {max([group_extent [lrange $points 0 [expr {$cut - 1}]]],
+                          [group_extent [lrange $points $cut end]])}]
+    set off [expr {abs(2 * $cut - $count)}]
+    if {$best_cut == 0 || $extent < $best_extent || ($extent == $best_extent && $off < $best_off)} {
+      set best_cut $cut
+      set best_extent $extent
+      set best_off $off
+    }
+  }
+  return $best_cut
 }
 set split_count 0
 for {set round 0} {$round < 3} {incr round} {
@@ -157,9 +186,9 @@ for {set round 0} {$round < 3} {incr round} {
     set keyed [lsort -integer -index 0 [lmap iterm $loads {
       list [lindex [[$iterm getInst] getLocation] $axis] $iterm
     }]]
-    set half [expr {[llength $keyed] / 2}]
-    set first [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
-    set second [lmap item [lrange $keyed $half end] {lindex $item 1}]
+    set cut [split_cut [lmap item $keyed {[[lindex $item 1] getInst] getLocation}]]
+    set first [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 1}]
+    set second [lmap item [lrange $keyed $cut end] {lindex $item 1}]
     set twin_name ${name}_twin_$split_count
     set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
     set twin_net [odb::dbNet_create $block ${twin_name}_net]
