@@ -499,7 +499,9 @@ the fusion logic resets. When ``rst_n`` falls between edges e and e+1, the
 ready outputs are low after edge e+3 and the fusion logic resets at edge
 e+4. The pixels due after edge e+3 still leave with ``fused_valid``, and
 later ones are dropped. When ``rst_n`` rises between edges e and e+1, the
-ready outputs can rise after edge e+4 at the earliest. The pipeline, the
+ready outputs can rise after edge e+4 at the earliest. After power-on the
+ready outputs are undefined until the power-on reset reaches them: with
+``rst_n`` low from power-on, they are low after edge 3. The pipeline, the
 write buffers and the refill state are cleared, history is disabled and the
 frame number restarts at 0. A low PLL lock and ``CTRL.FUSE_HOLD`` act like
 ``rst_n``. ``test_mode`` bypasses the synchronizers, and the fusion reset

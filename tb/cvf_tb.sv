@@ -653,6 +653,11 @@ module cvf_tb;
     int      purge_at = -1;
     int      ready_low_from = 1 << 30;
     int      ready_low_until = -1;
+    // After power-on the ready outputs are undefined until the power-on
+    // reset reaches them, after edge E + 3 with rst_n low after edge E
+    // (interface specification, Resets); transfers at the edges before are
+    // not counted.
+    int      undefined_until = -1;
     bit      ready_forbidden = 1'b0;
     bit      rst_assert_req = 1'b0;
     bit      rst_release_req = 1'b0;
@@ -896,9 +901,11 @@ module cvf_tb;
         end
 
         // Transfers at this edge, the current pixel first
-        if (cur_offered && cur_ready_seen)
+        if (cycle <= undefined_until && ((cur_offered && cur_ready_seen) || (hist_offered && hist_ready_seen)))
+            $display("edge %0d: transfer before the power-on reset reached the ready outputs, not counted", cycle);
+        if (cycle > undefined_until && cur_offered && cur_ready_seen)
             accept_current(cycle, cur_offered_junk);
-        if (hist_offered && hist_ready_seen) begin
+        if (cycle > undefined_until && hist_offered && hist_ready_seen) begin
             if (hist_offered_junk) begin
                 fail($sformatf("history pixel accepted with no history due (frame %0d, commits %0d)", hist_frame,
                                committed.size()));
@@ -1481,6 +1488,9 @@ module cvf_tb;
         status_t status;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        ready_low_from = west_edges + 4;
+        ready_low_until = 1 << 30;
+        undefined_until = west_edges + 3;
         ring_fall_at = ring_negedge;
         ring_rise_at = -1;
         #40.0;
@@ -1489,6 +1499,7 @@ module cvf_tb;
         wait_ring(4);
         wait_status(2, 1'b1, 200, status);
         rst_n = 1'b1;
+        ready_low_until = west_edges + 4;
         fused_defined = 1'b1;
         wait_status(3, 1'b0, 50, status);
         if (status.pending || status.cancelled)
