@@ -767,6 +767,19 @@ on the typical-only SRAM view or on a slice's abstract are estimates.
      - 0
      - 0 (sign-off routing, DRC)
      - 2,631.9
+   * - top rebuilt from its tree stage at e0b0f56
+     - tree stage (12 leaves split), global route (0 overflow, hold
+       -23.85 on slice 7's lanes), detailed route 0 violations in 1 h 23
+       min, three swap rounds (4, 82 and 0 swaps), whole sign-off run at
+       73251f7: ``SIGNOFF OPEN cvf_top``, 27 passed; ir and sdc open on
+       pending rows; clock-pin slew 37.8 ps at TT. Flat timing passes
+     - top
+     - +26.81 (sign-off, SS)
+     - 0
+     - +0.60 (sign-off, func and shift FF)
+     - 0
+     - 0 (sign-off routing, DRC)
+     - 2,650.7
    * - lane pads trial on the release build's placement (``build/top8``)
      - global route
      - top
@@ -803,5 +816,6 @@ the slice padded in SLVT*, rebuild 6 in *Top rebuild 6: the slices balanced
 on their lane budgets*, slice routes 5 and 6 and sign-off run 4 in *Slice rebuild on the
 derived budgets*. The clean build of 90115aa is in *Release build at
 90115aa*, the pads trial in *Lane pads at the tree stage, tried on the
-release build's placement*, and the bench phases of the top's commit and reset faults in
+release build's placement*, the top rebuilt on the mended leaf split in
+*Top rebuilt from its tree stage at e0b0f56*, and the bench phases of the top's commit and reset faults in
 *Commit and reset faults of the top*.

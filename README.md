@@ -15,24 +15,24 @@ The design is **not signed off**: only `SIGNOFF PASS` counts. The slice
 gives `SIGNOFF PASS cvf_slice: 29 passed` on the release build (a clean
 build from synthesis at 90115aa: setup +0.56 ps, hold +4.5 ps, 53.25 mW;
 `build/signoff/cvf_slice.full`). The top of the present RTL (c62eb5d) and
-constraints (90115aa) was built on that slice, routed with no violation,
-and repaired by three rounds of threshold swaps (`make top-rounds` at
-744ca21; *Release build at 90115aa*). Its sign-off run gives `SIGNOFF
-FAIL cvf_top: 26 passed; failed: clocks; open: ir, sdc`
-(`build/signoff/cvf_top.record`, configuration of 0170061, which wrote
-the top's rows of `runs/signoff.csv`): every slack item of both modes at
-the three corners passes (setup +17.98 ps, hold +1.19 ps), DRC, LVS and
-routing pass; `clocks` fails on four register clock pins of one leaf at
-69.4 ps of slew at TT (limit 60), whose registers stand about 42 um from
-their leaf buffer in the flow's database; `sdc` and `ir` are pending
+constraints (90115aa) was built on that slice, from its clock tree stage
+on by the flow of e0b0f56, routed with no violation and repaired by the
+swap rounds of `make top-rounds` (*Top rebuilt from its tree stage at
+e0b0f56*). Its sign-off run gives `SIGNOFF OPEN cvf_top: 27 passed; open:
+ir, sdc` (`build/signoff/cvf_top.full`, configuration of 73251f7, run
+with `--record`, which wrote the top's rows of `runs/signoff.csv`): every
+check passes, among them every slack item of both modes at the three
+corners (setup +26.81 ps, hold +0.60 ps), register clock-pin slew (37.8
+ps of 60 at TT), DRC, LVS and routing, except the two items on pending
 rows (`tool:`): sign-off counts the west input delays from the mean of
 all the fusion clock's registers, where the interface specification
 counts them from the west ports' own registers, and its IR check feeds
-each slice's current in at the centre of its straps. Flat timing of both levels passes on this database in both
-modes, with every slice budget met in all eight places and every data
-port group met from its port registers' mean (*Release build at
-90115aa*). Unless a row says otherwise, the top figures below come from
-this database; the picture above is it.
+each slice's current in at the centre of its straps; the own checks that
+stand in for them pass. Flat timing of both levels passes on this
+database in both modes, with every slice budget met in all eight places
+and every data port group met from its port registers' mean. Unless a
+row says otherwise, the top figures below come from this database; the
+picture above is it.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
@@ -42,14 +42,16 @@ in c62eb5d (the commit and reset faults).
 
 ## Targets and results
 
-Figures come from the release build (*Release build at 90115aa*): a
-clean build from synthesis in a fresh clone, the slice by `make signoff`
-at 90115aa and its sign-off run `build/signoff/cvf_slice.full`, the top's
-stages to routing by the flow of 8a0c82e, its three swap rounds by `make
-top-rounds` at 744ca21, and the top's sign-off runs
-`build/signoff/cvf_top.full` (configuration of 744ca21) and
-`build/signoff/cvf_top.record` (0170061), own checks and flat timing
-(`build/flat`, `build/flat_ports`) on the third round's database. Timing is setup
+Figures come from the release build: the slice from a clean build from
+synthesis in a fresh clone by `make signoff` at 90115aa and its sign-off
+run `build/signoff/cvf_slice.full` (*Release build at 90115aa*); the top's
+synthesis, floorplan and placement from that build, its stages from the
+clock tree on by the flow of e0b0f56, its three swap rounds by the
+commands of `make top-rounds` at e0b0f56, and its sign-off run
+`build/signoff/cvf_top.full` (configuration of 73251f7; only the pending
+rows' reasons changed since, to give its figures), own checks and flat
+timing (`build/flat`) on the third round's database (*Top rebuilt from
+its tree stage at e0b0f56*). Timing is setup
 at the slow corner with scan flops, clock gates, 5% OCV and 30 ps
 uncertainty, hold at the fast corner; before routing it uses estimated
 wires. At the top it rests on the slices' timing models, and everything
@@ -57,26 +59,26 @@ rests on the typical-only SRAM view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 49.2 s one after another (`tb/run_bench.sh` on the RTL of c62eb5d); sign-off's `bench` and `gatesim` pass on the release top |
+| Output bit-exact to the reference model | every pixel | 6,144 of 6,144 pixels (`vectors`), own scoreboard in 11 more runs | testbench, 12 runs pass in 41.8 s one after another (`tb/run_bench.sh` on the RTL of c62eb5d, bench of 73251f7); sign-off's `bench` and `gatesim` (24 of 24, four initial states) pass on the rebuilt top |
 | Fixed latency | at most 24 cycles | 17, checked on every pixel | testbench |
 | Sustained throughput, ego-motion workload | at least 0.85 pixel/cycle | 1.00 | `workload` |
 | Sustained throughput, refill cycle model | at least 0.85 | 0.90 at a flow residual of -24, 1.00 at 0 | `make rate` |
 | Slice cells | about 24,000 | 27,738 after synthesis, 32,770 placed | slice sign-off run of the release build |
-| Top cells | about 16,000 | 13,375 after synthesis, 18,685 placed (without fill and taps); cell area 2,631.9 um2 routed | top sign-off run of the release build; `make top-check-layout` |
-| SLVT share | at most 32% | top 13.9% of 18,685 cells, slice 19.4% of 32,770 | `make top-check-layout` on the release top |
-| Slice utilization | 52% | 54.25% routed (cells, taps and macros over the core) | `make top-check-layout` on the release top |
+| Top cells | about 16,000 | 13,375 after synthesis, 18,946 placed (without fill and taps); cell area 2,650.7 um2 routed | top sign-off run; `make top-check-layout` |
+| SLVT share | at most 32% | top 14.0% of 18,946 cells, slice 19.4% of 32,770 | `make top-check-layout` |
+| Slice utilization | 52% | 54.25% routed (cells, taps and macros over the core) | `make top-check-layout` |
 | Outline | 2:1 rectangle, fixed at RTL freeze | 313.536 x 627.072 um; slice 301.536 x 64.8 um | goals in both sign-off configurations |
 | Slice sign-off, routed | SIGNOFF PASS | PASS, 29 checks: setup +0.56 ps (`hist_data[10]`), hold +4.5 ps, DRC and LVS clean, 53.25 mW, cell area 4,486.0 um2 | `build/signoff/cvf_slice.full` |
 | Slice budgets in their own block | met | met in the slice's sign-off run (lanes 540 ps and 604 ps in, minima -45 ps, broadcasts and reset 560 ps); the history lanes keep 0.56 ps of setup room inside the slice | `build/signoff/cvf_slice.full` |
-| Top after the clock tree | met | setup +1.12 ps, hold +8.05 ps (estimated wires); lane budgets +5.8 ps or more at FF, +8.6 ps or more at SS with the lane pads (flow's reading) | release build, tree stage |
-| Top global route | no overflow | 0 overflow; setup +1.22 ps, hold +6.99 ps on global route's parasitics | release build |
-| Top detailed route | no violation | 0 (1 h 29 min, 14 threads, 218,208 um); final stage setup +38.86 ps, hold -15.20 ps on the flow's extraction, before the swap rounds | release build |
-| Top sign-off, routed | SIGNOFF PASS | FAIL: 26 checks pass; `clocks` fails (clock-pin slew 69.4 ps of 60 at TT on 4 pins of one leaf); `sdc` (west input delays) and `ir` open on pending rows (`tool:`). Every slack item passes: setup +17.98 ps (func SS), hold +1.19 ps (func FF), output hold +5.07 ps, shift hold +1.95 ps; port skew 30.7 ps of 47.05 at SS; DRC, LVS and routing clean; 434.77 mW, cell area 2,631.9 um2 | `build/signoff/cvf_top.record` (`cvf_top.full` alike, with `record` failing on the earlier top's rows) |
-| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.50% VDD, 4.17% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.891% VDD, 1.155% VSS worst, PLL pins 0.315%/0.325% | `build/signoff/cvf_top.full`; `make top-check-ir`, `top-check-pll-ir` |
-| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +11.9 ps, in the top +16.4 ps, inside slices +4.9 ps; func FF hold across +26.5 ps, in the top +1.2 ps, inside slices +6.1 ps; shift passes (setup +7,125.6 ps, hold +2.0 ps); every budget met, tightest +5.1 ps at SS (slice 5's history lanes) and +12.9 ps at FF (slice 5's current lanes) | `make flat-timing` on the release top (`build/flat`) |
-| Data port budgets from the port registers' mean | 400 ps and 500 ps in, 380 ps out (-30 and -50 ps minima) | met: counted from each group's port registers' mean, west inputs setup +10.3 ps and hold +23.3 ps, west outputs +112.1 and +61.5 ps, fused outputs +143.5 and +17.7 ps (the constraints' registers lie 1.6 and 18.7 ps before the west and east means at SS, 0.0 and 6.1 ps at FF) | `make flat-timing` at 3e72dfc on the release top (`build/flat_ports`) |
-| Lead D of the forwarded clocks | in the interface table's range | west 430.0/323.5/262.4 ps, east 401.5/293.4/230.1 ps at SS/TT/FF, inside the table's ranges | `make flat-timing` on the release top (TT in its own session) |
-| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles, longest 2,408) and the input fanout check passes; 4 capture patterns of 41,294 chain flops equal the synthesized netlists | `make scan` on the release top |
+| Top after the clock tree | met | setup +1.28 ps, hold +9.77 ps (estimated wires); lane budgets +5.8 ps or more at FF, +8.6 ps or more at SS with the lane pads (flow's reading); farthest register 33.3 um from its leaf buffer | tree stage at e0b0f56 |
+| Top global route | no overflow | 0 overflow; setup +5.81 ps, hold -23.85 ps on global route's parasitics, on slice 7's lanes, which the stage keeps from its repair | global route at e0b0f56 |
+| Top detailed route | no violation | 0 (1 h 23 min, 14 threads, 218,142 um); final stage setup +44.85 ps, hold -22.40 ps on the flow's extraction, before the swap rounds | detailed route at e0b0f56 |
+| Top sign-off, routed | SIGNOFF PASS | OPEN: 27 checks pass; `sdc` (west input delays) and `ir` open on pending rows (`tool:`). Register clock-pin slew 37.8 ps of 60 at TT; setup +26.81 ps (func SS), hold +0.60 ps (func and shift FF), output hold +6.78 ps; port skew 29.1 ps of 47.05 at SS; DRC, LVS and routing clean; 434.8 mW, cell area 2,650.7 um2 | `build/signoff/cvf_top.full` (`--record`) |
+| Static IR drop of the top | at most 2% | sign-off's `ir`: 5.50% VDD, 4.17% VSS at the slices' strap centres (pending row, `tool:`); own check with each slice's load along its straps and sign-off's per-cell power: 0.887% VDD, 1.186% VSS worst, PLL pins 0.315%/0.325% (0.336%/0.356% in sign-off's solution) | `build/signoff/cvf_top.full`; `make top-check-ir`, `top-check-pll-ir` |
+| Flat timing, extracted, both levels | met in both modes, every slice budget in all eight places | PASS: func SS setup across +17.4 ps, in the top +25.3 ps, inside slices +4.9 ps; func FF hold across +27.6 ps, in the top +0.6 ps, inside slices +6.1 ps; shift passes (setup +7,096.9 ps, hold +0.6 ps); every budget met, tightest +4.4 ps at SS (slice 5's history lanes) and +13.9 ps at FF (slice 3's current lanes) | `make flat-timing` (`build/flat`) |
+| Data port budgets from the port registers' mean | 400 ps and 500 ps in, 380 ps out (-30 and -50 ps minima) | met: counted from each group's port registers' mean, west inputs setup +11.3 ps and hold +22.6 ps, west outputs +113.9 and +64.4 ps, fused outputs +136.7 and +19.6 ps (the constraints' registers lie 6.2 ps before the west mean and 14.7 ps after the east mean at SS, 0.0 and 9.3 ps before them at FF) | `make flat-timing` (`build/flat`) |
+| Lead D of the forwarded clocks | in the interface table's range | west 423.2/318.6/259.0 ps, east 391.0/285.3/223.8 ps at SS/TT/FF, inside the table's ranges | `make flat-timing` (TT in its own session) |
+| Top scan runs | every chain shifts, capture passes | 18 chains shift with fixed and random inputs (4,944 cycles, longest 2,408) and the input fanout check passes; 4 capture patterns of 41,294 chain flops equal the synthesized netlists | `make scan` |
 | Scan chains of the slice | every flop on a chain | 2 chains of 2,408 shift with fixed and random inputs; fanout check and 8 capture patterns of 4,816 flops pass | `make scan` (`scan-slice`, `scan-slice-random`, `scan-fanout-slice`, `scan-capture-slice`) on the release slice |
 
 ## Using it
@@ -257,8 +259,8 @@ inputs changes.
   forwarded clocks' lead D is measured (`flow/top/port_reference.tcl`,
   90115aa). The tree stage's balance, the swap rounds and flat timing
   read the same groups, and flat timing checks each group's worst port
-  slack counted from that mean (f6d21ab). The release top meets every
-  group's budgets there (*Release build at 90115aa*).
+  slack counted from that mean (f6d21ab). The rebuilt top meets every
+  group's budgets there (*Top rebuilt from its tree stage at e0b0f56*).
 - The documents give the reset lengths and `FUSE_HOLD`'s minimum in cycles
   that hold at every PLL setting, the bound within which `FUSE_RESET`
   clears, the wait for `LOCK` to fall and rise in the PLL procedure, the
@@ -266,65 +268,82 @@ inputs changes.
   as the design has it. The cycle model counts that way with `--row-edge
   earlier`, and `make rate` gives the same table with it.
 
-- The release build's top: the present RTL and constraints laid out on
-  the release slice, routed with no violation, and closed by three rounds
-  of threshold swaps (`make top-rounds`). The rounds set the west input
-  delays again, per corner, as sign-off counts them, and take the setup
-  swaps from a plan timed on the sign-off run's own func sessions
-  (`flow/top/eco_input_delays.tcl`, `flow/top/eco_capture_plan.tcl`):
-  every slack item of both modes passes, and flat timing passes with
-  every budget met. The scan runs, the LOCK exception's proof and the
-  hand-off views (`make views`, 33 views with their manifest) are made
-  from that database.
+- The top of the present RTL and constraints laid out on the release
+  slice, from its clock tree stage on by the flow of e0b0f56, routed with
+  no violation, and closed by the swap rounds (`make top-rounds`). The
+  rounds set the west input delays again, per corner, as sign-off counts
+  them, and take the setup swaps from a plan timed on the sign-off run's
+  own func sessions (`flow/top/eco_input_delays.tcl`,
+  `flow/top/eco_capture_plan.tcl`): every slack item of both modes
+  passes, and flat timing passes with every budget met. The scan runs,
+  the LOCK exception's proof and the hand-off views (`make views`, 33
+  views with their manifest) are made from that database.
+- The tree stage splits a leaf whose clock pins read over its limit
+  where the larger of its two groups' extents is least, so registers that
+  stand apart go to different buffers (`flow/top/post_cts.tcl`, e0b0f56):
+  the farthest register stands 33.3 um from its leaf buffer, and sign-off
+  reads 37.8 ps of clock-pin slew at TT (limit 60).
+- The testbench checks both ready outputs low from edge 4 after power-on,
+  as after any fusion reset, and does not count transfers at edges 1 to
+  3, before the power-on reset has reached them (73251f7); the interface
+  specification states the power-on case (Resets).
 
 ## Open
 
-- The top gives `SIGNOFF FAIL`, not `SIGNOFF PASS` (`build/signoff/cvf_top.record`
-  on the release top). `clocks`: four registers, `line_sideband[170]`,
-  `[171]`, `[173]` and `[177]`, stand about 42 um from the buffer of
-  their leaf net `clknet_leaf_12_clk_fuse_root_regs`, and their clock
-  pins see 68.9 to 69.4 ps of slew at TT (limit 60 ps) where the buffer
-  drives 19.6 ps. The tree stage's leaf split (`flow/top/post_cts.tcl`)
-  halved that leaf's 30 registers at the median of its 61 um extent, so
-  four of a far group stayed with eleven near ones, and the placement
-  estimate read them under the limit. An SLVT leaf buffer gives 68.2 ps,
-  and a routed ECO that inserts buffers has not routed clean on the top,
-  so the mend (a split at the widest gap) needs the top rebuilt from its
-  tree stage.
+- The top gives `SIGNOFF OPEN`, not `SIGNOFF PASS`
+  (`build/signoff/cvf_top.full`): the two items below stand on pending
+  rows.
 - Pending rows, each with a `tool:` reason in `signoff/pending`: `ir`
   (the check feeds each slice's current in at the centre of its straps:
   5.50% VDD, 4.17% VSS; the own check that stands in, `make
-  top-check-ir`, passes at 0.891% and 1.155%) and `sdc` input_delay/func (sign-off counts every
-  port delay from the mean over the fusion clock's registers, the
-  interface specification from each group's own port registers; the west
-  group's reference lies 10.9 ps before sign-off's mean at SS, so the
-  item reads 389.1 and 489.1 ps against 400 and 500 ps). Flat timing's
-  port check stands in for the second.
+  top-check-ir`, passes at 0.887% and 1.186%) and `sdc` input_delay/func
+  (sign-off counts every port delay from the mean over the fusion clock's
+  registers, the interface specification from each group's own port
+  registers; the west group's reference lies 19.3 ps before sign-off's
+  mean at SS, so the item reads 380.7 and 480.7 ps against 400 and 500
+  ps). Flat timing's port check stands in for the second.
 - The constraints can refer a port delay only to a pin, so each group
   counts from the register nearest its mean, and the distance moves with
-  each clock tree: in flat timing on the release top that register lies
-  18.7 ps before the east group's mean at SS and 6.1 ps at FF, so the
-  timer reads the fused outputs' setup 18.7 ps tighter and their hold
-  6.1 ps looser than the interface specification counts them. Flat
-  timing's port check counts from the mean itself and passes; sign-off's
+  each clock tree: in flat timing on the rebuilt top that register lies
+  14.7 ps after the east group's mean at SS and 9.3 ps before it at FF,
+  so the timer reads the fused outputs' setup 14.7 ps and their hold 9.3
+  ps looser than the interface specification counts them, and the west
+  inputs' setup 6.2 ps looser. Flat timing's port check counts from the
+  mean itself and passes (fused outputs +136.7 and +19.6 ps); sign-off's
   sessions, with the slices as blocks, take their own nearest register.
 - The flow's own stages, up to the final report, count each port group
   from one register for both corners (`flow/top/port_reference.tcl`):
-  on the release top the west group's lay 35.9 ps before the group's
-  mean at SS and 24.1 ps at FF, so global route's hold repair put a
-  buffer (`hold4043`) on `cur_valid` for a hold miss that sign-off does
-  not see, and the final report read that setup 36 ps too well. Only the
-  swap rounds count as sign-off does; a fix in the stages needs the top
-  rebuilt.
+  on the rebuilt top sign-off's register for the west inputs lay 41.8 ps
+  after the flow's at SS and 27.3 ps at FF, so the final report read
+  hold misses at the port registers (-22.40 ps at `line_valid[0]`) that
+  sign-off does not see, and their setup too well. That register,
+  `u_frame_ctrl/rot[158]`, is clocked behind the clock gate
+  `u_active_gate`, whose input wire reads 81.1 ps through the gate on the
+  placement estimate and 40.4 ps on global route's parasitics, so global
+  route read the slices' lanes up to 23.85 ps short of hold at FF. Only
+  the swap rounds count as sign-off does; a fix in the stages needs the
+  top rebuilt.
+- Global route keeps its repair off the lane nets, but its list
+  (`flow/top/pre_global_route.tcl`) takes the nets on both sides of the
+  buffer that drives each slice pin, which for the padded lanes of slices
+  2 and 5 is the lane pad, so the port nets ahead of the pads were
+  repaired: on the rebuilt top 539 hold buffers came in at global route,
+  among them two (about 58 ps at SS) on `hist_data[323]` ahead of its
+  pad into slice 5, and the second swap round took 40 of slice 5's lane pads to
+  faster thresholds to meet their budget (+4.4 ps at SS in flat timing).
 - The routed ECO's swaps for output hold check setup only at their own
   port, and those for other hold misses only at their own endpoint, not
   through every path of the swapped cell; a round of swaps alone stops on
   any setup item that the sign-off run of its base fails.
 - Not rebuilt in one run: the release build's slice came from `make
-  signoff` at 90115aa, its top's stages from placement on by the flow of
-  8a0c82e, started by hand in the same folder, and its swap rounds and
-  sign-off run from `make top-rounds` at 744ca21; the slice's ECO stamp
-  was written again by hand after a stopped run had removed it, with the
+  signoff` at 90115aa; the top's synthesis, floorplan and placement from
+  that build (the flow of 8a0c82e), and its stages from the clock tree on
+  from e0b0f56 in the same folder (`make top-grt`, then `make top-final
+  top-check-floorplan top-check-bumps`), the base parasitics and swap
+  rounds by the commands of `make top-rounds` in a script, whose last
+  sign-off run, at e0b0f56, was stopped on the bench's power-on fault and
+  run again at 73251f7 with `--record`; the slice's ECO stamp was
+  written again by hand after a stopped run had removed it, with the
   hash of its inputs at 744ca21, which equals the hash that its views'
   stamp was made from (*Release build at 90115aa*).
 - Bench coverage of the commit and reset faults: the first fault was not
@@ -342,12 +361,15 @@ inputs changes.
   in the fusion domain's last cycles before its reset, and its third step
   waits for `LOCK` to fall, which a `PLL` write that leaves the dividers
   unchanged never makes happen.
-- Margins are thin where the swap rounds closed them: on the release
-  top sign-off's worst hold is +1.19 ps in func at FF (inside the top)
-  and +1.95 ps in shift at FF, and the slice's own setup room on its
-  history lanes is 0.56 ps (`hist_data[10]`). Slices 5 and 7 take their
-  clocks over long legs with no channel for a repeater, which leaves
-  their lanes a window of a few ps between SS and FF.
+- Margins are thin where the swap rounds closed them: on the rebuilt
+  top sign-off's worst hold is +0.60 ps in func and shift at FF (inside
+  the top, `u_frame_ctrl/trans[26]` into `bc_gt_data[0]`'s scan input),
+  the fast timing model's own session read -0.24 ps of hold inside the
+  top, the tightest slice budget in flat timing is +4.4 ps at SS (slice
+  5's history lanes), and the slice's own setup room on its history
+  lanes is 0.56 ps (`hist_data[10]`). Slices 5 and 7 take their clocks
+  over long legs with no channel for a repeater, which leaves their
+  lanes a window of a few ps between SS and FF.
 - The flow's own reading of the lane budgets in the top's two-corner
   session stood up to 12 ps more pessimistic than flat timing at SS on
   slices 0 and 7 of rebuild 6 (4 ps on rebuild 5). About 4 ps of it is
@@ -359,13 +381,11 @@ inputs changes.
   top (rebuild 3's second round, 677 violations; rebuild 6's first, 669
   after three passes, M1 and M2 spacing over the whole die, cause not
   found); rounds of threshold swaps alone stand in for it.
-- Release 1.0 has not been made: the release build (*Release build at
-  90115aa*) signs the slice off and closes the top's timing, but the top
-  fails `clocks` on one leaf's slew at TT, which needs the top rebuilt
-  from its tree stage, and its stages ran in one folder over several
-  starts rather than in one `make signoff`. Earlier clean builds, of
-  24fcc56, 297ec9b, 1997cb1, 628c857 and d0b3939, are recorded under
-  *Release runs*.
+- Release 1.0 has not been made: the release build signs the slice off,
+  and the top gives `SIGNOFF OPEN` on two pending rows, not `SIGNOFF
+  PASS`; its stages ran in one folder over several starts rather than in
+  one `make signoff`. Earlier clean builds, of 24fcc56, 297ec9b,
+  1997cb1, 628c857 and d0b3939, are recorded under *Release runs*.
 - On a development top built from the clean build's slice views, the
   three swap rounds close sign-off's func hold, but the slices' lane
   budgets in flat timing fail at FF on slices 0, 3, 5 and 7 (up to -5.0
