@@ -32,7 +32,10 @@ stand in for them pass. Flat timing of both levels passes on this
 database in both modes, with every slice budget met in all eight places
 and every data port group met from its port registers' mean. Unless a
 row says otherwise, the top figures below come from this database; the
-picture above is it.
+picture above is it. A second run without `--record` on the same
+database at 0b88840 (`build/signoff/cvf_top.check`) gives `SIGNOFF OPEN
+cvf_top: 28 passed; open: ir, sdc`, its `record` item passing against
+those rows.
 
 **RTL freeze** is declared with the outline of 313.536 x 627.072 um
 (the specification, Sizes and margins), which the specification's limits
